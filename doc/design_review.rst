@@ -1,0 +1,142 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Design review record of the correlator engine
+.. ----------------------------------------------------------------------------
+
+######################
+Design review record
+######################
+
+1  Findings
+===========
+
+The plan of the correlator engine was reviewed before any design work, by
+reviewers who had no part in it and who worked concrete cases through it.
+The design review of the plan found R1 to R9 and M1 to M4, and a second review
+of the plan found S1 to S5. Every finding led to a fix in the plan, which the
+Correlator engine specification now states. Each row below names the test of
+the testbench or the run that covers the finding, and the outcome of each
+stands in the testbench's output and the run table, not here.
+
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| id  | failing case                         | severity | fix or reason for none                 | test or run            |
++=====+======================================+==========+========================================+========================+
+| R1  | A frequency update to a tracking     | serious  | State writes have kinds. Frequency,    | test=field_writes      |
+|     | channel rewrote the whole nco word,  |          | code rate offset and enable are        |                        |
+|     | so the carrier phase jumped to a     |          | written alone through the SRAM bit     |                        |
+|     | value the host could not know (and a |          | mask. Whole words and accumulator      |                        |
+|     | rate update moved the code phase and |          | clears are accepted only while the     |                        |
+|     | LFSR). The loop lost lock at every   |          | slot is disabled.                      |                        |
+|     | update.                              |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| R2  | GPS C/A at 5 kHz of Doppler has 3.25 | serious  | The code NCO adds, once a block, the   | test=field_writes,     |
+|     | chip/s of code Doppler, but a 21-bit |          | nominal step of the signal type and a  | with code Doppler at   |
+|     | code rate in chips per sample        |          | 15-bit signed offset on a 27-bit phase | both ends of the range |
+|     | stepped by 19.5 chip/s.              |          | fraction (0.019 chip/s steps, 312      |                        |
+|     |                                      |          | chip/s range).                         |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| R3  | At 53 runs, run 52 prefetched slot   | serious  | The tag carries the index of the next  | test=run_count         |
+|     | 64l + 53, but the next run is run 0  |          | run, and the slice counts the blocks   |                        |
+|     | of the next segment. Run 0 of every  |          | of a run from blk_valid.               |                        |
+|     | segment started from the wrong       |          |                                        |                        |
+|     | state.                               |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| R4  | A dump that waited in the FIFO while | serious  | The dump carries the sequence of its   | test=backpressure      |
+|     | axis_tready was low across a segment |          | own epoch block. The top stamps it     |                        |
+|     | boundary was stamped with the later  |          | from its own record and discards a     |                        |
+|     | segment, 25 us late.                 |          | dump that is too old, and the slice    |                        |
+|     |                                      |          | signals its drops.                     |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| R5  | Every lane dumps in block 63 of one  | serious  | The slice result FIFO has 2 x LANES    | test=dump_burst        |
+|     | run and in block 0 of the next, 9    |          | entries.                               |                        |
+|     | cycles apart, and the top takes 3    |          |                                        |                        |
+|     | dumps in that time. A 4-entry slice  |          |                                        |                        |
+|     | FIFO dropped dumps with axis_tready  |          |                                        |                        |
+|     | always high.                         |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| R6  | In shift mode the slices' reset came | serious  | The raw rst_n is buffered to every     | scan shift simulation  |
+|     | through scan registers behind a      |          | slice, which holds its own             | through every chain    |
+|     | bypassed synchronizer. The first 0   |          | synchronizer with a scan_mode bypass.  |                        |
+|     | shifted into them cleared a whole    |          | The slices keep lockstep through the   |                        |
+|     | slice, and the slices' resets were   |          | tag.                                   |                        |
+|     | not driven from a pin.               |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| R7  | Two facing SRAM rows left about 459  | serious  | All strips face north in two stacks.   | runs/: global route of |
+|     | wires to cross north through a 100   |          | Only nco and acc_e use a 50 um         | the placed slice,      |
+|     | um corridor of 416 tracks (132%      |          | channel, which reaches the lanes       | overflow and           |
+|     | after the usual derating) and        |          | through a 140 um corridor (about 240   | congestion map         |
+|     | stranded about 0.12 mm2.             |          | wires on 580 tracks). The outline is   |                        |
+|     |                                      |          | sized from the lane region.            |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| R8  | At one run for each segment, lane 0  | serious  | A prefetch of a slot still waiting for | test=short_segments    |
+|     | prefetched slot 0 before the slot's  |          | its write-back takes the written-back  |                        |
+|     | own write-back. The next segment     |          | value.                                 |                        |
+|     | restarted from stale state, and a    |          |                                        |                        |
+|     | host write was overwritten.          |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| R9  | The ceiling on cells was taken as    | serious  | Cells are counted without synthesis    | runs/: cell counts of  |
+|     | twice the estimate, but the size     |          | buffers, and LANES is set nearest the  | the first synthesis    |
+|     | check allows 1.5 times the locked    |          | planned 28,000 on condition that the   |                        |
+|     | figure, which is itself twice the    |          | outline at 63% still fits.             |                        |
+|     | estimate. LANES could have been      |          |                                        |                        |
+|     | chosen by the wrong rule.            |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| M1  | The period of fe_clk was given as    | minor    | The constraints use 24.43 ns.          | sign-off timing check  |
+|     | 24.438 ns, which the locked limit of |          |                                        | of the constraints     |
+|     | 24.43 ns refuses, so constraints     |          |                                        |                        |
+|     | written from the plan fail.          |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| M2  | Above 53 runs for each segment the   | minor    | The range stays 1 to 64. Above 53 the  | test=overrun           |
+|     | replay cannot keep real time, and at |          | overrun rule ends the replay of a      |                        |
+|     | 54 it falls behind slowly and        |          | segment and sets a sticky flag.        |                        |
+|     | overruns only after many segments.   |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| M3  | An outline of 3.2 x 2.1 mm is 6.72   | minor    | The outline is derived (about 6.5 mm2) | floorplan check of the |
+|     | mm2, not the required 6.2 mm2, and   |          | and fixed at RTL freeze. The 6.2 mm2   | placed subsystem       |
+|     | the parts alone measure about 6.5    |          | estimate is recorded as out of reach   |                        |
+|     | mm2.                                 |          | with slices of 1.25 mm2 and the ring's |                        |
+|     |                                      |          | spine.                                 |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| M4  | The 256x48 is slower than the        | minor    | The budgets take 5.6 ns of access and  | sign-off timing of the |
+|     | 256x64, with 5.35 ns access (5.62 ns |          | 1.2 ns of hold, and about 300 hold     | slice at slow and fast |
+|     | with derate) and up to 1.18 ns of    |          | delay cells are counted in each slice. |                        |
+|     | input hold at the slow corner.       |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| S1  | A host write to a prefetched slot    | serious  | Only a running slot delays a write.    | test=hold_write,       |
+|     | could wait forever, with the engine  |          | Every write is applied to the memory   | test=short_segments    |
+|     | stopped or at one run for each       |          | and to any prefetch buffer holding the |                        |
+|     | segment.                             |          | slot before the next run starts.       |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| S2  | After a ring overrun, and at the     | serious  | blk_tag is meaningful while blk_valid  | test=overrun,          |
+|     | first run after reset, the lanes     |          | is low. The replay announces run 0 of  | test=reset_core        |
+|     | held the wrong slot.                 |          | every segment for at least 24 idle     |                        |
+|     |                                      |          | cycles, and the slices prefetch again  |                        |
+|     |                                      |          | when next_run changes.                 |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| S3  | The AXI4-Stream outputs could not    | serious  | Port budgets count from the mean clock | timing of the top      |
+|     | meet their 3.2 ns output delay       |          | arrival at the top's registers, and    | after clock tree       |
+|     | behind a 4.8 ns clock tree if the    |          | the AXI4-Stream output registers are   | synthesis, not built   |
+|     | delay were counted from the clock    |          | placed beside their pins.              | yet                    |
+|     | pin.                                 |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| S4  | The channel enable bits live in      | serious  | After every core reset each slice      | test=reset_core, and   |
+|     | SRAM, which no reset clears, so      |          | clears the enable bit of all 256 nco   | the gate-level runs    |
+|     | slots could run after a core reset.  |          | words before it prefetches or          | that start from random |
+|     |                                      |          | acknowledges a state write.            | memory contents        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| S5  | An overrun jump made the two segment | serious  | The tag and the dump carry a count of  | test=overrun, with     |
+|     | bits of a queued dump alias.         |          | replayed segments (seq). The top       | back-pressure          |
+|     |                                      |          | stamps dumps from a table of the last  |                        |
+|     |                                      |          | four replayed segment numbers and      |                        |
+|     |                                      |          | discards dumps two or more replays     |                        |
+|     |                                      |          | old.                                   |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+
+2  Points left open
+===================
+
+The review also listed points that the plan had not yet settled, which were
+not findings. What an APB transfer does when the core resets in the middle of
+it is stated in the Correlator engine interface, section 7. The Correlator
+engine specification places the lockup latches (section 8.3) and counts the
+SRAMs' array supply in the IR drop (section 10). The arrangement of the lanes
+within the lane region is left to placement.
