@@ -1,0 +1,28 @@
+// ----------------------------------------------------------------------------
+// corr_reset_sync.sv  Reset synchronizer, asynchronous assert
+// ----------------------------------------------------------------------------
+
+module corr_reset_sync (
+    input  logic clk,
+    input  logic rst_n,
+    input  logic scan_mode,
+    output logic rst_n_sync
+);
+
+    logic meta;
+    logic held;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            meta <= 1'b0;
+            held <= 1'b0;
+        end else begin
+            meta <= 1'b1;
+            held <= meta;
+        end
+    end
+
+    // Scan drives the reset straight from the pin.
+    assign rst_n_sync = scan_mode ? rst_n : held;
+
+endmodule

@@ -1,0 +1,37 @@
+// ----------------------------------------------------------------------------
+// corr_sram_256x48.sv  Single-port SRAM, 256 words of 48 bits
+// ----------------------------------------------------------------------------
+
+module corr_sram_256x48 (
+    input  logic        clk,
+    input  logic        scan_mode,
+    input  logic        enable,
+    input  logic        write,
+    input  logic [7:0]  addr,
+    input  logic [47:0] wdata,
+    input  logic [47:0] wmask,
+    output logic [47:0] rdata
+);
+
+    // Memories stay disabled during shift so that scan never corrupts them.
+    RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (enable & ~scan_mode),
+        .A_WEN       (write),
+        .A_REN       (~write),
+        .A_ADDR      (addr),
+        .A_DIN       (wdata),
+        .A_DLY       (1'b1),
+        .A_DOUT      (rdata),
+        .A_BM        (wmask),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (8'd0),
+        .A_BIST_DIN  (48'd0),
+        .A_BIST_BM   (48'd0)
+    );
+
+endmodule
