@@ -284,9 +284,11 @@ below gives what each port does during and just after each reset.
 | APB transfer while ``rst_n`` is low  | Completes with ``apb_pslverr`` high, ``apb_prdata`` 0    |
 |                                      | and no effect.                                           |
 +--------------------------------------+----------------------------------------------------------+
-| APB transfer in progress when        | Completes with ``apb_pslverr`` high. Whether it took     |
-| ``rst_n`` falls                      | effect is not defined, and a state write that reached    |
-|                                      | the SRAM stays there (the reset disables its slot).      |
+| APB transfer in progress when        | Completes with ``apb_pslverr`` high, or normally if the  |
+| ``rst_n`` falls                      | core had answered less than 2 ``apb_pclk`` cycles        |
+|                                      | before. Whether it took effect is not defined, and a     |
+|                                      | state write that reached the SRAM stays there (the reset |
+|                                      | disables its slot).                                      |
 +--------------------------------------+----------------------------------------------------------+
 | APB transfer that begins within 8    | May complete with ``apb_pslverr`` high and no effect.    |
 | ``apb_pclk`` cycles after ``rst_n``  | Later transfers work normally.                           |

@@ -786,3 +786,26 @@ value from 2 to 4 whose cell count, without synthesis buffers, comes nearest
 the planned 28,000, on the condition that the slice outline at 63% still fits
 the subsystem. The figures of that synthesis (``LANES``, slice cells, top
 cells and the run) are recorded in the run table.
+
+The first synthesis gave the counts below, at the slow corner with the
+registers kept and without synthesis buffers. The top was counted with the
+slices as black boxes.
+
+=======  ===========  =========  =====================  =========================
+LANES    slice cells  top cells  real-time channels     run
+=======  ===========  =========  =====================  =========================
+2        22,836       6,456      424                    s01-synth (runs/)
+3        33,596       6,456      636                    s01-synth (runs/)
+4        43,678       6,456      848                    s01-synth (runs/)
+=======  ===========  =========  =====================  =========================
+
+By the rule above ``LANES`` would be 2, which is 5,164 cells below the
+estimate, against 5,596 above it for 3. ``LANES`` is set to 4 instead,
+because 2 and 3 serve only 424 and 636 channels in real time, and the
+specification's goal is 848. The plan's estimate of 28,000 cells at four
+lanes does not hold for this library. The kit has no full-adder cell, so each
+adder bit of the carrier expansion, the population counts and the
+accumulators takes about five cells, and one lane comes to about 8,300 cells.
+The count stays below the specification's ceiling of 84,000 (1.5 times the
+locked 56,000). The slice outline grows with it (section 9.2), and the top's
+own logic is about a third of its estimate.
