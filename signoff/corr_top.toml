@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------------------
+# corr_top.toml  Sign-off configuration of the correlator subsystem
+# ----------------------------------------------------------------------------
+include  = "signoff/corr_top.limits.toml"
+design   = "designs/corr_top.json"
+patience = 3
+
+[files]
+synth = "build/corr_top/1_synth.v"
+def   = "build/corr_top/final.def"
+gds   = "build/corr_top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/corr_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/corr_top.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+# A neighbouring block's input and about 300 um of wire (specification,
+# section 12).
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 20
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "corr_slice"
+lef  = "build/corr_slice/views/corr_slice.lef"
+gds  = "build/corr_slice/final.gds"
+lib  = { slow = "build/corr_slice/views/corr_slice_slow.lib", typical = "build/corr_slice/views/corr_slice_typ.lib", fast = "build/corr_slice/views/corr_slice_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location after global placement"

@@ -1,0 +1,1214 @@
+// ----------------------------------------------------------------------------
+// corr_top_tb.sv  Self-checking testbench of the correlator engine
+// ----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module corr_top_tb;
+
+    import corr_tb_pkg::*;
+
+    // ------------------------------------------------------------------------
+    // Run settings
+    // ------------------------------------------------------------------------
+
+    localparam real FE_PERIOD_NS  = 24.438;
+    localparam real APB_PERIOD_NS = 20.0;
+
+    real   clk_period_ns = 6.45;
+    string test_name     = "workload";
+    int    seed          = 1;
+    real   watchdog_ns   = 2.0e6;
+    corr_scoreboard board = new();
+
+    // ------------------------------------------------------------------------
+    // Design under test
+    // ------------------------------------------------------------------------
+
+    logic        clk         = 1'b0;
+    logic        rst_n       = 1'b0;
+    logic        fe_clk      = 1'b0;
+    logic        fe_rst_n    = 1'b0;
+    logic        fe_valid    = 1'b0;
+    logic [15:0] fe_data     = 16'd0;
+    logic        apb_pclk    = 1'b0;
+    logic        apb_presetn = 1'b0;
+    logic        apb_psel    = 1'b0;
+    logic        apb_penable = 1'b0;
+    logic        apb_pwrite  = 1'b0;
+    logic [11:0] apb_paddr   = 12'd0;
+    logic [31:0] apb_pwdata  = 32'd0;
+    logic [31:0] apb_prdata;
+    logic        apb_pready;
+    logic        apb_pslverr;
+    logic [63:0] axis_tdata;
+    logic        axis_tvalid;
+    logic        axis_tready = 1'b0;
+    logic        axis_tlast;
+    logic        scan_en     = 1'b0;
+    logic        scan_mode   = 1'b0;
+    logic [3:0]  scan_in     = 4'd0;
+    logic [3:0]  scan_out;
+
+    corr_top dut (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .fe_clk      (fe_clk),
+        .fe_rst_n    (fe_rst_n),
+        .fe_valid    (fe_valid),
+        .fe_data     (fe_data),
+        .apb_pclk    (apb_pclk),
+        .apb_presetn (apb_presetn),
+        .apb_psel    (apb_psel),
+        .apb_penable (apb_penable),
+        .apb_pwrite  (apb_pwrite),
+        .apb_paddr   (apb_paddr),
+        .apb_pwdata  (apb_pwdata),
+        .apb_prdata  (apb_prdata),
+        .apb_pready  (apb_pready),
+        .apb_pslverr (apb_pslverr),
+        .axis_tdata  (axis_tdata),
+        .axis_tvalid (axis_tvalid),
+        .axis_tready (axis_tready),
+        .axis_tlast  (axis_tlast),
+        .scan_en     (scan_en),
+        .scan_mode   (scan_mode),
+        .scan_in     (scan_in),
+        .scan_out    (scan_out)
+    );
+
+    // ------------------------------------------------------------------------
+    // Clocks
+    // ------------------------------------------------------------------------
+
+    initial begin
+        if ($value$plusargs("period_ns=%f", clk_period_ns))
+            $display("clk period %0.3f ns", clk_period_ns);
+        board.clk_period_ns = clk_period_ns;
+        #(clk_period_ns * 0.37);
+        forever #(clk_period_ns / 2.0) clk = ~clk;
+    end
+
+    initial begin
+        #(FE_PERIOD_NS * 0.61);
+        forever #(FE_PERIOD_NS / 2.0) fe_clk = ~fe_clk;
+    end
+
+    initial begin
+        #(APB_PERIOD_NS * 0.23);
+        forever #(APB_PERIOD_NS / 2.0) apb_pclk = ~apb_pclk;
+    end
+
+    // ------------------------------------------------------------------------
+    // Failures and the end of a run
+    // ------------------------------------------------------------------------
+
+    function automatic void fail(string message);
+        board.fail(message);
+    endfunction
+
+    function automatic void finish_run();
+        if (board.errors == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL (%0d errors)", board.errors);
+        $finish;
+    endfunction
+
+    initial begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: test %s still running", test_name));
+        finish_run();
+    end
+
+    // ------------------------------------------------------------------------
+    // Era bookkeeping: everything that a core reset clears
+    // ------------------------------------------------------------------------
+
+
+    // ------------------------------------------------------------------------
+    // Sample driver
+    // ------------------------------------------------------------------------
+
+    bit          fe_drive        = 1'b0;
+    int          fe_stop_count   = -1;
+    bit          core_discard    = 1'b1;
+    int          fe_since_reset  = 0;
+    logic [31:0] sample_counter  = 32'd0;
+    logic [15:0] sample_source[];
+    int          source_index    = 0;
+
+    always @(posedge fe_clk) begin
+        bit taken;
+        taken = fe_valid && fe_rst_n && (fe_since_reset >= 2) && !core_discard;
+        if (!fe_rst_n)
+            fe_since_reset = 0;
+        else if (fe_since_reset < 1000)
+            fe_since_reset++;
+        if (taken) begin
+            board.kept.push_back(fe_data);
+            if (board.kept.size() % SEGMENT_SAMPLES == 0) begin
+                board.complete_ns.push_back($realtime);
+                if (board.complete_ns.size() == fe_stop_count)
+                    fe_drive = 1'b0;
+            end
+        end
+        fe_valid <= fe_drive;
+        if (fe_drive && source_index < sample_source.size()) begin
+            fe_data <= sample_source[source_index];
+            source_index++;
+        end else begin
+            fe_data <= 16'(mix32(sample_counter ^ (32'(seed) * 32'h9e37_79b9)));
+        end
+        sample_counter <= sample_counter + 1;
+    end
+
+    always @(negedge fe_rst_n) begin
+        int whole;
+        whole = board.complete_ns.size() * SEGMENT_SAMPLES;
+        if (board.kept.size() > whole) begin
+            board.gap_expected = 1'b1;
+            while (board.kept.size() > whole)
+                void'(board.kept.pop_back());
+        end
+    end
+
+    function automatic void start_samples(int stop_after_segments);
+        fe_stop_count = stop_after_segments;
+        fe_drive      = 1'b1;
+    endfunction
+
+    task automatic wait_segments(int count);
+        while (board.complete_ns.size() < count)
+            @(posedge clk);
+    endtask
+
+    task automatic wait_cycles(int count);
+        repeat (count) @(posedge clk);
+    endtask
+
+    task automatic wait_until_ns(real time_ns);
+        while ($realtime < time_ns)
+            @(posedge clk);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // APB driver
+    // ------------------------------------------------------------------------
+
+    bit apb_abandon = 1'b0;
+    bit side_done   = 1'b0;
+
+    // One process serves every transfer, so that its body exists only once.
+    bit          request_write   = 1'b0;
+    logic [11:0] request_addr    = 12'd0;
+    logic [31:0] request_wdata   = 32'd0;
+    bit          request_at_once = 1'b0;
+    logic [31:0] reply_rdata     = 32'd0;
+    bit          reply_slverr    = 1'b0;
+    real         reply_start_ns  = 0.0;
+    real         reply_end_ns    = 0.0;
+    int          requests_made   = 0;
+    int          requests_served = 0;
+
+    initial forever begin
+        int waited;
+        wait (requests_made != requests_served);
+        if (!request_at_once)
+            @(posedge apb_pclk);
+        reply_start_ns = $realtime;
+        apb_psel    <= 1'b1;
+        apb_penable <= 1'b0;
+        apb_pwrite  <= request_write;
+        apb_paddr   <= request_addr;
+        apb_pwdata  <= request_wdata;
+        @(posedge apb_pclk);
+        apb_penable <= 1'b1;
+        waited       = 0;
+        reply_rdata  = 32'd0;
+        reply_slverr = 1'b0;
+        forever begin
+            @(posedge apb_pclk);
+            if (apb_abandon || apb_pready)
+                break;
+            waited++;
+            if (waited == 20000) begin
+                fail($sformatf("APB transfer to 0x%03h never completed", request_addr));
+                finish_run();
+            end
+        end
+        if (!apb_abandon) begin
+            reply_rdata  = apb_prdata;
+            reply_slverr = apb_pslverr;
+        end
+        reply_end_ns = $realtime;
+        apb_psel    <= 1'b0;
+        apb_penable <= 1'b0;
+        requests_served++;
+    end
+
+    task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                                output logic [31:0] rdata, output bit slverr,
+                                output real start_ns, output real end_ns, input bit at_once = 1'b0);
+        request_write   = write;
+        request_addr    = addr;
+        request_wdata   = wdata;
+        request_at_once = at_once;
+        requests_made++;
+        wait (requests_served == requests_made);
+        rdata    = reply_rdata;
+        slverr   = reply_slverr;
+        start_ns = reply_start_ns;
+        end_ns   = reply_end_ns;
+    endtask
+
+    task automatic apb_read(input logic [11:0] addr, output logic [31:0] rdata, output bit slverr);
+        real start_ns;
+        real end_ns;
+        apb_transfer(1'b0, addr, 32'd0, rdata, slverr, start_ns, end_ns);
+    endtask
+
+    task automatic apb_write(input logic [11:0] addr, input logic [31:0] wdata, output bit slverr);
+        logic [31:0] rdata;
+        real         start_ns;
+        real         end_ns;
+        apb_transfer(1'b1, addr, wdata, rdata, slverr, start_ns, end_ns);
+    endtask
+
+    task automatic check_read(logic [11:0] addr, logic [31:0] wanted, logic [31:0] mask = 32'hffff_ffff);
+        logic [31:0] value;
+        bit          slverr;
+        apb_read(addr, value, slverr);
+        if (slverr)
+            fail($sformatf("read of 0x%03h: PSLVERR set", addr));
+        else if ((value & mask) != (wanted & mask))
+            fail($sformatf("read of 0x%03h: 0x%08h, expected 0x%08h", addr, value & mask, wanted & mask));
+    endtask
+
+    task automatic write_ok(logic [11:0] addr, logic [31:0] value);
+        bit slverr;
+        apb_write(addr, value, slverr);
+        if (slverr)
+            fail($sformatf("write of 0x%08h to 0x%03h: PSLVERR set", value, addr));
+    endtask
+
+    task automatic write_ctrl(logic [31:0] value);
+        logic [31:0] rdata;
+        bit          slverr;
+        real         start_ns;
+        real         end_ns;
+        apb_transfer(1'b1, ADDR_CTRL, value, rdata, slverr, start_ns, end_ns);
+        if (slverr)
+            fail("write of CTRL: PSLVERR set");
+        board.ctrl_value.push_back(value);
+        board.ctrl_start_ns.push_back(start_ns);
+        board.ctrl_end_ns.push_back(end_ns);
+    endtask
+
+    task automatic set_staging(logic [63:0] data);
+        if (data[31:0] != board.data_lo_shadow) begin
+            write_ok(ADDR_DATA_LO, data[31:0]);
+            board.data_lo_shadow = data[31:0];
+        end
+        if (data[63:32] != board.data_hi_shadow) begin
+            write_ok(ADDR_DATA_HI, data[63:32]);
+            board.data_hi_shadow = data[63:32];
+        end
+    endtask
+
+    task automatic state_write(int slice, int slot, int kind, logic [63:0] data);
+        host_write_t record;
+        logic [31:0] rdata;
+        bit          slverr;
+        set_staging(data);
+        record.slice   = slice;
+        record.slot    = slot;
+        record.kind    = kind;
+        record.data    = data;
+        record.refused = write_refused(kind, board.enable_shadow[slice][slot]);
+        apb_transfer(1'b1, ADDR_CMD, {16'd0, 4'(kind), 2'd0, 2'(slice), 8'(slot)}, rdata, slverr,
+                     record.start_ns, record.end_ns);
+        if (slverr != record.refused)
+            fail($sformatf("state write kind %0d to slice %0d slot %0d: PSLVERR %0d, expected %0d",
+                           kind, slice, slot, slverr, record.refused));
+        if (!record.refused && (kind == KIND_NCO || kind == KIND_ENABLE))
+            board.enable_shadow[slice][slot] = data[63];
+        board.host_writes.push_back(record);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Result sink
+    // ------------------------------------------------------------------------
+
+    int           ready_percent = 100;
+    bit           ready_hold    = 1'b0;
+    int           beat          = 0;
+    logic [191:0] assembly      = '0;
+    bit           stall_seen    = 1'b0;
+    logic [63:0]  stall_data    = '0;
+    logic         stall_last    = 1'b0;
+    logic [31:0]  ready_state   = 32'h1234_5678;
+    int           reset_cycles  = 0;
+    bit           sink_armed    = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            beat       = 0;
+            stall_seen = 1'b0;
+            if (sink_armed && reset_cycles >= 1 && axis_tvalid)
+                fail("axis_tvalid high while rst_n is low");
+            reset_cycles++;
+        end else if (sink_armed) begin
+            reset_cycles = 0;
+            if (stall_seen && (!axis_tvalid || axis_tdata != stall_data || axis_tlast != stall_last))
+                fail("axis beat changed before it was taken");
+            stall_seen = axis_tvalid && !axis_tready;
+            stall_data = axis_tdata;
+            stall_last = axis_tlast;
+            if (axis_tvalid && axis_tready) begin
+                assembly[64 * beat +: 64] = axis_tdata;
+                if (axis_tlast != (beat == 2))
+                    fail($sformatf("axis_tlast %0d on beat %0d", axis_tlast, beat));
+                if (beat == 2) begin
+                    packet_t packet;
+                    packet.bits    = assembly;
+                    packet.time_ns = $realtime;
+                    board.received.push_back(packet);
+                    beat = 0;
+                end else begin
+                    beat++;
+                end
+            end
+        end
+        ready_state = mix32(ready_state + 32'h6d2b_79f5);
+        axis_tready <= !ready_hold && (ready_state % 100 < 32'(ready_percent));
+    end
+
+    // ------------------------------------------------------------------------
+    // Channel set-up
+    // ------------------------------------------------------------------------
+
+
+
+    task automatic write_plans();
+        foreach (board.plans[i])
+            state_write(board.plans[i].slice, board.plans[i].slot, KIND_CLEAR, {board.data_hi_shadow, board.data_lo_shadow});
+        foreach (board.plans[i])
+            state_write(board.plans[i].slice, board.plans[i].slot, KIND_CODE, board.plans[i].code);
+        foreach (board.plans[i])
+            state_write(board.plans[i].slice, board.plans[i].slot, KIND_NCO, board.plans[i].nco);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Replay board.schedule
+    // ------------------------------------------------------------------------
+
+    // Times are bounds on the first block of a run at the lanes. They are wide
+    // on purpose, and the tests keep their writes well away from them.
+
+
+
+    // ------------------------------------------------------------------------
+    // Model and scoreboard
+    // ------------------------------------------------------------------------
+
+
+    task automatic check_drops_register(int missing[SLICES]);
+        logic [31:0] expected_drops;
+        for (int s = 0; s < SLICES; s++)
+            expected_drops[8 * s +: 8] = 8'(missing[s] > 255 ? 255 : missing[s]);
+        check_read(ADDR_DROPS, expected_drops);
+    endtask
+
+    // Stops the samples after `segments`, waits for the last runs and checks
+    // every packet of the era.
+    task automatic finish_era(int segments, int drain_cycles = 4500);
+        int missing[SLICES];
+        wait_segments(segments);
+        wait_cycles(drain_cycles);
+        board.build_schedule(segments - 1);
+        board.run_model(1.0e12);
+        board.check_packets(1'b0, missing);
+        check_drops_register(missing);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Start-up
+    // ------------------------------------------------------------------------
+
+    task automatic power_up();
+        board.clear_era();
+        rst_n       = 1'b0;
+        fe_rst_n    = 1'b0;
+        apb_presetn = 1'b0;
+        #300.3;
+        apb_presetn = 1'b1;
+        #7.1;
+        fe_rst_n    = 1'b1;
+        #5.3;
+        rst_n       = 1'b1;
+        sink_armed  = 1'b1;
+        #200.0;
+        core_discard = 1'b0;
+        check_read(ADDR_CTRL, CTRL_RESET);
+        check_read(ADDR_STATUS, 32'd0);
+        check_read(ADDR_SEGMENT, 32'd0);
+        check_read(ADDR_DROPS, 32'd0);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test helpers
+    // ------------------------------------------------------------------------
+
+    task automatic wait_after_segment(int segment, real cycles);
+        wait_segments(segment + 1);
+        wait_until_ns(board.complete_ns[segment] + board.cycles_ns(cycles));
+    endtask
+
+    task automatic check_status(logic [31:0] wanted);
+        check_read(ADDR_STATUS, wanted);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // test=workload: every real-time slot enabled
+    // ------------------------------------------------------------------------
+
+    task automatic test_workload();
+        int          group;
+        int          signal_type;
+        int          stream;
+        int          good;
+        int          late;
+        logic [28:0] frequency;
+        logic [29:0] phase;
+        logic [14:0] offset;
+        logic [26:0] fraction;
+        logic [31:0] status;
+        bit          slverr;
+        real         enable_ns;
+        int          segment;
+
+        // Channels in groups of eight share everything but the LFSR state,
+        // so that most of them need two APB transfers of staging data.
+        for (int s = 0; s < SLICES; s++)
+            for (int l = 0; l < LANES; l++)
+                for (int r = 0; r < 53; r++) begin
+                    group = (board.lane_index(s, l) * 53 + r) / 8;
+                    if ((board.lane_index(s, l) * 53 + r) % 8 == 0) begin
+                        signal_type = board.mixed_type(group);
+                        stream      = board.random_below(4);
+                        frequency   = board.random_frequency();
+                        phase       = 30'(board.random32());
+                        offset      = board.random_offset();
+                        fraction    = 27'(board.random32());
+                    end
+                    board.plan_channel(s, 64 * l + r, signal_type, stream, frequency, phase, offset, 1,
+                                 board.random_below(BLOCKS), 1'b0, fraction, 1'b1);
+                end
+        write_plans();
+        $display("set-up of %0d channels done at %0t", board.plans.size(), $realtime);
+
+        write_ctrl(board.ctrl_word(1'b1, 53));
+        enable_ns = $realtime;
+        start_samples(3);
+        $display("FIGURE workload_start_ns %0d", longint'(enable_ns));
+        finish_era(3, 4500);
+        $display("FIGURE workload_end_ns %0d", longint'($realtime));
+
+        // Real time: segment k is out before segment k + 1 is complete
+        late = 0;
+        foreach (board.received[p]) begin
+            segment = int'(board.received[p].bits[31:16]);
+            if (segment + 1 < board.complete_ns.size() &&
+                board.received[p].time_ns > board.complete_ns[segment + 1] + board.cycles_ns(400))
+                late++;
+        end
+        if (late != 0)
+            fail($sformatf("%0d packets left after the next segment was complete", late));
+
+        apb_read(ADDR_STATUS, status, slverr);
+        if (slverr || status != 32'd0)
+            fail($sformatf("STATUS 0x%08h after the workload", status));
+
+        good = 0;
+        foreach (board.plans[i]) begin
+            int key;
+            key = 256 * board.plans[i].slice + board.plans[i].slot;
+            if (board.slot_dumps.exists(key) && board.slot_good.exists(key) && board.slot_good[key] == board.slot_dumps[key])
+                good++;
+        end
+        if (status[0] || late != 0)
+            good = 0;
+        if (good != board.plans.size())
+            fail($sformatf("%0d of %0d channels delivered every dump", good, board.plans.size()));
+        $display("FIGURE realtime_channels %0d", good);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // test=reset_core: rst_n alone in mid-traffic
+    // ------------------------------------------------------------------------
+
+    task automatic test_reset_core();
+        int          runs[$];
+        int          missing[SLICES];
+        real         cut_ns;
+        logic [31:0] value;
+        logic [31:0] expected_ctrl;
+        bit          slverr;
+        bit          first_slverr;
+        bit          during_slverr;
+        real         start_ns;
+        real         end_ns;
+
+        runs = '{0, 1, 25, 52};
+        board.plan_runs(runs, 1, 3);
+        for (int i = 0; i < board.plans.size(); i++)
+            if (board.plans[i].slot % 64 == 25) begin
+                board.plans.delete(i);
+                i--;
+            end
+        for (int s = 0; s < SLICES; s++)
+            for (int l = 0; l < LANES; l++)
+                board.plan_channel(s, 64 * l + 25, 0, l, board.random_frequency(), 30'(board.random32()), board.random_offset(),
+                             2, board.random_below(6));
+        write_plans();
+        write_ctrl(board.ctrl_word(1'b1, 53));
+        start_samples(-1);
+
+        // Reset while run 25 of segment 1 is dumping
+        wait_after_segment(1, 72 * 25 + 40 + board.random_below(30));
+        side_done = 1'b0;
+        fork
+            begin
+                apb_transfer(1'b0, ADDR_SEGMENT, 32'd0, value, during_slverr, start_ns, end_ns);
+                if (!during_slverr)
+                    fail("APB transfer in progress when rst_n fell completed without PSLVERR");
+                side_done = 1'b1;
+            end
+        join_none
+        @(posedge apb_pclk);
+        @(posedge apb_pclk);
+        #3.1;
+        cut_ns       = $realtime;
+        rst_n        = 1'b0;
+        core_discard = 1'b1;
+
+        board.build_schedule(board.complete_ns.size() - 1);
+        board.run_model(cut_ns);
+        board.check_packets(1'b0, missing);
+        board.plans.delete();
+        board.clear_era();
+        wait (side_done);
+
+        // Transfers while the core is in reset
+        apb_read(ADDR_CTRL, value, slverr);
+        if (!slverr || value != 32'd0)
+            fail($sformatf("APB read in core reset: PSLVERR %0d PRDATA 0x%08h", slverr, value));
+        apb_write(ADDR_CTRL, board.ctrl_word(1'b1, 9), slverr);
+        if (!slverr)
+            fail("APB write in core reset completed without PSLVERR");
+        apb_write(ADDR_DATA_LO, 32'hdead_beef, slverr);
+        if (!slverr)
+            fail("APB write in core reset completed without PSLVERR");
+
+        // Samples stop before the release, so that segment 0 is known
+        wait_until_ns(cut_ns + 280.0);
+        fe_drive = 1'b0;
+        repeat (3) @(posedge fe_clk);
+        wait_until_ns(cut_ns + 300.0);
+        @(posedge apb_pclk);
+        #2.0;
+        rst_n = 1'b1;
+        apb_transfer(1'b1, ADDR_CTRL, board.ctrl_word(1'b0, 20), value, first_slverr, start_ns, end_ns, 1'b1);
+        if (!first_slverr) begin
+            board.ctrl_value.push_back(board.ctrl_word(1'b0, 20));
+            board.ctrl_start_ns.push_back(start_ns);
+            board.ctrl_end_ns.push_back(end_ns);
+        end
+        expected_ctrl = first_slverr ? CTRL_RESET : board.ctrl_word(1'b0, 20);
+        for (int attempt = 0; attempt < 20; attempt++) begin
+            apb_read(ADDR_CTRL, value, slverr);
+            if (!slverr)
+                break;
+            if ($realtime > cut_ns + 300.0 + 9 * APB_PERIOD_NS)
+                fail("APB transfer PSLVERR more than 8 cycles after rst_n rose");
+        end
+        if (slverr || value != expected_ctrl)
+            fail($sformatf("CTRL after core reset 0x%08h, expected 0x%08h", value, expected_ctrl));
+        check_read(ADDR_STATUS, 32'd0);
+        check_read(ADDR_SEGMENT, 32'd0);
+        check_read(ADDR_DROPS, 32'd0);
+        check_read(ADDR_DATA_LO, 32'd0);
+
+        // The old slots are disabled, so whole-word writes are accepted again
+        wait_cycles(200);
+        core_discard = 1'b0;
+        runs = '{0, 25};
+        board.plan_runs(runs, 1, 2);
+        write_plans();
+        write_ctrl(board.ctrl_word(1'b1, 53));
+        start_samples(3);
+        finish_era(3, 4500);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // test=reset_fe: fe_rst_n alone in mid-traffic
+    // ------------------------------------------------------------------------
+
+    task automatic test_reset_fe();
+        int          runs[$];
+        logic [31:0] value;
+        bit          slverr;
+
+        runs = '{0, 1, 25, 52};
+        board.plan_runs(runs, 1, 4);
+        write_plans();
+        write_ctrl(board.ctrl_word(1'b1, 53));
+        start_samples(5);
+
+        // Mid-way through segment 2, while segment 1 is replayed
+        while (board.kept.size() < 2 * SEGMENT_SAMPLES + 480 + board.random_below(64))
+            @(posedge fe_clk);
+        #3.3;
+        fe_rst_n = 1'b0;
+        apb_read(ADDR_CTRL, value, slverr);
+        if (slverr || value != board.ctrl_word(1'b1, 53))
+            fail($sformatf("APB read during fe reset: PSLVERR %0d value 0x%08h", slverr, value));
+        #300.0;
+        fe_rst_n = 1'b1;
+        if (!board.gap_expected)
+            fail("bench: the front-end reset met no partial segment");
+
+        finish_era(5);
+        check_status(32'h2);
+        write_ok(ADDR_STATUS, 32'h2);
+        check_status(32'h0);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // test=reset_apb: apb_presetn alone in mid-traffic
+    // ------------------------------------------------------------------------
+
+    task automatic test_reset_apb();
+        int          runs[$];
+        logic [31:0] value;
+        bit          slverr;
+        real         start_ns;
+        real         end_ns;
+
+        runs = '{0, 1, 25, 52};
+        board.plan_runs(runs, 1, 3);
+        write_plans();
+        write_ctrl(board.ctrl_word(1'b1, 53));
+        start_samples(4);
+
+        wait_after_segment(1, 1000);
+        side_done = 1'b0;
+        fork
+            begin
+                apb_transfer(1'b1, ADDR_DATA_LO, 32'ha5a5_0001, value, slverr, start_ns, end_ns);
+                side_done = 1'b1;
+            end
+        join_none
+        @(posedge apb_pclk);
+        @(posedge apb_pclk);
+        #4.0;
+        apb_abandon = 1'b1;
+        apb_presetn = 1'b0;
+        wait (side_done);
+
+        // A transfer attempted in reset must not complete
+        @(posedge apb_pclk);
+        apb_psel    <= 1'b1;
+        apb_penable <= 1'b0;
+        apb_pwrite  <= 1'b1;
+        apb_paddr   <= ADDR_CTRL;
+        apb_pwdata  <= board.ctrl_word(1'b1, 7);
+        @(posedge apb_pclk);
+        apb_penable <= 1'b1;
+        repeat (8) begin
+            @(posedge apb_pclk);
+            if (apb_pready || apb_pslverr || apb_prdata != 32'd0)
+                fail("APB outputs not 0 while apb_presetn is low");
+        end
+        apb_psel    <= 1'b0;
+        apb_penable <= 1'b0;
+        #200.0;
+        apb_abandon = 1'b0;
+        @(posedge apb_pclk);
+        #3.0;
+        apb_presetn = 1'b1;
+        apb_transfer(1'b0, ADDR_CTRL, 32'd0, value, slverr, start_ns, end_ns, 1'b1);
+        if (slverr || value != board.ctrl_word(1'b1, 53))
+            fail($sformatf("first APB read after apb reset: PSLVERR %0d value 0x%08h", slverr, value));
+        apb_read(ADDR_DATA_LO, value, slverr);
+        if (slverr || (value != board.data_lo_shadow && value != 32'ha5a5_0001))
+            fail($sformatf("ST_DATA_LO after apb reset 0x%08h", value));
+        board.data_lo_shadow = value;
+
+        // The host keeps working: a frequency write to a tracking channel
+        wait_after_segment(2, 300);
+        for (int s = 0; s < SLICES; s++)
+            state_write(s, 52, KIND_FREQUENCY, board.frequency_data(board.random_frequency()));
+        finish_era(4);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // test=field_writes: frequency and rate updates on tracking channels
+    // ------------------------------------------------------------------------
+
+    task automatic test_field_writes();
+        int          runs[4];
+        int          run_count;
+        logic [14:0] offset;
+        int          kind;
+
+        // Register map
+        check_read(12'h01c, 32'd0);
+        check_read(12'h100, 32'd0);
+        check_read(12'hffc, 32'd0);
+        write_ok(12'h020, 32'hffff_ffff);
+        check_read(12'h020, 32'd0);
+        write_ok(ADDR_DATA_LO, 32'h1234_5678);
+        write_ok(ADDR_DATA_HI, 32'h9abc_def0);
+        check_read(ADDR_DATA_LO, 32'h1234_5678);
+        check_read(ADDR_DATA_HI, 32'h9abc_def0);
+        board.data_lo_shadow = 32'h1234_5678;
+        board.data_hi_shadow = 32'h9abc_def0;
+        write_ctrl(32'hffff_c0fe | board.ctrl_word(1'b0, 53));
+        check_read(ADDR_CTRL, CTRL_RESET);
+        write_ok(ADDR_STATUS, 32'hffff_ffff);
+        check_read(ADDR_STATUS, 32'd0);
+        write_ok(ADDR_SEGMENT, 32'h0000_1234);
+        check_read(ADDR_SEGMENT, 32'd0);
+        write_ok(ADDR_DROPS, 32'hffff_ffff);
+        check_read(ADDR_DROPS, 32'd0);
+        kind = 6 + board.random_below(10);
+        state_write(1, 77, kind, 64'hffff_ffff_ffff_ffff);
+        check_read(ADDR_CMD, {16'd0, 4'(kind), 2'd0, 2'd1, 8'd77});
+
+        // Offsets near both ends of the range on lanes 0 to 2
+        runs = '{2, 10, 30, 45};
+        foreach (runs[i])
+            for (int s = 0; s < SLICES; s++)
+                for (int l = 0; l < LANES; l++) begin
+                    case (l)
+                        0:       offset = 15'sd16383;
+                        1:       offset = -15'sd16384;
+                        2:       offset = 15'sd16380 - 15'(board.random_below(8));
+                        default: offset = board.random_offset();
+                    endcase
+                    run_count = 3 + (s + l + i) % 3;
+                    board.plan_channel(s, 64 * l + runs[i], board.mixed_type(s + l + i), board.random_below(4),
+                                 board.random_frequency(), 30'(board.random32()), offset, run_count, board.random_below(BLOCKS));
+                end
+        write_plans();
+
+        // Refused writes to enabled slots
+        state_write(0, 2, KIND_NCO, 64'd0);
+        state_write(1, 10, KIND_CODE, 64'd0);
+        state_write(2, 30, KIND_CLEAR, 64'd0);
+
+        write_ctrl(board.ctrl_word(1'b1, 53));
+        start_samples(6);
+
+        // Segment 0: frequency of run 45 before its run, offset of run 2 after it
+        wait_after_segment(0, 72 * 20);
+        for (int s = 0; s < SLICES; s++)
+            for (int l = 0; l < LANES; l++)
+                state_write(s, 64 * l + 45, KIND_FREQUENCY, board.frequency_data(board.random_frequency()));
+        for (int s = 0; s < SLICES; s++)
+            for (int l = 0; l < LANES; l++)
+                state_write(s, 64 * l + 2, KIND_OFFSET,
+                            board.offset_data(l == 1 ? 15'sd16383 : l == 0 ? -15'sd16384 : board.random_offset()));
+
+        // Segment 1: frequency of run 10, offsets of run 30 at the ends of the range
+        wait_after_segment(1, 72 * 32);
+        for (int s = 0; s < SLICES; s++)
+            for (int l = 0; l < LANES; l++) begin
+                state_write(s, 64 * l + 10, KIND_FREQUENCY, board.frequency_data(board.random_frequency()));
+                state_write(s, 64 * l + 30, KIND_OFFSET,
+                            board.offset_data(l[0] ? -15'sd16384 + 15'(board.random_below(4)) : 15'sd16383 - 15'(board.random_below(4))));
+            end
+
+        // Segment 2: run 45 of two slices stops for one segment
+        wait_after_segment(2, 1000);
+        state_write(0, 45, KIND_ENABLE, 64'd0);
+        state_write(1, 64 + 45, KIND_ENABLE, 64'd0);
+        state_write(0, 45, KIND_CODE, 64'd0);
+        state_write(0, 45, KIND_CODE, board.plans[3 * 16].code);
+        wait_after_segment(3, 1000);
+        state_write(0, 45, KIND_ENABLE, MASK_ENABLE);
+        state_write(1, 64 + 45, KIND_ENABLE, MASK_ENABLE);
+
+        finish_era(6);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // test=run_count: run 0 of every segment, with changes of RUNS
+    // ------------------------------------------------------------------------
+
+    task automatic test_run_count();
+        int runs[$];
+
+        runs = '{0};
+        board.plan_runs(runs, 1, 8);
+        runs = '{1, 39, 40, 52};
+        board.plan_runs(runs, 2, 4);
+        write_plans();
+        write_ctrl(board.ctrl_word(1'b1, 53));
+        start_samples(8);
+
+        wait_after_segment(2, 1500);
+        write_ctrl(board.ctrl_word(1'b1, 40));
+        wait_after_segment(5, 1500);
+        write_ctrl(board.ctrl_word(1'b1, 53));
+        finish_era(8);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // test=backpressure: axis_tready low across segment boundaries
+    // ------------------------------------------------------------------------
+
+    task automatic test_backpressure();
+        int          missing[SLICES];
+        int          flagged[SLICES];
+        int          late;
+        real         release_ns;
+
+        for (int r = 44; r <= 52; r++)
+            for (int s = 0; s < SLICES; s++)
+                for (int l = 0; l < LANES; l++)
+                    board.plan_channel(s, 64 * l + r, board.mixed_type(r + l), board.random_below(4), board.random_frequency(),
+                                 30'(board.random32()), board.random_offset(), l < 2 ? 2 : l + 2, board.random_below(BLOCKS));
+        write_plans();
+        write_ctrl(board.ctrl_word(1'b1, 53));
+        ready_percent = 80;
+        start_samples(7);
+
+        // Across the boundary of segments 1 and 2: the FIFOs fill
+        wait_after_segment(1, 72 * 44);
+        ready_hold = 1'b1;
+        wait_after_segment(2, 72 * 5);
+        ready_hold = 1'b0;
+
+        // Across two boundaries: the dumps of segment 3 become too old
+        wait_after_segment(3, 72 * 44);
+        ready_hold = 1'b1;
+        wait_after_segment(5, 72 * 10);
+        ready_hold = 1'b0;
+        release_ns = $realtime;
+
+        wait_segments(7);
+        wait_cycles(5000);
+        board.build_schedule(6);
+        board.run_model(1.0e12);
+        board.check_packets(1'b1, missing);
+        check_drops_register(missing);
+        write_ok(ADDR_DROPS, 32'd0);
+        check_read(ADDR_DROPS, 32'd0);
+
+        late = 0;
+        for (int s = 0; s < SLICES; s++)
+            flagged[s] = 0;
+        foreach (board.received[p]) begin
+            if (board.received[p].bits[32])
+                flagged[board.received[p].bits[9:8]]++;
+            if (board.received[p].bits[31:16] == 16'd3 && board.received[p].time_ns > release_ns)
+                late++;
+        end
+        if (late > SLICES + 1)
+            fail($sformatf("%0d packets of segment 3 were sent after segment 5 started", late));
+        for (int s = 0; s < SLICES; s++) begin
+            if (missing[s] == 0)
+                fail($sformatf("bench: slice %0d dropped nothing", s));
+            if (flagged[s] == 0)
+                fail($sformatf("slice %0d: no packet flags its drops", s));
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // test=dump_burst: epochs in block 63 of one run and block 0 of the next
+    // ------------------------------------------------------------------------
+
+    task automatic test_dump_burst();
+        int pairs[3];
+
+        pairs = '{10, 30, 50};
+        foreach (pairs[i])
+            for (int s = 0; s < SLICES; s++)
+                for (int l = 0; l < LANES; l++) begin
+                    board.plan_channel(s, 64 * l + pairs[i], board.mixed_type(s + l + i), board.random_below(4),
+                                 board.random_frequency(), 30'(board.random32()), board.random_offset(), 1, 63, 1'b1);
+                    board.plan_channel(s, 64 * l + pairs[i] + 1, board.mixed_type(s + l + i + 1), board.random_below(4),
+                                 board.random_frequency(), 30'(board.random32()), board.random_offset(), 1, 0, 1'b1);
+                end
+        for (int s = 0; s < SLICES; s++)
+            for (int l = 0; l < LANES; l++) begin
+                board.plan_channel(s, 64 * l + 52, board.mixed_type(s + l), board.random_below(4), board.random_frequency(),
+                             30'(board.random32()), board.random_offset(), 1, 63, 1'b1);
+                board.plan_channel(s, 64 * l, board.mixed_type(s + l + 2), board.random_below(4), board.random_frequency(),
+                             30'(board.random32()), board.random_offset(), 2, 0, 1'b1);
+            end
+        write_plans();
+        write_ctrl(board.ctrl_word(1'b1, 53));
+        start_samples(3);
+        finish_era(3, 4500);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // test=short_segments: one and two runs for each segment
+    // ------------------------------------------------------------------------
+
+    task automatic test_short_segments();
+        int runs[$];
+
+        runs = '{0};
+        board.plan_runs(runs, 2, 6);
+        runs = '{1};
+        board.plan_runs(runs, 1, 3);
+        write_plans();
+        write_ctrl(board.ctrl_word(1'b1, 1));
+        start_samples(8);
+
+        wait_after_segment(1, 1500);
+        state_write(0, 0, KIND_FREQUENCY, board.frequency_data(board.random_frequency()));
+        state_write(2, 64, KIND_OFFSET, board.offset_data(board.random_offset()));
+        wait_after_segment(3, 1500);
+        write_ctrl(board.ctrl_word(1'b1, 2));
+        wait_after_segment(5, 1500);
+        state_write(1, 1, KIND_FREQUENCY, board.frequency_data(board.random_frequency()));
+        finish_era(8, 2000);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // test=overrun: 64 runs for each segment until the ring overruns
+    // ------------------------------------------------------------------------
+
+    task automatic test_overrun();
+        logic [31:0] status;
+        logic [31:0] segment_count;
+        bit          slverr;
+        int          abandoned;
+        int          done_runs;
+        int          segment;
+        int          run;
+        int          missing[SLICES];
+        replay_t     entry;
+        int          lanes[5];
+
+        // Sentinels: every fourth run on five lanes, whose first epochs fall
+        // in processed runs 9 to 13. Together they show which runs were made
+        // in the segments around the overrun.
+        lanes = '{0, 3, 6, 9, 12};
+        for (int r = 0; r < 64; r += 4)
+            foreach (lanes[i])
+                board.plan_channel(lanes[i] / LANES, 64 * (lanes[i] % LANES) + r, board.mixed_type(r / 4 + i),
+                             board.random_below(4), board.random_frequency(), 30'(board.random32()), board.random_offset(), 9 + i,
+                             board.random_below(BLOCKS));
+        write_plans();
+        write_ctrl(board.ctrl_word(1'b1, 64));
+        ready_percent = 60;
+        start_samples(-1);
+
+        status = 32'd0;
+        while (!status[0]) begin
+            wait_cycles(400);
+            apb_read(ADDR_STATUS, status, slverr);
+            if (board.complete_ns.size() > 16) begin
+                fail("no ring overrun after 16 segments at 64 runs");
+                return;
+            end
+        end
+        apb_read(ADDR_SEGMENT, segment_count, slverr);
+        abandoned = int'(segment_count) - 4;
+        $display("overrun seen at segment count %0d", segment_count);
+        if (abandoned < 8 || abandoned > 12) begin
+            fail($sformatf("overrun abandoned segment %0d, expected about 10", abandoned));
+            return;
+        end
+        // One run for the segments after the new one, so that the replay
+        // catches up and the run ends sooner. The wait keeps the write clear
+        // of the first block of the new segment, which takes RUNS.
+        fe_stop_count = int'(segment_count) + 1;
+        wait_cycles(300);
+        write_ctrl(board.ctrl_word(1'b1, 1));
+        write_ok(ADDR_STATUS, 32'h1);
+        check_status(32'h0);
+        wait_segments(fe_stop_count);
+        wait_cycles(64 * RUN_CYCLES + 1500);
+
+        // The runs made of the abandoned segment, from the sentinels
+        done_runs = 0;
+        foreach (board.received[p]) begin
+            segment = int'(board.received[p].bits[31:16]);
+            run     = int'(board.received[p].bits[7:0]) % 64;
+            if (segment == abandoned && run + 1 > done_runs)
+                done_runs = run + 1;
+        end
+        $display("segment %0d abandoned after %0d runs", abandoned, done_runs);
+
+        board.schedule.delete();
+        for (int k = 0; k < board.complete_ns.size(); k++) begin
+            if (k == abandoned + 1 || k == abandoned + 2)
+                continue;
+            entry.segment      = k;
+            entry.runs         = (k > abandoned + 3) ? 1 : 64;
+            entry.runs_done    = (k == abandoned) ? done_runs : (k > abandoned + 3) ? 1 : 64;
+            entry.start_min_ns = board.complete_ns[k];
+            entry.start_max_ns = board.complete_ns[k] + 1.0e6;
+            board.schedule.push_back(entry);
+        end
+        board.run_model(1.0e12);
+        board.check_packets(1'b0, missing);
+        check_drops_register(missing);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // test=hold_write: writes to prefetched and running slots at one run
+    // ------------------------------------------------------------------------
+
+    task automatic test_hold_write();
+        logic [63:0] held_nco[SLICES];
+        int          waiting[SLICES];
+
+        for (int s = 0; s < SLICES; s++)
+            for (int l = 0; l < LANES; l++) begin
+                board.plan_channel(s, 64 * l, board.mixed_type(s + l), board.random_below(4), board.random_frequency(),
+                             30'(board.random32()), board.random_offset(), l == 3 ? 2 : 3 + (s + l) % 3,
+                             board.random_below(BLOCKS));
+                if (l == 3) begin
+                    waiting[s] = board.plans.size() - 1;
+                    held_nco[s] = board.plans[waiting[s]].nco;
+                    board.plans[waiting[s]].nco[63] = 1'b0;
+                end
+            end
+        write_plans();
+        write_ctrl(board.ctrl_word(1'b1, 1));
+        start_samples(6);
+
+        // Engine stopped between runs, every lane's slot 0 prefetched
+        wait_after_segment(1, 700);
+        write_ctrl(board.ctrl_word(1'b0, 1));
+        for (int s = 0; s < SLICES; s++) begin
+            state_write(s, 0, KIND_FREQUENCY, board.frequency_data(board.random_frequency()));
+            state_write(s, 64, KIND_OFFSET, board.offset_data(board.random_offset()));
+            state_write(s, 192, KIND_NCO, held_nco[s]);
+        end
+        write_ctrl(board.ctrl_word(1'b1, 1));
+        if ($realtime > board.complete_ns[1] + board.cycles_ns(3400))
+            fail("bench: the stop lasted into the next segment");
+
+        // Engine running: the writes meet the run of slot 0 or its write-back
+        wait_after_segment(3, board.START_LATE_CYCLES + 10);
+        for (int s = 0; s < SLICES; s++)
+            state_write(s, 0, KIND_FREQUENCY, board.frequency_data(board.random_frequency()));
+        wait_after_segment(4, board.START_LATE_CYCLES + 10);
+        for (int s = 0; s < SLICES; s++)
+            state_write(s, 128, KIND_OFFSET, board.offset_data(board.random_offset()));
+        finish_era(6, 2000);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // test=vectors: the cases of the reference model
+    // ------------------------------------------------------------------------
+
+    task automatic test_vectors();
+        logic [63:0]  setup[768];
+        logic [63:0]  beats[3072];
+        logic [15:0]  samples_file[16384];
+        int           file;
+        int           channels;
+        int           sample_count;
+        int           packet_count;
+        int           found;
+        logic [191:0] bits;
+        bit           seen[];
+
+        file = $fopen("tests/cases/scenario.count", "r");
+        if (file == 0) begin
+            fail("vectors: tests/cases/scenario.count not found");
+            return;
+        end
+        if ($fscanf(file, "%d %d %d", channels, sample_count, packet_count) != 3)
+            fail("vectors: scenario.count unreadable");
+        $fclose(file);
+        if (channels > 256 || sample_count > 16384 || packet_count > 1024) begin
+            fail("vectors: scenario larger than the bench holds");
+            return;
+        end
+        $readmemh("tests/cases/scenario_setup.memh", setup, 0, 3 * channels - 1);
+        $readmemh("tests/cases/scenario_samples.memh", samples_file, 0, sample_count - 1);
+        $readmemh("tests/cases/scenario_packets.memh", beats, 0, 3 * packet_count - 1);
+        sample_source = new[sample_count];
+        foreach (sample_source[i])
+            sample_source[i] = samples_file[i];
+        source_index = 0;
+
+        for (int c = 0; c < channels; c++) begin
+            plan_t plan;
+            plan.slice       = int'(setup[3 * c][9:8]);
+            plan.slot        = int'(setup[3 * c][7:0]);
+            plan.code        = setup[3 * c + 1];
+            plan.nco         = setup[3 * c + 2];
+            board.plans.push_back(plan);
+        end
+        write_plans();
+        write_ctrl(board.ctrl_word(1'b1, 53));
+        start_samples(sample_count / SEGMENT_SAMPLES);
+        finish_era(sample_count / SEGMENT_SAMPLES, 4500);
+
+        // Both the design's packets and this model's dumps equal the file's
+        seen = new[packet_count];
+        foreach (seen[i])
+            seen[i] = 1'b0;
+        if (board.expected.size() != packet_count)
+            fail($sformatf("vectors: model gives %0d dumps, the file %0d", board.expected.size(), packet_count));
+        foreach (board.expected[i]) begin
+            bits  = packet_bits(board.expected[i], 1'b0);
+            found = 0;
+            for (int p = 0; p < packet_count; p++)
+                if ({beats[3 * p + 2], beats[3 * p + 1], beats[3 * p]} == bits) begin
+                    found = 1;
+                    seen[p] = 1'b1;
+                end
+            if (!found)
+                fail($sformatf("vectors: dump of slice %0d slot %0d segment %0d block %0d not in the file",
+                               board.expected[i].slice, board.expected[i].slot, board.expected[i].segment, board.expected[i].block));
+        end
+        for (int p = 0; p < packet_count; p++) begin
+            found = 0;
+            foreach (board.received[q])
+                if (board.received[q].bits == {beats[3 * p + 2], beats[3 * p + 1], beats[3 * p]})
+                    found = 1;
+            if (!found)
+                fail($sformatf("vectors: packet %0d of the file not received", p));
+        end
+    endtask
+
+    initial begin
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        board.random_state = 32'(seed) * 32'h2545_f491;
+        board.build_sequences();
+        $display("test %s seed %0d", test_name, seed);
+        power_up();
+        case (test_name)
+            "workload":       test_workload();
+            "reset_core":     test_reset_core();
+            "reset_fe":       test_reset_fe();
+            "reset_apb":      test_reset_apb();
+            "field_writes":   test_field_writes();
+            "run_count":      test_run_count();
+            "backpressure":   test_backpressure();
+            "dump_burst":     test_dump_burst();
+            "short_segments": test_short_segments();
+            "overrun":        test_overrun();
+            "hold_write":     test_hold_write();
+            "vectors":        test_vectors();
+            default:          fail($sformatf("unknown test %s", test_name));
+        endcase
+        finish_run();
+    end
+
+endmodule

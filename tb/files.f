@@ -1,0 +1,3 @@
++define+FUNCTIONAL
+tb/corr_tb_pkg.sv
+tb/corr_top_tb.sv
