@@ -717,12 +717,15 @@ ports                           clock         input delay  output delay  mode
 ``fe_valid``, ``fe_data``       fe_clk        10 ns        none          func
 ``apb_*``                       apb_pclk      10 ns        10 ns         func
 ``axis_*``                      clk           3.2 ns       3.2 ns        func
-``scan_in``, ``scan_out``       every clock   10 ns        10 ns         shift
+``scan_*``                      clk           0.645 ns     0.645 ns      func
+every port                      its clock     16 ns        16 ns         shift
 ==============================  ============  ===========  ============  ======
 
-The reset pins are asynchronous in ``func`` mode, each bounded by a maximum
-delay of one period of its domain to its synchronizer. In ``shift`` mode they
-reach the flops directly and are timed as inputs of 10 ns. ``scan_en`` and
+The scan pins are held or unused in ``func`` mode and get a tenth of the
+period. In ``shift`` mode every port gets 40% of the 40 ns period. The reset
+pins are asynchronous in ``func`` mode, each bounded by a maximum delay of one
+period of its domain to its synchronizer. In ``shift`` mode they reach the
+flops directly and are timed as inputs like the other ports. ``scan_en`` and
 ``scan_mode`` are constant in each mode.
 
 The AXI4-Stream outputs have 3.2 ns of a 6.45 ns period outside the

@@ -23,12 +23,11 @@ sdc  = ["constraints/corr_slice.shift.sdc"]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# Registered on both sides, 40% of the period each way (specification,
-# section 12). Driver and load are those of a spine register and 100 um of
+# Registered on both sides, 40% of the period each way in both modes
+# (specification, section 11). Driver and load are those of a spine register and 100 um of
 # wire in the top.
 [[timing.port]]
 name      = "*"
-modes     = ["func"]
 input_ns  = [0.0, 2.58]
 output_ns = [0.0, 2.58]
 driver    = "sg13g2_buf_2"

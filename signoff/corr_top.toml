@@ -24,8 +24,23 @@ sdc  = ["constraints/corr_top.shift.sdc"]
 # ----------------------------------------------------------------------------
 # Ports
 # ----------------------------------------------------------------------------
+# Scan pins in functional mode are held or unused, and get a tenth of the
+# period (specification, section 14).
+[[timing.port]]
+name      = ["scan_en", "scan_mode", "scan_in", "scan_out"]
+modes     = ["func"]
+input_ns  = [0.0, 0.645]
+output_ns = [0.0, 0.645]
+
+# Every port in shift mode, 40% of the 40 ns shift period
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
 # A neighbouring block's input and about 300 um of wire (specification,
-# section 12).
+# section 13).
 [[timing.port]]
 name    = "*"
 driver  = "sg13g2_buf_4"
