@@ -1,0 +1,170 @@
+# ----------------------------------------------------------------------------
+# Makefile  Synthesis and layout of the slice and the subsystem
+# ----------------------------------------------------------------------------
+
+NUM_THREADS ?= 4
+BUILD       := build
+FLOW_HOME   ?= /opt/orfs/flow
+PDK_ROOT    ?= /opt/pdk
+OPENROAD    ?= openroad
+PYTHON_EXE  ?= python3
+export FLOW_HOME PDK_ROOT
+
+include tools/tools.mk
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+SLICE     := $(BUILD)/corr_slice
+TOP       := $(BUILD)/corr_top
+
+.PHONY: all synth floorplan place groute images FORCE
+all: place slice-groute images
+
+# ----------------------------------------------------------------------------
+# Stages redone by content
+# ----------------------------------------------------------------------------
+# A stage's .inputs file holds the hashes of all that it reads. It is
+# rewritten only when they change, so a stage reruns on new content and
+# never on a new date alone.
+# $(call stage_inputs,LEVEL,STAGE,FILES)
+define stage_inputs
+$(BUILD)/$(1)/$(2).inputs: $(3) FORCE
+	@mkdir -p $$(@D)/logs
+	@{ echo "$(TOOL_VERSIONS) threads=$(NUM_THREADS)"; sha256sum $(3); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+COMMON_INPUTS = flow/load.tcl flow/settings/kit.tcl flow/settings/$(1).tcl constraints/$(1).func.sdc
+
+# ----------------------------------------------------------------------------
+# A level's flow
+# ----------------------------------------------------------------------------
+# $(call level_flow,LEVEL,BLOCK_VIEWS)
+define level_flow
+$(call stage_inputs,$(1),1_synth,$(RTL_FILES) tools/synth.tcl $(call COMMON_INPUTS,$(1)) $(2))
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.inputs
+	$$(call synthesize,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,$(BUILD)/$(1)/logs/1_synth.log)
+
+$(call stage_inputs,$(1),2_floorplan,$(BUILD)/$(1)/1_synth.v flow/2_floorplan.tcl flow/floorplan/$(1).tcl $(call COMMON_INPUTS,$(1)) $(2))
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.inputs
+	$$(call layout_stage,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,flow/2_floorplan.tcl,$(BUILD)/$(1)/logs/2_floorplan.log)
+
+$(call stage_inputs,$(1),2_scan,$(BUILD)/$(1)/2_floorplan.odb flow/2_scan.tcl $(call COMMON_INPUTS,$(1)) $(2))
+$(BUILD)/$(1)/2_scan.odb: $(BUILD)/$(1)/2_scan.inputs
+	$$(call layout_stage,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,flow/2_scan.tcl,$(BUILD)/$(1)/logs/2_scan.log)
+
+$(call stage_inputs,$(1),3_pdn,$(BUILD)/$(1)/2_scan.odb flow/3_pdn.tcl $(call COMMON_INPUTS,$(1)) $(2))
+$(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/3_pdn.inputs
+	$$(call layout_stage,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,flow/3_pdn.tcl,$(BUILD)/$(1)/logs/3_pdn.log)
+
+$(call stage_inputs,$(1),4_place,$(BUILD)/$(1)/3_pdn.odb flow/4_place.tcl flow/scan_stitch.tcl flow/reports.tcl $(call COMMON_INPUTS,$(1)) $(2))
+$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.inputs
+	$$(call layout_stage,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,flow/4_place.tcl,$(BUILD)/$(1)/logs/4_place.log)
+
+$(call stage_inputs,$(1),5_groute,$(BUILD)/$(1)/4_place.odb flow/5_groute.tcl flow/reports.tcl $(call COMMON_INPUTS,$(1)) $(2))
+$(BUILD)/$(1)/5_groute.odb: $(BUILD)/$(1)/5_groute.inputs
+	$$(call layout_stage,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,flow/5_groute.tcl,$(BUILD)/$(1)/logs/5_groute.log)
+
+# Pictures of the placed and routed stages
+$(BUILD)/$(1)/images/%.png: $(BUILD)/$(1)/%.odb flow/image.tcl
+	@mkdir -p $$(@D)
+	QT_QPA_PLATFORM=offscreen DESIGN=$(1) RESULTS=$(BUILD)/$(1) IMAGE_DEF=$(BUILD)/$(1)/$$*.def IMAGE_PNG=$$@ \
+	    $(OPENROAD) -no_init -no_splash -exit flow/image.tcl > $(BUILD)/$(1)/logs/image_$$*.log 2>&1
+endef
+
+$(eval $(call level_flow,corr_slice,))
+$(eval $(call level_flow,corr_top,$(SLICE)/views/corr_slice.lef $(SLICE)/views/corr_slice_slow.lib))
+
+# ----------------------------------------------------------------------------
+# Slice views for the subsystem
+# ----------------------------------------------------------------------------
+# The abstract and the timing views come from the placed slice, each in a
+# session of its own.
+SLICE_VIEWS := $(SLICE)/views/corr_slice.lef $(foreach corner,slow typ fast,$(SLICE)/views/corr_slice_$(corner).lib)
+$(eval $(call stage_inputs,corr_slice,views,$(SLICE)/4_place.odb flow/abstract.tcl flow/timing_view.tcl $(call COMMON_INPUTS,corr_slice)))
+$(SLICE_VIEWS) &: $(SLICE)/views.inputs
+	VIEW_STAGE=4_place $(call layout_stage,corr_slice,$(SLICE),constraints/corr_slice.func.sdc,flow/abstract.tcl,$(SLICE)/logs/abstract.log)
+	for corner in slow typ fast; do \
+	    VIEW_STAGE=4_place VIEW_CORNER=$$corner $(call layout_stage,corr_slice,$(SLICE),constraints/corr_slice.func.sdc,flow/timing_view.tcl,$(SLICE)/logs/timing_view_$$corner.log) || exit 1; \
+	done
+
+# Congestion map of the slice's global route
+$(SLICE)/images/5_groute_congestion.png: $(SLICE)/5_groute.odb flow/congestion_image.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/congestion_image.py "$(shell DESIGN=corr_slice tclsh flow/lef_list.tcl)" \
+	    $(SLICE)/5_groute.def $(SLICE)/reports/5_groute.congestion.rpt $@
+
+# ----------------------------------------------------------------------------
+# Targets by level and stage
+# ----------------------------------------------------------------------------
+STAGES := synth floorplan scan pdn place groute
+STAGE_FILE_synth     := 1_synth.v
+STAGE_FILE_floorplan := 2_floorplan.odb
+STAGE_FILE_scan      := 2_scan.odb
+STAGE_FILE_pdn       := 3_pdn.odb
+STAGE_FILE_place     := 4_place.odb
+STAGE_FILE_groute    := 5_groute.odb
+
+$(foreach stage,$(STAGES),$(eval .PHONY: slice-$(stage) top-$(stage)))
+$(foreach stage,$(STAGES),$(eval slice-$(stage): $(SLICE)/$(STAGE_FILE_$(stage))))
+$(foreach stage,$(STAGES),$(eval top-$(stage): $(TOP)/$(STAGE_FILE_$(stage))))
+
+.PHONY: slice-views slice-images top-images
+slice-views: $(SLICE_VIEWS)
+slice-images: $(SLICE)/images/4_place.png $(SLICE)/images/5_groute_congestion.png
+top-images: $(TOP)/images/4_place.png
+
+synth:     slice-synth top-synth
+floorplan: slice-floorplan top-floorplan
+place:     slice-place top-place
+groute:    slice-groute
+images:    slice-images top-images
+
+.PHONY: clean-slice clean-top
+clean-slice:
+	rm -rf $(SLICE)
+clean-top:
+	rm -rf $(TOP)
+
+# ----------------------------------------------------------------------------
+# Reference model
+# ----------------------------------------------------------------------------
+MODEL_CASES := lane_vectors.memh lane_vectors.count scenario_setup.memh \
+               scenario_samples.memh scenario_packets.memh scenario.count
+
+.PHONY: model
+model:
+	python3 model/selftest.py
+	python3 model/gen_cases.py --out $(BUILD)/model/cases
+	for f in $(MODEL_CASES); do cmp tests/cases/$$f $(BUILD)/model/cases/$$f || exit 1; done
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Each partial run gets a folder of its own, because a run empties it first.
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff-fast signoff-mutants signoff-early
+signoff-fast:
+	$(SIGNOFF) run signoff/corr_slice.toml --only lock,design,bench --out $(BUILD)/signoff/slice_fast -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/corr_top.toml --only lock,design,bench --out $(BUILD)/signoff/top_fast -j $(SIGNOFF_JOBS)
+
+signoff-mutants:
+	$(SIGNOFF) run signoff/corr_slice.toml --only mutants,coverage --out $(BUILD)/signoff/slice_mutants -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/corr_top.toml --only mutants,coverage --out $(BUILD)/signoff/top_mutants -j $(SIGNOFF_JOBS)
+
+signoff-early: $(SLICE)/4_place.def $(TOP)/4_place.def
+	$(SIGNOFF) run signoff/corr_slice.toml --early $(SLICE)/4_place.def --out $(BUILD)/signoff/corr_slice.early -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/corr_top.toml --early $(TOP)/4_place.def --out $(BUILD)/signoff/corr_top.early -j $(SIGNOFF_JOBS)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+.PHONY: ci
+ci: model signoff-fast signoff-mutants place slice-groute signoff-early \
+    check-floorplan-slice check-floorplan-top
+
+include checks/checks.mk
+include tools/scan.mk
+include tools/sim.mk
+include tools/unit.mk

@@ -1,0 +1,97 @@
+# ----------------------------------------------------------------------------
+# load.tcl  Settings, libraries and constraints for every stage
+# ----------------------------------------------------------------------------
+
+set design  $::env(DESIGN)
+set results $::env(RESULTS)
+source flow/settings/kit.tcl
+source flow/settings/$design.tcl
+
+if {[info exists ::env(NUM_THREADS)]} {
+    set thread_count $::env(NUM_THREADS)
+}
+set_thread_count $thread_count
+
+# ----------------------------------------------------------------------------
+# Opening and saving a stage
+# ----------------------------------------------------------------------------
+# A stage opens the netlist or the database of the stage before it, with one
+# corner's timing and the functional constraints. Scan pins are left free,
+# so that shift paths are timed and repaired as well.
+proc open_stage {input} {
+    global tech_lef cell_lef sram_lefs block_lefs block_libs
+    global design corner rc_script layout_dont_use
+
+    if {[file extension $input] eq ".v"} {
+        read_lef $tech_lef
+        read_lef $cell_lef
+        foreach lef [concat $sram_lefs $block_lefs] {
+            read_lef $lef
+        }
+    }
+    foreach lib [concat [corner_libs $corner] $block_libs] {
+        read_liberty $lib
+    }
+    if {[file extension $input] eq ".v"} {
+        read_verilog $input
+        link_design $design
+    } else {
+        read_db $input
+    }
+
+    set ::scan_pins_free 1
+    read_sdc $::env(SDC)
+    source $rc_script
+    set_dont_use $layout_dont_use
+}
+
+proc save_stage {name} {
+    write_db  $::results/$name.odb
+    write_def $::results/$name.def
+}
+
+# ----------------------------------------------------------------------------
+# Tracks
+# ----------------------------------------------------------------------------
+proc make_kit_tracks {} {
+    foreach {layer pitches} $::track_pitches {
+        lassign $pitches x_offset x_pitch y_offset y_pitch
+        make_tracks $layer -x_offset $x_offset -x_pitch $x_pitch -y_offset $y_offset -y_pitch $y_pitch
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Queries
+# ----------------------------------------------------------------------------
+proc block {} {
+    return [ord::get_db_block]
+}
+
+proc microns {value} {
+    return [expr {double($value) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {value} {
+    return [expr {round($value * [[block] getDbUnitsPerMicron])}]
+}
+
+# Block instances whose name matches a pattern, in name order
+proc find_macros {pattern} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc standard_cell_area {} {
+    set area 0.0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    return $area
+}

@@ -1,0 +1,129 @@
+# ----------------------------------------------------------------------------
+# corr_slice.tcl  Slice layout settings by stage
+# ----------------------------------------------------------------------------
+
+set design          corr_slice
+set thread_count    4
+
+# ----------------------------------------------------------------------------
+# Blocks and synthesis
+# ----------------------------------------------------------------------------
+# The slice holds no hardened block.
+set block_lefs       {}
+set block_libs       {}
+set synth_blackboxes {}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Memories by role: instance pattern, stack, position from the south edge.
+set memories {
+    nco    {*u_nco*    west 0}
+    code   {*u_code*   west 1}
+    acc_e  {*u_acc_e*  east 0}
+    acc_p  {*u_acc_p*  east 1}
+    acc_l  {*u_acc_l*  east 2}
+}
+
+# Space above each memory, from the south: register channels over nco and
+# acc_e, the channel that opens acc_p to the lanes.
+set memory_channels {
+    west {50.0}
+    east {50.0 40.0}
+}
+set memory_corridor  140.0
+set macro_halo       4.0
+set memory_facing    MX
+
+# Cell density allowed in the corridor (0 keeps global placement out) and in
+# the channels between memories (0 sets no limit), in percent
+set corridor_density 0
+set channel_density  0
+
+# Height of the register strip above a memory that has no channel over it
+set register_strip   30.0
+
+# The outline is sized from the netlist's cell area at this utilization of
+# the core less memories and halos; slice_height pins it once it is frozen.
+# The margins are a whole number of sites and rows.
+set target_utilization 0.63
+set core_margin        {2.40 3.78}
+set slice_height       {}
+
+# Pins on the north edge, grouped by interface from west to east. The clock
+# sits at the centre of the edge.
+set pin_layers_upright {Metal2 Metal4}
+set pin_layers_across  {Metal3}
+set pin_groups {
+    state   {st_req st_addr* st_data* st_ack st_rej}
+    block   {blk_valid blk_tag* blk_data*}
+    test    {rst_n scan_en scan_mode scan_in* scan_out*}
+    result  {res_valid res_ready res_drop res_data*}
+}
+set pin_spans {
+    state   {0.04 0.24}
+    block   {0.25 0.46 0.54 0.75}
+    test    {0.47 0.53}
+    result  {0.76 0.96}
+}
+set clock_pin        clk
+set clock_pin_layer  Metal4
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# Rails on Metal1 and straps on TopMetal1, which are the slice's supply pins.
+# Metal5 straps cross the memories' upright Metal4 supply pins; a pitch of
+# 30 um meets every pin band of 38.8 um and leaves most of Metal5 for the
+# wires that run over the memories.
+set rail_width       0.44
+set grid_pins        TopMetal1
+set core_straps {
+    TopMetal1 {width 3.20 pitch 45.60 offset 10.00}
+}
+set core_connects {
+    {Metal1 TopMetal1}
+}
+set macro_grids {
+    memories {
+        cells    {RM_IHPSG13_1P_.*}
+        straps   {Metal5 {width 2.00 pitch 30.00 offset 4.00}}
+        connects {{Metal4 Metal5} {Metal5 TopMetal1}}
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density       0.70
+set place_repair_timing 1
+
+# Four chains from scan_in to scan_out, in columns of 40 um. No chain ends on
+# the first stage of a synchronizer.
+set scan_chains      4
+set scan_domains     {clk}
+set scan_head        {port scan_in}
+set scan_tail        {port scan_out}
+set scan_sync_first  {*meta*}
+set scan_column      40.0
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+set signal_layers    Metal2-Metal5
+set clock_layers     Metal2-Metal5
+
+# Capacity held back on each layer; the router plans on what is left. The
+# corridor carries the memories' wires upright on Metal2 and Metal4 with no
+# cell pins beside them, so Metal2 is not derated further than Metal3.
+set layer_adjustments {
+    Metal2 0.30
+    Metal3 0.30
+    Metal4 0.15
+    Metal5 0.15
+}
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+set image_resolution 2.0

@@ -1,0 +1,118 @@
+# ----------------------------------------------------------------------------
+# corr_top.tcl  Subsystem layout settings by stage
+# ----------------------------------------------------------------------------
+
+set design          corr_top
+set thread_count    4
+
+# ----------------------------------------------------------------------------
+# Blocks and synthesis
+# ----------------------------------------------------------------------------
+# The slice is a hard macro, from the abstract and the slow timing view of the
+# placed slice.
+set block_lefs       {build/corr_slice/views/corr_slice.lef}
+set block_libs       {build/corr_slice/views/corr_slice_slow.lib}
+set synth_blackboxes {corr_slice}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Slices by column and row about the spine. The upper row is mirrored so that
+# its bus pins face the spine.
+set slice_places {
+    u_slice0 {0 0 R0}
+    u_slice1 {1 0 R0}
+    u_slice2 {0 1 MX}
+    u_slice3 {1 1 MX}
+}
+set left_corridor    80.0
+set slice_channel    30.0
+set right_margin     20.0
+set edge_margin      20.0
+set spine_height     350.0
+set core_margin      {2.40 3.78}
+set macro_halo       4.0
+
+# Ring memories as a 2x2 block at the spine's centre: the lower pair faces
+# down (R0) to the lower slices, the upper pair faces up (MX).
+set ring_pattern     {*u_ring*}
+set ring_gap         {11.0 10.0}
+
+# Pins. The sample port is on the left edge at the spine, the core clock on
+# the left edge at the lower-left corner, and APB, results, scan and the
+# core reset on the bottom edge below the left corridor (spans in um).
+set pin_layers_upright {Metal2 Metal4}
+set pin_layers_across  {Metal3 Metal5}
+set clock_pin          clk
+set clock_pin_layer    Metal3
+set clock_pin_height   10.0
+set sample_pins        {fe_clk fe_rst_n fe_valid fe_data*}
+set bottom_pins {
+    apb     {2.0 37.0}  {apb_pclk apb_presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_prdata* apb_pready apb_pslverr}
+    results {37.0 68.0} {axis_tvalid axis_tready axis_tlast axis_tdata*}
+    test    {68.0 78.0} {rst_n scan_en scan_mode scan_in* scan_out*}
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# TopMetal2 straps over the whole subsystem feed the slices' TopMetal1 pins
+# through a macro grid. The spine and the corridors have their own rails and
+# TopMetal1 straps, and Metal5 straps over the ring memories.
+set rail_width       0.44
+set grid_pins        TopMetal2
+set core_straps {
+    TopMetal1 {width 3.20 pitch 45.60 offset 10.00}
+    TopMetal2 {width 4.00 pitch 60.00 offset 10.00}
+}
+set core_connects {
+    {Metal1 TopMetal1}
+    {TopMetal1 TopMetal2}
+}
+set macro_grids {
+    slices {
+        cells    {corr_slice}
+        straps   {}
+        connects {{TopMetal1 TopMetal2}}
+    }
+    ring {
+        cells    {RM_IHPSG13_1P_.*}
+        straps   {Metal5 {width 2.00 pitch 30.00 offset 4.00}}
+        connects {{Metal4 Metal5} {Metal5 TopMetal1}}
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density       0.60
+set place_repair_timing 1
+
+# Four chains from scan_in through the top's own flops, domain by domain,
+# into u_slice0; the slices follow through the RTL's lockup latches.
+set scan_chains      4
+set scan_domains     {fe_clk apb_pclk clk}
+set scan_head        {port scan_in}
+set scan_tail        {pin u_slice0 scan_in}
+set scan_sync_first  {*meta*}
+set scan_column      40.0
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+set signal_layers    Metal2-TopMetal1
+set clock_layers     Metal2-TopMetal1
+
+# Capacity held back on each layer; the router plans on what is left.
+set layer_adjustments {
+    Metal2    0.30
+    Metal3    0.30
+    Metal4    0.15
+    Metal5    0.15
+    TopMetal1 0.15
+}
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+set image_resolution 2.0

@@ -1,0 +1,102 @@
+# ----------------------------------------------------------------------------
+# kit.tcl  IHP SG13G2 libraries, cells and layers
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+# The kit's views as the flow's IHP platform carries them, which are also
+# the ones that sign-off reads the layout with.
+set kit_views     $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+set tech_lef      $kit_views/lef/sg13g2_tech.lef
+set cell_lef      $kit_views/lef/sg13g2_stdcell.lef
+
+set sram_macros {
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_256x48_c2_bm_bist
+}
+set sram_lefs     [lmap macro $sram_macros { string cat $kit_views/lef/$macro.lef }]
+
+# Liberty by corner: the cells' and the memories' file names end so. The flow
+# times the slow corner; the other two serve the block's timing views.
+set corner        slow
+set corner_names {
+    slow {1p08V_125C 1p08V_125C}
+    typ  {1p20V_25C  1p20V_25C}
+    fast {1p32V_m40C 1p32V_m55C}
+}
+proc corner_libs {corner} {
+    lassign [dict get $::corner_names $corner] cells memories
+    set libs [list $::kit_views/lib/sg13g2_stdcell_${corner}_$cells.lib]
+    foreach macro $::sram_macros {
+        lappend libs $::kit_views/lib/${macro}_${corner}_$memories.lib
+    }
+    return $libs
+}
+
+# Wire values of the platform
+set rc_script     $kit_views/setRC.tcl
+
+# ----------------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------------
+# Latches, clock gates and delay cells are taken only where the RTL or the
+# flow places them. Tri-state and bus-hold cells are never wanted, and the
+# double-output dfrbp_2 and sdfbbp_1 have no use in this design.
+set dont_use_cells {
+    sg13g2_lgcp_1
+    sg13g2_slgcp_1
+    sg13g2_sighold
+    sg13g2_dfrbp_2
+    sg13g2_sdfbbp_1
+    sg13g2_sdfrbp_*
+    sg13g2_sdfrbpq_*
+    sg13g2_dlhq_1
+    sg13g2_dlhr_1
+    sg13g2_dlhrq_1
+    sg13g2_dllr_1
+    sg13g2_dllrq_1
+    sg13g2_ebufn_*
+    sg13g2_einvn_*
+}
+
+# Layout repairs may still size and buffer with every logic cell.
+set layout_dont_use {
+    sg13g2_lgcp_1
+    sg13g2_sighold
+    sg13g2_dfrbp_2
+    sg13g2_sdfbbp_1
+    sg13g2_ebufn_*
+    sg13g2_einvn_*
+}
+
+set tie_high      {sg13g2_tiehi L_HI}
+set tie_low       {sg13g2_tielo L_LO}
+
+# Scan twins of the flip-flops, and the lockup latch
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+}
+set lockup_cell   sg13g2_dllrq_1
+
+# ----------------------------------------------------------------------------
+# Rows and tracks
+# ----------------------------------------------------------------------------
+set site          CoreSite
+set site_width    0.48
+set row_height    3.78
+
+# The LEF's own pitches miss the cells' grid, so Metal1 to Metal5 get
+# a pitch of 0.48 um in x and 0.42 um in y.
+set track_pitches {
+    Metal1    {0.00 0.48 0.00 0.42}
+    Metal2    {0.00 0.48 0.00 0.42}
+    Metal3    {0.00 0.48 0.00 0.42}
+    Metal4    {0.00 0.48 0.00 0.42}
+    Metal5    {0.00 0.48 0.00 0.42}
+    TopMetal1 {1.64 2.28 1.64 2.28}
+    TopMetal2 {2.00 4.00 2.00 4.00}
+}
