@@ -1,0 +1,99 @@
+# ----------------------------------------------------------------------------
+# checks.mk  Floorplan, scan and shift checks of the placed levels
+# ----------------------------------------------------------------------------
+
+CHECKS     := $(BUILD)/checks
+CHECK_TOOL  = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit
+
+.PHONY: check-floorplan-slice check-floorplan-top check-floorplan-faults
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+# $(call floorplan_check,LEVEL,DEF,LOG)
+floorplan_check = DESIGN=$(1) PLACED_DEF=$(2) $(CHECK_TOOL) checks/floorplan_targets.tcl > $(3) 2>&1; \
+    status=$$?; grep -E '^(PASS|FAIL) |^(utilization|scan chains) of ' $(3); \
+    grep -q '^floorplan targets of .*: all passed' $(3) && [ $$status -eq 0 ]
+
+check-floorplan-slice:
+	@mkdir -p $(CHECKS)/corr_slice
+	@$(call floorplan_check,corr_slice,$(SLICE)/4_place.def,$(CHECKS)/corr_slice/floorplan.log)
+
+check-floorplan-top:
+	@mkdir -p $(CHECKS)/corr_top
+	@if [ ! -f $(TOP)/4_place.def ]; then echo "FAIL floorplan: corr_top not built ($(TOP)/4_place.def)"; exit 1; fi
+	@$(call floorplan_check,corr_top,$(TOP)/4_place.def,$(CHECKS)/corr_top/floorplan.log)
+
+# ----------------------------------------------------------------------------
+# Damaged copies
+# ----------------------------------------------------------------------------
+# Each case and the item that must fail on it
+FLOORPLAN_FAULTS := \
+    bad_sram_rotated:macro_orientation \
+    bad_pin_south:pin_sides \
+    bad_cell_in_halo:keep_outs \
+    bad_chain_cut:scan_chains \
+    bad_chain_enable:scan_enable
+
+$(CHECKS)/faults/%.def: tests/cases/%.tcl checks/damage.tcl checks/scan_trace.tcl $(SLICE)/4_place.def
+	@mkdir -p $(@D)
+	@DESIGN=corr_slice PLACED_DEF=$(SLICE)/4_place.def FAULT_CASE=$< DAMAGED_DEF=$@ \
+	    $(CHECK_TOOL) checks/damage.tcl > $(@D)/$*.damage.log 2>&1 || { tail -5 $(@D)/$*.damage.log; false; }
+
+# A case is caught when the expected item fails with a line that the intact
+# level does not print, so that a standing failure cannot count as a catch.
+check-floorplan-faults: $(foreach fault,$(FLOORPLAN_FAULTS),$(CHECKS)/faults/$(word 1,$(subst :, ,$(fault))).def)
+	@intact=$(CHECKS)/faults/intact.floorplan.log; \
+	DESIGN=corr_slice PLACED_DEF=$(SLICE)/4_place.def $(CHECK_TOOL) checks/floorplan_targets.tcl > $$intact 2>&1; \
+	grep '^FAIL ' $$intact > $(CHECKS)/faults/intact.failures; \
+	status=0; \
+	for fault in $(FLOORPLAN_FAULTS); do \
+	    case=$${fault%%:*}; item=$${fault#*:}; log=$(CHECKS)/faults/$$case.floorplan.log; \
+	    DESIGN=corr_slice PLACED_DEF=$(CHECKS)/faults/$$case.def $(CHECK_TOOL) checks/floorplan_targets.tcl > $$log 2>&1; \
+	    result=$$?; \
+	    caught=$$(grep "^FAIL $$item: " $$log | grep -vxF -f $(CHECKS)/faults/intact.failures | head -n 1); \
+	    if [ $$result -ne 0 ] && [ -n "$$caught" ]; then \
+	        echo "caught $$case: $$caught"; \
+	    else \
+	        echo "MISSED $$case: no new FAIL $$item (exit $$result)"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Shift simulation inputs
+# ----------------------------------------------------------------------------
+# The stitched netlist, the chain lengths counted on it, and cell models
+# generated from the slow Liberty of the kit.
+SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SHIFT_MODELS   := $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+                  $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+                  $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CELL_LIBERTY    = $(shell DESIGN=corr_slice tclsh checks/liberty_path.tcl)
+
+$(CHECKS)/cells.v: checks/liberty_models.py flow/settings/kit.tcl
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) checks/liberty_models.py $(CELL_LIBERTY) $@
+
+$(CHECKS)/corr_slice/netlist.v $(CHECKS)/corr_slice/chains.f &: $(SLICE)/4_place.def checks/scan_netlist.tcl checks/scan_trace.tcl
+	@mkdir -p $(@D)
+	DESIGN=corr_slice PLACED_DEF=$< SCAN_DIR=$(@D) $(CHECK_TOOL) checks/scan_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	    || { tail -5 $(@D)/netlist.log; false; }
+
+$(CHECKS)/corr_top/netlist.v $(CHECKS)/corr_top/chains.f &: $(TOP)/4_place.def $(CHECKS)/corr_slice/chains.f checks/scan_netlist.tcl checks/scan_trace.tcl
+	@mkdir -p $(@D)
+	DESIGN=corr_top PLACED_DEF=$< SCAN_DIR=$(@D) BLOCK_LENGTHS=$(CHECKS)/corr_slice/chains.f \
+	    $(CHECK_TOOL) checks/scan_netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -5 $(@D)/netlist.log; false; }
+
+# A damaged netlist keeps the intact slice's lengths and connections.
+SHIFT_FAULTS := bad_chain_cut bad_chain_enable
+
+$(CHECKS)/shift_faults/%/netlist.v: $(CHECKS)/faults/%.def $(CHECKS)/corr_slice/chains.f checks/scan_netlist.tcl
+	@mkdir -p $(@D)
+	DESIGN=corr_slice PLACED_DEF=$< SCAN_DIR=$(@D) NETLIST_ONLY=1 $(CHECK_TOOL) checks/scan_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	    || { tail -5 $(@D)/netlist.log; false; }
+	cp $(CHECKS)/corr_slice/chains.f $(CHECKS)/corr_slice/dut.svh $(@D)/
+
+# $(call shift_files,DIR,NETLISTS) writes the simulator's file list
+shift_files = printf '%s\n' +incdir+$(1) $(CHECKS)/cells.v checks/scan_cells.v $(SHIFT_MODELS) $(2) \
+    checks/scan_shift_tb.sv > $(1)/files.f
