@@ -74,11 +74,12 @@ stands in the testbench's output and the run table, not here.
 |     | host write was overwritten.          |          |                                        |                        |
 +-----+--------------------------------------+----------+----------------------------------------+------------------------+
 | R9  | The ceiling on cells was taken as    | serious  | Cells are counted without synthesis    | runs/: cell counts of  |
-|     | twice the estimate, but the size     |          | buffers, and LANES is set nearest the  | the first synthesis    |
-|     | check allows 1.5 times the locked    |          | planned 28,000 on condition that the   |                        |
-|     | figure, which is itself twice the    |          | outline at 63% still fits.             |                        |
-|     | estimate. LANES could have been      |          |                                        |                        |
-|     | chosen by the wrong rule.            |          |                                        |                        |
+|     | twice the estimate, but the size     |          | buffers. The rule (nearest 28,000)     | the first synthesis    |
+|     | check allows 1.5 times the locked    |          | gave 2 lanes, which serve only 424     |                        |
+|     | figure, which is itself twice the    |          | channels, so LANES is 4 for the        |                        |
+|     | estimate. LANES could have been      |          | 848-channel goal, at 43,678 cells and  |                        |
+|     | chosen by the wrong rule.            |          | a taller outline (specification,       |                        |
+|     |                                      |          | section 16).                           |                        |
 +-----+--------------------------------------+----------+----------------------------------------+------------------------+
 | M1  | The period of fe_clk was given as    | minor    | The constraints use 24.43 ns.          | sign-off timing check  |
 |     | 24.438 ns, which the locked limit of |          |                                        | of the constraints     |
