@@ -213,7 +213,9 @@ A write to a slot that is running waits until the slot's write-back is done
 and is then applied before the next run of the slot starts. A slot is running
 from the run start at which a lane loaded it enabled until the lane's
 write-back of all five words is done. Every applied write also updates any
-prefetch buffer that holds the slot.
+prefetch buffer that holds the slot. The write-back covers only the running
+fields (``nco[29:0]``, ``code[48:0]`` and the accumulator words), through the
+SRAM bit mask.
 
 5  Packets
 ==========

@@ -42,8 +42,8 @@ sizing parameter         ``LANES`` of ``corr_slice``, 2 to 4 (section 16)
 The planned size is 28,000 cells for each slice and 22,000 for the top's own
 logic, about 134,000 in all, with 24 SRAMs (4 in the ring, 5 in each slice).
 The requirement's estimate for the subsystem is about 6.2 mm2. The outline
-derived in section 9.1 is about 6.5 mm2, because four slices of about
-1.25 mm2 and the spine that the ring needs do not fit in less.
+derived in section 9.1 is 8.80 mm2, because the slice placed at four lanes
+takes 1.81 mm2 and the spine that the ring needs runs the whole width.
 
 Every port and register is listed in the Correlator engine interface, which
 also states the outcome wherever two requests meet on one resource.
@@ -168,8 +168,10 @@ The channels lose those segments, which the host sees from the segment
 numbers of their dumps.
 
 The replay keeps real time only up to 53 runs for each segment (section 12).
-At 64 runs it falls about 750 cycles behind in every segment, and the first
-overrun comes about 14 segments after the replay starts.
+At 64 runs a segment's replay takes 24 + 64 x 72 = 4,632 cycles, 754 more
+than a segment lasts. The replay of segment 10 is the first to be overrun,
+when the writer starts segment 14, 13 segment periods after segment 0 was
+complete.
 
 3  Lane
 =======
@@ -177,14 +179,20 @@ overrun comes about 14 segments after the replay starts.
 A lane loads the state of its slot at the first block of a run. If the
 enable bit of the loaded ``nco`` word is 0, the lane does nothing in that run.
 It makes no sums, advances no state, makes no dump and writes nothing back.
-Otherwise it processes the 64 blocks as below and then writes back the whole
-``nco`` word (with the advanced carrier phase), the whole ``code`` word (with
-the advanced LFSR state and code phase) and the three accumulator words. The
-accumulators go on from the loaded words, so one epoch spans many runs of
-the slot.
+Otherwise it processes the 64 blocks as below and then writes back the
+running fields through the SRAM bit mask: the carrier phase (``nco[29:0]``),
+the LFSR state and code phase (``code[48:0]``) and the three accumulator
+words. The host's fields (frequency, stream, type, enable and code rate
+offset) are never written by the lane, so a field write that meets a
+write-back is not lost. The accumulators go on from the loaded words, so one
+epoch spans many runs of the slot.
 
-The lane pipeline, from the lane input register to the accumulators, has at
-most 7 stages, so it drains within the idle cycles of a run. The carrier
+The lane pipeline, from the lane input register to the accumulators, has
+three stages. The write-backs come straight from the lane registers on a
+fixed schedule in the idle cycles, lane l in the cycle 68 + l of the run
+(block 0 in cycle 0), so the last one ends a cycle before the next run can
+start after the minimum gap of 8 cycles. A deeper pipeline would need
+buffers for the write-back. The carrier
 phase, the code phase, the LFSR state and the accumulators are one-cycle
 loops, each stepped once a block.
 
@@ -409,7 +417,8 @@ and the other contents of the memories are left as they were.
 
 Each lane has a dump register. Dumps enter the slice's result FIFO of
 2 x ``LANES`` entries of 160 bits, one a cycle, the lowest lane first when
-several lanes dump in one cycle. The lanes never stall. A dump that finds the
+several lanes dump in one cycle. The slice's ``res_data`` port register is
+the head entry and counts among the 2 x ``LANES``. The lanes never stall. A dump that finds the
 FIFO full is discarded, and ``res_drop`` pulses for one cycle.
 
 The top takes dumps from the four slices in round-robin order, in which the
@@ -420,6 +429,12 @@ recently. A dump of age
 2 or more is discarded. Otherwise the top stamps it with the segment number
 recorded for q, adds the slice number and sends it as a packet of three beats.
 The packet is laid out in the Correlator engine interface, section 5.
+
+The top holds at most two dumps of its own, one being sent and one taken
+from a slice. While ``axis_tready`` is low, the top still takes and discards
+every dump of age 2 or more at the head of a slice, and the one that it holds.
+A dump can therefore never wait until its sequence comes round again, however
+long the output stalls.
 
 The top counts every discarded dump of a slice, from ``res_drop`` or from the
 age rule, in that slice's field of ``DROPS``, and sets the drop flag of the
@@ -524,26 +539,31 @@ and SRAMs stand behind wrapper modules.
 9.1  Subsystem
 --------------
 
-The outline is landscape, and is fixed at RTL freeze from the slice outline
-of section 9.2. The slices sit 2x2 about a horizontal spine that holds the
-top's logic and the sample ring, with plain channels of at most 30 um between
-them. The lower slices are placed R0. The upper slices are mirrored about
-the horizontal axis (MX), so that their pin edges face the spine as those of
-the lower slices do. The table below derives the outline.
+The outline is landscape, and is derived from the slice outline of section
+9.2. The slices sit 2x2 about a horizontal spine that holds the top's logic
+and the sample ring, with plain channels of at most 30 um between them. The
+lower slices are placed R0. The upper slices are mirrored about the
+horizontal axis (MX), so that their pin edges face the spine as those of the
+lower slices do. The table below derives the outline from the slice of
+1,525.92 by 1,186.92 um. Each sum is rounded up to a whole number of sites
+(0.48 um) across and rows (3.78 um) up.
 
-==========  ============================================  =========
-direction   parts                                         size
-==========  ============================================  =========
-across      left corridor 80 um, slice 1,520 um,          3,170 um
-            channel 30 um, slice 1,520 um, margin 20 um
-up          margin 20 um, slice 820 um, spine 370 um,     2,050 um
-            slice 820 um, margin 20 um
-area                                                      6.50 mm2
-==========  ============================================  =========
+==========  ==============================================  ===========
+direction   parts                                           size
+==========  ==============================================  ===========
+across      left corridor 80 um, slice 1,525.92 um,          3,181.92 um
+            channel 30 um, slice 1,525.92 um, margin 20 um
+up          margin 20 um, slice 1,186.92 um, spine 350 um,   2,766.96 um
+            slice 1,186.92 um, margin 20 um
+area                                                        8.80 mm2
+==========  ==============================================  ===========
 
-The requirement's 6.2 mm2 cannot be met with this floorplan. Four slices of
-about 1.25 mm2 take 5.0 mm2, and the spine runs the whole width, because the
-ring's 256-bit word must reach both rows of slices from the centre.
+The planned outline was 3,170 by 2,050 um (6.50 mm2), from a planned slice of
+1,520 by 820 um and a spine of 370 um. The slice grew with the cell count of
+section 16 and with the area that scan and repair add, and the spine is the
+350 um that the layout builds. The requirement's 6.2 mm2 cannot be met with
+this floorplan. The spine runs the whole width, because the ring's 256-bit
+word must reach both rows of slices from the centre.
 
 The four ring SRAMs form a 2x2 block at the centre of the spine, about
 1.58 mm wide and 248 um high. The upper pair is placed MX with its pins facing
@@ -576,11 +596,11 @@ the spine.
 ----------
 
 The slice is drawn as it is placed in the lower row, with its pin edge at the
-north, and is about 1.52 by 0.82 mm. All signal pins are on the north edge on
-Metal2 and Metal4, grouped by interface. The block bus lies across the middle,
-with the clock pin at the centre of the edge, the result port at the west end
-and the state-write port at the east end. ``rst_n`` and the scan pins sit
-between the block bus and the state-write port.
+north, and is 1,525.92 by 1,186.92 um. All signal pins are on the north edge
+on Metal2 and Metal4, grouped by interface. The block bus lies across the
+middle, with the clock pin at the centre of the edge, the result port at the
+west end and the state-write port at the east end. ``rst_n`` and the scan
+pins sit between the block bus and the state-write port.
 
 The SRAMs block Metal1 to Metal4 over their whole area, and Metal5 runs
 horizontally, so no wire can cross a strip northwards. The five strips
@@ -590,18 +610,46 @@ north.
 =====  ===============================  =================================================
 stack  strips, from the south edge      channels
 =====  ===============================  =================================================
-west   ``nco``, ``code``                50 um channel above ``nco``
-east   ``acc_e``, ``acc_p``, ``acc_l``  50 um channel above ``acc_e``, 40 um above ``acc_p``
+west   ``nco``, ``code``                70 um channel above ``nco``
+east   ``acc_e``, ``acc_p``, ``acc_l``  70 um channel above ``acc_e``, 56 um above ``acc_p``
 =====  ===============================  =================================================
 
-The 50 um channel above ``nco`` and ``acc_e`` holds their read and write
-registers and reaches the lanes through a 140 um corridor between the stacks.
-The corridor carries about 240 wires on its 580 tracks of Metal2 and Metal4.
-The 40 um channel above ``acc_p`` opens west into the lane region, and
-``code`` and ``acc_l`` face the lanes directly. The width is the two stacks
-and the corridor, 784 + 140 + 596 um. The lanes fill the region between the
-memories and the pin edge, and the height is sized so that this region is
-used at 63%.
+A channel holds only the registers at its SRAM's pins: the address, control
+and write-data registers and the read register. Each SRAM has its own, so
+that exactly one copy of each word runs between a channel and the lane
+region, where the selection of the write data and the prefetch buffers are
+placed. The channels above ``nco`` and ``acc_e`` reach the lanes through a
+140 um corridor between the stacks, and the channel above ``acc_p`` opens
+into the same corridor. Every net that leaves a channel runs along it to the
+corridor on Metal3 and Metal5, which give about 2.0 tracks a micron after
+the global route's derating. A channel is therefore sized for the nets that
+leave it and a fifth more: in run K of the run table 205, 153 and 157 nets
+leave the channels above ``nco``, ``acc_e`` and ``acc_p``, where the planned
+50 and 40 um held 180 and 140 tracks. ``code`` and ``acc_l`` face the lanes
+directly.
+
+The width is the two stacks and the corridor, 784 + 140 + 596 um, rounded to
+1,521.12 um of core. The height is sized so that the standard cells, as
+placed with scan flops and repair, use 63% of the core less the SRAMs and
+their halos. The table below derives it from the cell area placed in run I
+of the run table, whose outline was still sized from the synthesized area.
+
+===========================  ===================  ====================================
+quantity                     figure               derivation
+===========================  ===================  ====================================
+placed cell area             860,287 um2          run I, after scan swap and repair
+SRAMs and halos in the core  422,758 um2          five SRAMs, 4 um halos inside the core
+core height                  1,179.36 um          (860,287 / 0.63 + 422,758) / 1,521.12
+                                                  = 1,175.6 um, up to 312 rows
+die                          1,525.92 x 1,186.92  core and margins of 2.40 um across
+                             um                   and 3.78 um up
+utilization                  62.7%                860,287 / (1,521.12 x 1,179.36
+                                                  - 422,758)
+===========================  ===================  ====================================
+
+The planned slice was about 1.52 by 0.82 mm, sized at 63% from the
+synthesized cell area, which placed at 75.1% once scan and repair had added
+their cells.
 
 10  Power
 =========

@@ -27,6 +27,11 @@ module corr_result #(
 
     logic [SLICES-1:0] valid_seen;
     logic [SLICES-1:0] drop_seen;
+    logic [SLICES-1:0] ready_seen;
+    logic [SLICES-1:0] head_stale;
+    logic              discard_found;
+    logic [1:0]        discard_slice;
+    logic              discard_granted;
     logic [1:0]        priority_slice;
     logic              grant_allowed;
     logic              grant_found;
@@ -55,6 +60,7 @@ module corr_result #(
 
     logic [SLICES-1:0] drop_flag;
     logic [SLICES-1:0] stale_drop;
+    logic [SLICES-1:0] head_drop;
 
     // ------------------------------------------------------------------------
     // Round-robin grant
@@ -64,9 +70,34 @@ module corr_result #(
         if (!rst_n) begin
             valid_seen <= '0;
             drop_seen  <= '0;
+            ready_seen <= '0;
         end else begin
             valid_seen <= res_valid;
             drop_seen  <= res_drop;
+            ready_seen <= res_ready;
+        end
+    end
+
+    // Stale heads
+    // A dump that waits in a slice while the output stalls for four segments
+    // would come round to age 0 and be stamped four segments late. So a head
+    // of age 2 or more is taken and dropped at once, stall or not. The grant
+    // waits for two quiet cycles, by which the slice shows its next head.
+    always_comb begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+            head_stale[slice] = valid_seen[slice] & res_valid[slice]
+                              & (2'(seq - res_data[slice][159:158]) >= 2'd2);
+        end
+    end
+
+    always_comb begin
+        discard_found = 1'b0;
+        discard_slice = '0;
+        for (int slice = SLICES - 1; slice >= 0; slice--) begin
+            if (head_stale[slice]) begin
+                discard_found = 1'b1;
+                discard_slice = 2'(slice);
+            end
         end
     end
 
@@ -89,11 +120,16 @@ module corr_result #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            res_ready      <= '0;
-            priority_slice <= '0;
+            res_ready       <= '0;
+            priority_slice  <= '0;
+            discard_granted <= 1'b0;
         end else begin
-            res_ready <= '0;
-            if (grant_allowed && grant_found) begin
+            res_ready       <= '0;
+            discard_granted <= 1'b0;
+            if (res_ready == '0 && ready_seen == '0 && discard_found) begin
+                res_ready[discard_slice] <= 1'b1;
+                discard_granted          <= 1'b1;
+            end else if (grant_allowed && grant_found) begin
                 res_ready[grant_slice] <= 1'b1;
                 priority_slice         <= grant_slice + 2'd1;
             end
@@ -104,7 +140,8 @@ module corr_result #(
     // Dump taken
     // ------------------------------------------------------------------------
 
-    assign take_capture = |(res_ready & res_valid);
+    assign take_capture = |(res_ready & res_valid) & ~discard_granted;
+    assign head_drop    = (res_ready & res_valid) & {SLICES{discard_granted}};
 
     always_comb begin
         take_input = '0;
@@ -189,7 +226,7 @@ module corr_result #(
         logic [1:0] events;
         logic [8:0] sum;
 
-        assign events = {1'b0, drop_seen[slice]} + {1'b0, stale_drop[slice]};
+        assign events = {1'b0, drop_seen[slice]} + {1'b0, stale_drop[slice]} + {1'b0, head_drop[slice]};
         assign sum    = {1'b0, drops_clear ? 8'd0 : drop_count[slice]} + {7'd0, events};
 
         always_ff @(posedge clk or negedge rst_n) begin
