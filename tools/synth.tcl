@@ -60,7 +60,8 @@ if {[llength $clock_gates]} {
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-synthesize -effort medium
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort medium -stages $results/1_synth.stages
 
 report_results               > $results/1_synth.results.rpt
 report_cell_usage            > $results/1_synth.cells.rpt
