@@ -56,11 +56,11 @@ $(call stage_inputs,$(1),3_pdn,$(BUILD)/$(1)/2_scan.odb flow/3_pdn.tcl $(call CO
 $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/3_pdn.inputs
 	$$(call layout_stage,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,flow/3_pdn.tcl,$(BUILD)/$(1)/logs/3_pdn.log)
 
-$(call stage_inputs,$(1),4_place,$(BUILD)/$(1)/3_pdn.odb flow/4_place.tcl flow/scan_stitch.tcl flow/reports.tcl $(call COMMON_INPUTS,$(1)) $(2))
+$(call stage_inputs,$(1),4_place,$(BUILD)/$(1)/3_pdn.odb flow/4_place.tcl flow/scan_stitch.tcl flow/scan_tree.tcl flow/memory_cells.tcl flow/reports.tcl $(call COMMON_INPUTS,$(1)) $(2))
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.inputs
 	$$(call layout_stage,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,flow/4_place.tcl,$(BUILD)/$(1)/logs/4_place.log)
 
-$(call stage_inputs,$(1),5_groute,$(BUILD)/$(1)/4_place.odb flow/5_groute.tcl flow/reports.tcl $(call COMMON_INPUTS,$(1)) $(2))
+$(call stage_inputs,$(1),5_groute,$(BUILD)/$(1)/4_place.odb flow/5_groute.tcl flow/scan_tree.tcl flow/memory_cells.tcl flow/reports.tcl $(call COMMON_INPUTS,$(1)) $(2))
 $(BUILD)/$(1)/5_groute.odb: $(BUILD)/$(1)/5_groute.inputs
 	$$(call layout_stage,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,flow/5_groute.tcl,$(BUILD)/$(1)/logs/5_groute.log)
 
@@ -87,11 +87,20 @@ $(SLICE_VIEWS) &: $(SLICE)/views.inputs
 	    VIEW_STAGE=4_place VIEW_CORNER=$$corner $(call layout_stage,corr_slice,$(SLICE),constraints/corr_slice.func.sdc,flow/timing_view.tcl,$(SLICE)/logs/timing_view_$$corner.log) || exit 1; \
 	done
 
-# Congestion map of the slice's global route
+# Congestion map of the slice's global route, whole and over the memory basin
 $(SLICE)/images/5_groute_congestion.png: $(SLICE)/5_groute.odb flow/congestion_image.py
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) flow/congestion_image.py "$(shell DESIGN=corr_slice tclsh flow/lef_list.tcl)" \
 	    $(SLICE)/5_groute.def $(SLICE)/reports/5_groute.congestion.rpt $@
+
+$(SLICE)/images/5_groute_basin.png: $(SLICE)/5_groute.odb flow/congestion_image.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/congestion_image.py "$(shell DESIGN=corr_slice tclsh flow/lef_list.tcl)" \
+	    $(SLICE)/5_groute.def $(SLICE)/reports/5_groute.congestion.rpt $@ "0 0 1530 620"
+
+# Nets that leave the memory channels, by the registers at their ends
+$(SLICE)/reports/5_groute.channel_nets.rpt: $(SLICE)/5_groute.odb flow/channel_nets.tcl
+	CHANNEL_STAGE=5_groute $(call layout_stage,corr_slice,$(SLICE),constraints/corr_slice.func.sdc,flow/channel_nets.tcl,$(SLICE)/logs/channel_nets.log)
 
 # ----------------------------------------------------------------------------
 # Targets by level and stage
@@ -108,10 +117,11 @@ $(foreach stage,$(STAGES),$(eval .PHONY: slice-$(stage) top-$(stage)))
 $(foreach stage,$(STAGES),$(eval slice-$(stage): $(SLICE)/$(STAGE_FILE_$(stage))))
 $(foreach stage,$(STAGES),$(eval top-$(stage): $(TOP)/$(STAGE_FILE_$(stage))))
 
-.PHONY: slice-views slice-images top-images
+.PHONY: slice-views slice-images top-images slice-channels
 slice-views: $(SLICE_VIEWS)
-slice-images: $(SLICE)/images/4_place.png $(SLICE)/images/5_groute_congestion.png
+slice-images: $(SLICE)/images/4_place.png $(SLICE)/images/5_groute_congestion.png $(SLICE)/images/5_groute_basin.png
 top-images: $(TOP)/images/4_place.png
+slice-channels: $(SLICE)/reports/5_groute.channel_nets.rpt
 
 synth:     slice-synth top-synth
 floorplan: slice-floorplan top-floorplan
@@ -162,9 +172,10 @@ signoff-early: $(SLICE)/4_place.def $(TOP)/4_place.def
 # ----------------------------------------------------------------------------
 .PHONY: ci
 ci: model signoff-fast signoff-mutants place slice-groute signoff-early \
-    check-floorplan-slice check-floorplan-top
+    eq-slice eq-top eq-faults check-floorplan-slice check-floorplan-top
 
 include checks/checks.mk
 include tools/scan.mk
 include tools/sim.mk
 include tools/unit.mk
+include tools/eq.mk
