@@ -51,6 +51,11 @@ module corr_slice_memory #(
     // ------------------------------------------------------------------------
 
     logic [7:0]  mem_addr;
+    logic [7:0]  nco_addr;
+    logic [7:0]  code_addr;
+    logic [7:0]  acc_e_addr;
+    logic [7:0]  acc_p_addr;
+    logic [7:0]  acc_l_addr;
     logic        nco_enable;
     logic        nco_write;
     logic [1:0]  nco_mask_select;
@@ -59,8 +64,12 @@ module corr_slice_memory #(
     logic        code_write;
     logic [1:0]  code_mask_select;
     logic [63:0] code_wdata;
-    logic        acc_enable;
-    logic        acc_write;
+    logic        acc_e_enable;
+    logic        acc_e_write;
+    logic        acc_p_enable;
+    logic        acc_p_write;
+    logic        acc_l_enable;
+    logic        acc_l_write;
     logic [47:0] acc_e_wdata;
     logic [47:0] acc_p_wdata;
     logic [47:0] acc_l_wdata;
@@ -96,7 +105,7 @@ module corr_slice_memory #(
         .scan_mode (scan_mode),
         .enable    (nco_enable),
         .write     (nco_write),
-        .addr      (mem_addr),
+        .addr      (nco_addr),
         .wdata     (nco_wdata),
         .wmask     (nco_wmask),
         .rdata     (nco_rdata)
@@ -107,7 +116,7 @@ module corr_slice_memory #(
         .scan_mode (scan_mode),
         .enable    (code_enable),
         .write     (code_write),
-        .addr      (mem_addr),
+        .addr      (code_addr),
         .wdata     (code_wdata),
         .wmask     (code_wmask),
         .rdata     (code_rdata)
@@ -116,9 +125,9 @@ module corr_slice_memory #(
     corr_sram_256x48 u_acc_e (
         .clk       (clk),
         .scan_mode (scan_mode),
-        .enable    (acc_enable),
-        .write     (acc_write),
-        .addr      (mem_addr),
+        .enable    (acc_e_enable),
+        .write     (acc_e_write),
+        .addr      (acc_e_addr),
         .wdata     (acc_e_wdata),
         .wmask     ('1),
         .rdata     (acc_e_rdata)
@@ -127,9 +136,9 @@ module corr_slice_memory #(
     corr_sram_256x48 u_acc_p (
         .clk       (clk),
         .scan_mode (scan_mode),
-        .enable    (acc_enable),
-        .write     (acc_write),
-        .addr      (mem_addr),
+        .enable    (acc_p_enable),
+        .write     (acc_p_write),
+        .addr      (acc_p_addr),
         .wdata     (acc_p_wdata),
         .wmask     ('1),
         .rdata     (acc_p_rdata)
@@ -138,9 +147,9 @@ module corr_slice_memory #(
     corr_sram_256x48 u_acc_l (
         .clk       (clk),
         .scan_mode (scan_mode),
-        .enable    (acc_enable),
-        .write     (acc_write),
-        .addr      (mem_addr),
+        .enable    (acc_l_enable),
+        .write     (acc_l_write),
+        .addr      (acc_l_addr),
         .wdata     (acc_l_wdata),
         .wmask     ('1),
         .rdata     (acc_l_rdata)
@@ -350,49 +359,67 @@ module corr_slice_memory #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            op_0        <= OP_NONE;
-            nco_enable  <= 1'b0;
-            nco_write   <= 1'b0;
-            code_enable <= 1'b0;
-            code_write  <= 1'b0;
-            acc_enable  <= 1'b0;
-            acc_write   <= 1'b0;
+            op_0         <= OP_NONE;
+            nco_enable   <= 1'b0;
+            nco_write    <= 1'b0;
+            code_enable  <= 1'b0;
+            code_write   <= 1'b0;
+            acc_e_enable <= 1'b0;
+            acc_p_enable <= 1'b0;
+            acc_l_enable <= 1'b0;
+            acc_e_write  <= 1'b0;
+            acc_p_write  <= 1'b0;
+            acc_l_write  <= 1'b0;
         end else begin
-            op_0        <= OP_NONE;
-            nco_enable  <= 1'b0;
-            nco_write   <= 1'b0;
-            code_enable <= 1'b0;
-            code_write  <= 1'b0;
-            acc_enable  <= 1'b0;
-            acc_write   <= 1'b0;
+            op_0         <= OP_NONE;
+            nco_enable   <= 1'b0;
+            nco_write    <= 1'b0;
+            code_enable  <= 1'b0;
+            code_write   <= 1'b0;
+            acc_e_enable <= 1'b0;
+            acc_p_enable <= 1'b0;
+            acc_l_enable <= 1'b0;
+            acc_e_write  <= 1'b0;
+            acc_p_write  <= 1'b0;
+            acc_l_write  <= 1'b0;
             if (writeback_go) begin
-                op_0        <= OP_WRITE;
-                nco_enable  <= 1'b1;
-                nco_write   <= 1'b1;
-                code_enable <= 1'b1;
-                code_write  <= 1'b1;
-                acc_enable  <= 1'b1;
-                acc_write   <= 1'b1;
+                op_0         <= OP_WRITE;
+                nco_enable   <= 1'b1;
+                nco_write    <= 1'b1;
+                code_enable  <= 1'b1;
+                code_write   <= 1'b1;
+                acc_e_enable <= 1'b1;
+                acc_p_enable <= 1'b1;
+                acc_l_enable <= 1'b1;
+                acc_e_write  <= 1'b1;
+                acc_p_write  <= 1'b1;
+                acc_l_write  <= 1'b1;
             end else if (clear_go) begin
-                op_0        <= OP_WRITE;
-                nco_enable  <= 1'b1;
-                nco_write   <= 1'b1;
+                op_0         <= OP_WRITE;
+                nco_enable   <= 1'b1;
+                nco_write    <= 1'b1;
             end else if (check_go) begin
-                op_0        <= OP_CHECK;
-                nco_enable  <= 1'b1;
+                op_0         <= OP_CHECK;
+                nco_enable   <= 1'b1;
             end else if (host_write_go) begin
-                op_0        <= OP_WRITE;
-                nco_enable  <= st_kind == KIND_NCO || st_kind == KIND_FREQUENCY || st_kind == KIND_ENABLE;
-                nco_write   <= st_kind == KIND_NCO || st_kind == KIND_FREQUENCY || st_kind == KIND_ENABLE;
-                code_enable <= st_kind == KIND_CODE || st_kind == KIND_OFFSET;
-                code_write  <= st_kind == KIND_CODE || st_kind == KIND_OFFSET;
-                acc_enable  <= st_kind == KIND_CLEAR;
-                acc_write   <= st_kind == KIND_CLEAR;
+                op_0         <= OP_WRITE;
+                nco_enable   <= st_kind == KIND_NCO || st_kind == KIND_FREQUENCY || st_kind == KIND_ENABLE;
+                nco_write    <= st_kind == KIND_NCO || st_kind == KIND_FREQUENCY || st_kind == KIND_ENABLE;
+                code_enable  <= st_kind == KIND_CODE || st_kind == KIND_OFFSET;
+                code_write   <= st_kind == KIND_CODE || st_kind == KIND_OFFSET;
+                acc_e_enable <= st_kind == KIND_CLEAR;
+                acc_p_enable <= st_kind == KIND_CLEAR;
+                acc_l_enable <= st_kind == KIND_CLEAR;
+                acc_e_write  <= st_kind == KIND_CLEAR;
+                acc_p_write  <= st_kind == KIND_CLEAR;
+                acc_l_write  <= st_kind == KIND_CLEAR;
             end else if (prefetch_go) begin
-                op_0        <= OP_PREFETCH;
-                nco_enable  <= 1'b1;
-                code_enable <= 1'b1;
-                acc_enable  <= 1'b1;
+                op_0         <= OP_PREFETCH;
+                nco_enable   <= 1'b1;
+                code_enable  <= 1'b1;
+                acc_e_enable <= 1'b1;
+                acc_p_enable <= 1'b1;
+                acc_l_enable <= 1'b1;
             end
         end
     end
@@ -411,31 +438,66 @@ module corr_slice_memory #(
         end
     end
 
+    // Every memory has address and data registers of its own at its pins,
+    // loaded in every cycle, so that only one copy of each word runs between
+    // its channel and the selection in the lane region. The controller and
+    // the prefetch buffers keep copies of their own beside them.
+    logic [63:0] nco_request;
+    logic [63:0] code_request;
+    logic [47:0] acc_e_request;
+    logic [47:0] acc_p_request;
+    logic [47:0] acc_l_request;
+    logic [63:0] nco_forward;
+    logic [63:0] code_forward;
+    logic [47:0] acc_e_forward;
+    logic [47:0] acc_p_forward;
+    logic [47:0] acc_l_forward;
+
+    always_comb begin
+        if (writeback_go) begin
+            nco_request   = lane_nco[64 * writeback_lane +: 64];
+            code_request  = lane_code[64 * writeback_lane +: 64];
+            acc_e_request = lane_acc_e[48 * writeback_lane +: 48];
+            acc_p_request = lane_acc_p[48 * writeback_lane +: 48];
+            acc_l_request = lane_acc_l[48 * writeback_lane +: 48];
+        end else begin
+            nco_request   = clear_go ? '0 : st_data;
+            code_request  = st_data;
+            acc_e_request = '0;
+            acc_p_request = '0;
+            acc_l_request = '0;
+        end
+    end
+
     always_ff @(posedge clk) begin
-        mem_addr <= request_addr;
+        mem_addr      <= request_addr;
+        nco_addr      <= request_addr;
+        code_addr     <= request_addr;
+        acc_e_addr    <= request_addr;
+        acc_p_addr    <= request_addr;
+        acc_l_addr    <= request_addr;
+        nco_wdata     <= nco_request;
+        code_wdata    <= code_request;
+        acc_e_wdata   <= acc_e_request;
+        acc_p_wdata   <= acc_p_request;
+        acc_l_wdata   <= acc_l_request;
+        nco_forward   <= nco_request;
+        code_forward  <= code_request;
+        acc_e_forward <= acc_e_request;
+        acc_p_forward <= acc_p_request;
+        acc_l_forward <= acc_l_request;
     end
 
     always_ff @(posedge clk) begin
         if (writeback_go) begin
             nco_mask_select  <= MASK_STATE;
             code_mask_select <= MASK_STATE;
-            nco_wdata        <= lane_nco[64 * writeback_lane +: 64];
-            code_wdata       <= lane_code[64 * writeback_lane +: 64];
-            acc_e_wdata      <= lane_acc_e[48 * writeback_lane +: 48];
-            acc_p_wdata      <= lane_acc_p[48 * writeback_lane +: 48];
-            acc_l_wdata      <= lane_acc_l[48 * writeback_lane +: 48];
         end else if (clear_go) begin
             nco_mask_select  <= MASK_ENABLE;
-            nco_wdata        <= '0;
         end else if (host_write_go) begin
             nco_mask_select  <= (st_kind == KIND_FREQUENCY) ? MASK_FIELD
                               : (st_kind == KIND_ENABLE)    ? MASK_ENABLE : MASK_ALL;
             code_mask_select <= (st_kind == KIND_OFFSET) ? MASK_FIELD : MASK_ALL;
-            nco_wdata        <= st_data;
-            code_wdata       <= st_data;
-            acc_e_wdata      <= '0;
-            acc_p_wdata      <= '0;
-            acc_l_wdata      <= '0;
         end
     end
 
@@ -603,21 +665,21 @@ module corr_slice_memory #(
             .gclk      (acc_clk)
         );
 
-        always_ff @(posedge phase_clk)     phase      <= forward[0] ? nco_wdata[29:0]   : nco_read[29:0];
-        always_ff @(posedge frequency_clk) frequency  <= forward[1] ? nco_wdata[58:30]  : nco_read[58:30];
-        always_ff @(posedge code_clk)      code_state <= forward[4] ? code_wdata[48:0]  : code_read[48:0];
-        always_ff @(posedge offset_clk)    offset     <= forward[5] ? code_wdata[63:49] : code_read[63:49];
+        always_ff @(posedge phase_clk)     phase      <= forward[0] ? nco_forward[29:0]   : nco_read[29:0];
+        always_ff @(posedge frequency_clk) frequency  <= forward[1] ? nco_forward[58:30]  : nco_read[58:30];
+        always_ff @(posedge code_clk)      code_state <= forward[4] ? code_forward[48:0]  : code_read[48:0];
+        always_ff @(posedge offset_clk)    offset     <= forward[5] ? code_forward[63:49] : code_read[63:49];
 
         always_ff @(posedge acc_clk) begin
-            acc_e <= forward[6] ? acc_e_wdata : acc_e_read;
-            acc_p <= forward[6] ? acc_p_wdata : acc_p_read;
-            acc_l <= forward[6] ? acc_l_wdata : acc_l_read;
+            acc_e <= forward[6] ? acc_e_forward : acc_e_read;
+            acc_p <= forward[6] ? acc_p_forward : acc_p_read;
+            acc_l <= forward[6] ? acc_l_forward : acc_l_read;
         end
 
         // the stream, type and enable bits are too few for a gate
         always_ff @(posedge clk) begin
-            if (group_load[2]) select <= forward[2] ? nco_wdata[62:59] : nco_read[62:59];
-            if (group_load[3]) enable <= forward[3] ? nco_wdata[63]    : nco_read[63];
+            if (group_load[2]) select <= forward[2] ? nco_forward[62:59] : nco_read[62:59];
+            if (group_load[3]) enable <= forward[3] ? nco_forward[63]    : nco_read[63];
         end
 
         assign buffer_enable[l] = enable;
