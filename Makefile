@@ -126,7 +126,7 @@ slice-channels: $(SLICE)/reports/5_groute.channel_nets.rpt
 synth:     slice-synth top-synth
 floorplan: slice-floorplan top-floorplan
 place:     slice-place top-place
-groute:    slice-groute
+groute:    slice-groute top-groute
 images:    slice-images top-images
 
 .PHONY: clean-slice clean-top
@@ -171,8 +171,9 @@ signoff-early: $(SLICE)/4_place.def $(TOP)/4_place.def
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: ci
-ci: model signoff-fast signoff-mutants place slice-groute signoff-early \
-    eq-slice eq-top eq-faults check-floorplan-slice check-floorplan-top
+ci: model signoff-fast signoff-mutants place groute signoff-early \
+    eq-slice eq-top eq-faults check-floorplan-slice check-floorplan-top \
+    check-flow-slice check-flow-top
 
 include checks/checks.mk
 include tools/scan.mk

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# checks.mk  Floorplan, scan and shift checks of the placed levels
+# checks.mk  Floorplan, scan, shift and flow checks of the levels
 # ----------------------------------------------------------------------------
 
 CHECKS     := $(BUILD)/checks
@@ -52,6 +52,54 @@ check-floorplan-faults: $(foreach fault,$(FLOORPLAN_FAULTS),$(CHECKS)/faults/$(w
 	    DESIGN=corr_slice PLACED_DEF=$(CHECKS)/faults/$$case.def $(CHECK_TOOL) checks/floorplan_targets.tcl > $$log 2>&1; \
 	    result=$$?; \
 	    caught=$$(grep "^FAIL $$item: " $$log | grep -vxF -f $(CHECKS)/faults/intact.failures | head -n 1); \
+	    if [ $$result -ne 0 ] && [ -n "$$caught" ]; then \
+	        echo "caught $$case: $$caught"; \
+	    else \
+	        echo "MISSED $$case: no new FAIL $$item (exit $$result)"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Flow gate
+# ----------------------------------------------------------------------------
+# The gate judges a level's last layout stage, and fails on any item that
+# signoff/pending does not list.
+.PHONY: check-flow-slice check-flow-top check-flow-faults
+
+# $(call flow_gate,LEVEL,RESULTS,LOG)
+flow_gate = mkdir -p $(dir $(3)); $(call layout_stage,$(1),$(2),constraints/$(1).func.sdc,checks/flow_gate.tcl,$(3)); \
+    status=$$?; grep -E '^(PASS|FAIL|PENDING) |^gate: ' $(3); [ $$status -eq 0 ]
+
+check-flow-slice:
+	@$(call flow_gate,corr_slice,$(SLICE),$(CHECKS)/corr_slice/flow_gate.log)
+
+check-flow-top:
+	@$(call flow_gate,corr_top,$(TOP),$(CHECKS)/corr_top/flow_gate.log)
+
+# Each case and the item that must fail on it. A case is caught when that
+# item fails with a line that the intact level does not print.
+FLOW_FAULTS := flow_bad_sdc:flow_slice_sdc flow_unconstrained:flow_slice_setup \
+               flow_unplaced_macro:flow_slice_macros
+FLOW_FAULT_DIR := $(CHECKS)/flow_faults
+
+$(FLOW_FAULT_DIR)/flow_unplaced_macro.odb: tests/cases/flow_unplaced_macro.tcl $(SLICE)/4_place.odb
+	@mkdir -p $(@D)
+	@GATE_SOURCE=$(SLICE)/4_place.odb GATE_DB=$@ \
+	    $(call layout_stage,corr_slice,$(SLICE),constraints/corr_slice.func.sdc,$<,$(@D)/flow_unplaced_macro.damage.log)
+
+check-flow-faults: $(FLOW_FAULT_DIR)/flow_unplaced_macro.odb
+	@mkdir -p $(FLOW_FAULT_DIR)
+	@$(call layout_stage,corr_slice,$(SLICE),constraints/corr_slice.func.sdc,checks/flow_gate.tcl,$(FLOW_FAULT_DIR)/intact.log) > /dev/null || true
+	@grep '^FAIL ' $(FLOW_FAULT_DIR)/intact.log > $(FLOW_FAULT_DIR)/intact.failures || true
+	@status=0; \
+	for fault in $(FLOW_FAULTS); do \
+	    case=$${fault%%:*}; item=$${fault#*:}; log=$(FLOW_FAULT_DIR)/$$case.log; \
+	    if [ -f tests/cases/$$case.sdc ]; then variables="GATE_SDC=tests/cases/$$case.sdc"; \
+	    else variables="GATE_DB=$(FLOW_FAULT_DIR)/$$case.odb"; fi; \
+	    ( export $$variables; $(call layout_stage,corr_slice,$(SLICE),constraints/corr_slice.func.sdc,checks/flow_gate.tcl,$$log) ) > /dev/null; \
+	    result=$$?; \
+	    caught=$$(grep "^FAIL $$item: " $$log | grep -vxF -f $(FLOW_FAULT_DIR)/intact.failures | head -n 1); \
 	    if [ $$result -ne 0 ] && [ -n "$$caught" ]; then \
 	        echo "caught $$case: $$caught"; \
 	    else \

@@ -58,7 +58,12 @@ def main():
         view.insert_layer(view.end_layers(), node)
     view.set_config("background-color", "#000000")
     view.set_config("text-visible", "false")
-    view.zoom_fit()
+    # An optional window in um, such as the memory basin
+    if len(sys.argv) > 5:
+        x0, y0, x1, y1 = (float(value) for value in sys.argv[5].split())
+        view.zoom_box(db.DBox(x0, y0, x1, y1))
+    else:
+        view.zoom_fit()
     view.save_image(picture, 1600, 900)
 
 main()

@@ -65,7 +65,7 @@ dict for {role place} $memory {
 }
 
 lassign $core_margin margin_x margin_y
-set cell_area [standard_cell_area]
+set cell_area [expr {$placed_cell_area eq "" ? [standard_cell_area] : $placed_cell_area}]
 if {$slice_height eq ""} {
     set core_height [expr {($cell_area / $target_utilization + $blocked) / $core_width}]
 } else {

@@ -26,10 +26,12 @@ set memories {
 }
 
 # Space above each memory, from the south: register channels over nco and
-# acc_e, the channel that opens acc_p to the lanes.
+# acc_e, the channel that opens acc_p to the lanes. Every net that leaves a
+# channel runs along it to the corridor on Metal3 and Metal5, so the heights
+# follow the overflow that global route left at each mouth.
 set memory_channels {
-    west {50.0}
-    east {50.0 40.0}
+    west {70.0}
+    east {70.0 64.0}
 }
 set memory_corridor  140.0
 set macro_halo       4.0
@@ -43,10 +45,13 @@ set channel_density  0
 # Height of the register strip above a memory that has no channel over it
 set register_strip   30.0
 
-# The outline is sized from the netlist's cell area at this utilization of
-# the core less memories and halos; slice_height pins it once it is frozen.
-# The margins are a whole number of sites and rows.
+# The outline is sized at this utilization of the core less memories and
+# halos. Scan flops and repair add about a fifth to the netlist's cell area,
+# so the area taken is that of a placed run (um2), or the netlist's where it
+# is empty; slice_height pins the outline once it is frozen. The margins are
+# a whole number of sites and rows.
 set target_utilization 0.63
+set placed_cell_area   860287
 set core_margin        {2.40 3.78}
 set slice_height       {}
 
@@ -107,11 +112,21 @@ set scan_tail        {port scan_out}
 set scan_sync_first  {*meta*}
 set scan_column      40.0
 
+# Shift enable tree of buffers: leaves on the scan flops, and the levels above
+# them up to the port, within the fanout limit of 8
+set scan_enable_leaf_buffer  sg13g2_buf_2
+set scan_enable_leaf_fanout  8
+set scan_enable_buffer       sg13g2_buf_8
+set scan_enable_fanout       8
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 set signal_layers    Metal2-Metal5
 set clock_layers     Metal2-Metal5
+
+# Repair on the routed wires, then a new route
+set groute_repair     1
 
 # Capacity held back on each layer; the router plans on what is left. The
 # corridor carries the memories' wires upright on Metal2 and Metal4 with no

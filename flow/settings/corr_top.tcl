@@ -97,11 +97,22 @@ set scan_tail        {pin u_slice0 scan_in}
 set scan_sync_first  {*meta*}
 set scan_column      40.0
 
+# Shift enable tree of buffers: leaves on the scan flops, and the levels above
+# them up to the port, within the fanout limit of 8
+set scan_enable_leaf_buffer  sg13g2_buf_2
+set scan_enable_leaf_fanout  8
+set scan_enable_buffer       sg13g2_buf_8
+set scan_enable_fanout       8
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 set signal_layers    Metal2-TopMetal1
 set clock_layers     Metal2-TopMetal1
+
+# Repair on the routed wires, then a new route. Not at this level while the
+# spine overflows, because the detours there made repair add 41,504 buffers.
+set groute_repair     0
 
 # Capacity held back on each layer; the router plans on what is left.
 set layer_adjustments {
