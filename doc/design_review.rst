@@ -132,7 +132,54 @@ stands in the testbench's output and the run table, not here.
 |     |                                      |          | old.                                   |                        |
 +-----+--------------------------------------+----------+----------------------------------------+------------------------+
 
-2  Points left open
+2  Review of the changes to the plan
+====================================
+
+The implementation changed the plan in seven places: four lanes against the
+plan's sizing rule, the segment sequence, the announce gap, the clearing of
+the enable bits, the masked write-back without retire buffers, the result
+handshake and the overrun. These changes were reviewed in the same way, by
+reading and arithmetic, against the requirements, the plan and the
+specification. The findings are listed below.
+
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| id  | failing case                         | severity | fix or reason for none                 | test or run            |
++=====+======================================+==========+========================================+========================+
+| A1  | The specification gave the planned   | serious  | The outline is derived once, in the    | runs/: slice memory    |
+|     | outline (1.52 x 0.82 mm, 6.5 mm2)    |          | specification's section 9, from the    | channels and outline   |
+|     | beside a statement that it grows,    |          | placed slice.                          |                        |
+|     | while the placed slice was 1.03 mm   |          |                                        |                        |
+|     | tall.                                |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| A2  | The slice was sized at 63% of the    | serious  | The 63% applies to the placed cell     | floorplan check of the |
+|     | synthesized area, and the scan swap  |          | area after scan and repair, and the    | placed slice           |
+|     | and repair took it to 75%.           |          | outline is sized from it.              |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| A3  | The specification described a whole- | serious  | The write-back covers only the running | test=hold_write,       |
+|     | word write-back, which would undo a  |          | fields through the bit mask, as the    | test=field_writes      |
+|     | stop or a frequency write applied at |          | RTL does, and both documents say so.   |                        |
+|     | the run start.                       |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| A4  | A dump waiting in a slice while the  | serious  | The top takes and drops every head of  | none yet: a stall of   |
+|     | output stalled for about 75 us came  |          | age 2 or more at once, stall or not.   | more than four         |
+|     | round to age 0 and was stamped four  |          |                                        | segments is still to   |
+|     | segments late.                       |          |                                        | be added to            |
+|     |                                      |          |                                        | test=backpressure      |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| A5  | A lane of up to 7 stages left too    | minor    | The specification gives the fixed      | every testbench run    |
+|     | few idle cycles for four write-backs |          | write-back schedule and the three      |                        |
+|     | without retire buffers.              |          | stages that it needs.                  |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| A6  | Neither document said how many dumps | minor    | The specification states both.         | test=backpressure      |
+|     | the top holds, nor that the FIFO     |          |                                        |                        |
+|     | depth counts the port register.      |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| A7  | The first overrun at 64 runs was     | minor    | Corrected: segment 10 is overrun when  | test=overrun           |
+|     | given as about 14 segments in, where |          | the writer starts segment 14.          |                        |
+|     | it comes 13 segment periods in.      |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+
+3  Points left open
 ===================
 
 The review also listed points that the plan had not yet settled, which were

@@ -611,28 +611,28 @@ north.
 stack  strips, from the south edge      channels
 =====  ===============================  =================================================
 west   ``nco``, ``code``                70 um channel above ``nco``
-east   ``acc_e``, ``acc_p``, ``acc_l``  70 um channel above ``acc_e``, 56 um above ``acc_p``
+east   ``acc_e``, ``acc_p``, ``acc_l``  70 um channel above ``acc_e``, 64 um above ``acc_p``
 =====  ===============================  =================================================
 
 A channel holds only the registers at its SRAM's pins: the address, control
 and write-data registers and the read register. Each SRAM has its own, so
 that exactly one copy of each word runs between a channel and the lane
 region, where the selection of the write data and the prefetch buffers are
-placed. The channels above ``nco`` and ``acc_e`` reach the lanes through a
+placed. The read registers are fixed in the first rows above their output
+pins. The channels above ``nco`` and ``acc_e`` reach the lanes through a
 140 um corridor between the stacks, and the channel above ``acc_p`` opens
 into the same corridor. Every net that leaves a channel runs along it to the
-corridor on Metal3 and Metal5, which give about 2.0 tracks a micron after
-the global route's derating. A channel is therefore sized for the nets that
-leave it and a fifth more: in run K of the run table 205, 153 and 157 nets
-leave the channels above ``nco``, ``acc_e`` and ``acc_p``, where the planned
-50 and 40 um held 180 and 140 tracks. ``code`` and ``acc_l`` face the lanes
+corridor on Metal3 and Metal5, so the channel heights follow the overflow
+that global route left at each mouth. In run U of the run record "Slice
+memory channels and the slice outline" 211, 153 and 170 nets leave the channels above ``nco``, ``acc_e`` and ``acc_p``, and 564
+nets run through the corridor. ``code`` and ``acc_l`` face the lanes
 directly.
 
 The width is the two stacks and the corridor, 784 + 140 + 596 um, rounded to
 1,521.12 um of core. The height is sized so that the standard cells, as
 placed with scan flops and repair, use 63% of the core less the SRAMs and
 their halos. The table below derives it from the cell area placed in run I
-of the run table, whose outline was still sized from the synthesized area.
+of that record, whose outline was still sized from the synthesized area.
 
 ===========================  ===================  ====================================
 quantity                     figure               derivation
