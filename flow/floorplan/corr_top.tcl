@@ -22,6 +22,12 @@ set slice_height [microns [$slice_master getHeight]]
 # ----------------------------------------------------------------------------
 # Across: left corridor, two slices, the channel and a margin. Up: two
 # slices, the spine and a margin at either edge.
+set ram_master  [[lindex [find_macros $ring_pattern] 0] getMaster]
+set ram_width   [microns [$ram_master getWidth]]
+set ram_height  [microns [$ram_master getHeight]]
+lassign $band_heights lower_band upper_band
+set spine_height [expr {$lower_band + $upper_band + 2 * ($macro_halo + $ram_height) + $ring_gap_y}]
+
 set die_width  [expr {$left_corridor + 2 * $slice_width + $slice_channel + $right_margin}]
 set die_height [expr {2 * $slice_height + $spine_height + 2 * $edge_margin}]
 set die_width  [expr {ceil($die_width / $site_width - 1e-6) * $site_width}]
@@ -31,7 +37,8 @@ initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
 make_kit_tracks
-puts [format "outline: slice %.2f x %.2f um, die %.2f x %.2f um" $slice_width $slice_height $die_width $die_height]
+puts [format "outline: slice %.2f x %.2f um, spine %.2f um, die %.2f x %.2f um" \
+    $slice_width $slice_height $spine_height $die_width $die_height]
 
 # ----------------------------------------------------------------------------
 # Slice placement
@@ -48,26 +55,123 @@ dict for {name place} $slice_places {
         -orientation $orientation -exact
 }
 
+# Block-bus pins of a placed slice, as {x0 x1 y} of its pin edge
+proc bus_span {inst} {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        if {![string match blk_* [[$iterm getMTerm] getName]]} continue
+        set box [$iterm getBBox]
+        lappend xs [microns [$box xMin]] [microns [$box xMax]]
+        lappend ys [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set xs [lsort -real $xs]
+    return [list [lindex $xs 0] [lindex $xs end] [lindex $ys 0]]
+}
+
 # ----------------------------------------------------------------------------
 # Ring memories
 # ----------------------------------------------------------------------------
+# The pairs are centred between the two columns' block-bus pins, so that
+# each column has the same share of its pins under a memory.
 set ring [find_macros $ring_pattern]
 if {[llength $ring] != 4} {
     error "ring: [llength $ring] memories match $ring_pattern"
 }
-lassign $ring_gap gap_x gap_y
-set ram_width  [microns [[[lindex $ring 0] getMaster] getWidth]]
-set ram_height [microns [[[lindex $ring 0] getMaster] getHeight]]
-set spine_y0   [expr {$edge_margin + $slice_height}]
-set centre_x   [expr {$left_corridor + $slice_width + $slice_channel / 2}]
-set centre_y   [expr {$spine_y0 + $spine_height / 2}]
+set spine_y0 [expr {[microns [[[dict get $slice_insts u_slice0] getBBox] yMax]]}]
+set spine_y1 [expr {[microns [[[dict get $slice_insts u_slice2] getBBox] yMin]]}]
+set left_bus  [bus_span [dict get $slice_insts u_slice0]]
+set right_bus [bus_span [dict get $slice_insts u_slice1]]
+set centre_x  [expr {([lindex $left_bus 1] + [lindex $right_bus 0]) / 2}]
+set centre_y  [expr {$spine_y0 + $lower_band + $macro_halo + $ram_height + $ring_gap_y / 2}]
 
-# The first two parts of the word form the lower pair.
+# The first two parts of the word form the lower row.
+set ring_boxes {}
 foreach inst $ring part {0 1 2 3} {
-    set x [expr {$part % 2 ? $centre_x + $gap_x / 2 : $centre_x - $gap_x / 2 - $ram_width}]
-    set y [expr {$part < 2 ? $centre_y - $gap_y / 2 - $ram_height : $centre_y + $gap_y / 2}]
+    set x [expr {$part % 2 ? $centre_x + $ring_corridor / 2 : $centre_x - $ring_corridor / 2 - $ram_width}]
+    set y [expr {$part < 2 ? $centre_y - $ring_gap_y / 2 - $ram_height : $centre_y + $ring_gap_y / 2}]
+    set x [expr {round($x / $site_width) * $site_width}]
     place_macro -macro_name [$inst getName] -location [list $x $y] \
         -orientation [expr {$part < 2 ? "R0" : "MX"}] -exact
+    lappend ring_boxes [$inst getBBox]
+}
+puts [format "ring: pairs centred at %.2f um, corridor %.2f um" $centre_x $ring_corridor]
+
+# Corridor between the pairs, kept for the wires between the bands
+set corridor_x0 [expr {[microns [[lindex $ring_boxes 0] xMax]] + $macro_halo}]
+set corridor_x1 [expr {[microns [[lindex $ring_boxes 1] xMin]] - $macro_halo}]
+set corridor_y0 [expr {[microns [[lindex $ring_boxes 0] yMin]] - $macro_halo}]
+set corridor_y1 [expr {[microns [[lindex $ring_boxes 2] yMax]] + $macro_halo}]
+create_blockage -soft -region [list $corridor_x0 $corridor_y0 $corridor_x1 $corridor_y1]
+
+# Read registers in a strip along each memory's pin edge. The read access
+# leaves about 0.3 ns for the wire into the register, so every cell that a
+# data output drives is held within a few rows of the pins.
+foreach inst $ring box $ring_boxes part {0 1 2 3} {
+    set registers {}
+    foreach iterm [$inst getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach other [$net getITerms] {
+            if {[$other getInst] ne $inst} {
+                lappend registers [$other getInst]
+            }
+        }
+    }
+    set x0 [microns [$box xMin]]
+    set x1 [microns [$box xMax]]
+    if {[$inst getOrient] eq "R0"} {
+        set y1 [expr {[microns [$box yMin]] - $macro_halo}]
+        set y0 [expr {$y1 - $read_strip_depth}]
+    } else {
+        set y0 [expr {[microns [$box yMax]] + $macro_halo}]
+        set y1 [expr {$y0 + $read_strip_depth}]
+    }
+    set name "read_$part"
+    set region [odb::dbRegion_create [block] $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    set group [odb::dbGroup_create $region $name]
+    foreach register $registers {
+        $group addInst $register
+    }
+    puts [format "ring: %d read registers of %s held in %.1f-%.1f x %.1f-%.1f um" \
+        [llength $registers] [$inst getName] $x0 $x1 $y0 $y1]
+}
+
+# ----------------------------------------------------------------------------
+# Spine registers
+# ----------------------------------------------------------------------------
+# Each slice's copy of the block bus is held in a region along its pin edge,
+# as wide as its block-bus pins and spine_depth into the spine.
+set slice_index 0
+foreach name [lsort [dict keys $slice_insts]] {
+    set inst [dict get $slice_insts $name]
+    lassign [bus_span $inst] x0 x1 edge_y
+    if {$edge_y < $centre_y} {
+        set y0 [expr {$edge_y + 2 * $row_height}]
+        set y1 [expr {$y0 + $spine_depth}]
+    } else {
+        set y1 [expr {$edge_y - 2 * $row_height}]
+        set y0 [expr {$y1 - $spine_depth}]
+    }
+    set region [odb::dbRegion_create [block] "spine_$slice_index"]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    set group [odb::dbGroup_create $region "spine_$slice_index"]
+
+    set pattern [format $spine_pattern $slice_index]
+    set members 0
+    foreach cell [[block] getInsts] {
+        if {[string match $pattern [string map {\\ {}} [$cell getName]]]} {
+            $group addInst $cell
+            incr members
+        }
+    }
+    puts [format "spine: %d registers of %s held in %.1f-%.1f x %.1f-%.1f um" \
+        $members $name $x0 $x1 $y0 $y1]
+    incr slice_index
 }
 
 # ----------------------------------------------------------------------------

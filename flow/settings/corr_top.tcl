@@ -29,14 +29,30 @@ set left_corridor    80.0
 set slice_channel    30.0
 set right_margin     20.0
 set edge_margin      20.0
-set spine_height     350.0
 set core_margin      {2.40 3.78}
 set macro_halo       4.0
 
-# Ring memories as a 2x2 block at the spine's centre: the lower pair faces
-# down (R0) to the lower slices, the upper pair faces up (MX).
+# The spine is two register bands about the ring memories. Global route
+# gives a band 25 tracks in each 7.2 um row of gcells, and almost none over
+# the memories away from their edges. The lower band takes half of the block
+# bus, a slice's results, the state writes and the result path to the bottom
+# pins, up to 622 wires across a cut in run top 8; the upper band up to 461.
+set band_heights     {190.0 150.0}
+
+# Ring memories as two pairs, each a lower memory facing down (R0) and an
+# upper one facing up (MX), centred between the block-bus pins of the two
+# columns. The corridor between the pairs is kept free of cells for the
+# wires that cross between the bands, most of them the upper slices'
+# results on their way to the take register (231 wires in run top 7).
 set ring_pattern     {*u_ring*}
-set ring_gap         {11.0 10.0}
+set ring_corridor    120.0
+set ring_gap_y       10.0
+
+# Each memory's read registers are held in a strip along its pins, and each
+# slice's spine registers beside its block-bus pins.
+set read_strip_depth 15.12
+set spine_pattern    {u_broadcast.g_spine\[%d\].*}
+set spine_depth      60.0
 
 # Pins. The sample port is on the left edge at the spine, the core clock on
 # the left edge at the lower-left corner, and APB, results, scan and the
