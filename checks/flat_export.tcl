@@ -1,0 +1,119 @@
+# ----------------------------------------------------------------------------
+# flat_export.tcl  One level's netlist and parasitics for flat timing
+# ----------------------------------------------------------------------------
+
+set design  $::env(DESIGN)
+set results build/$design
+set out     $::env(FLAT_DIR)/$design
+source flow/settings/kit.tcl
+source flow/settings/$design.tcl
+set_thread_count 4
+file mkdir $out
+file delete -force {*}[glob -nocomplain $out/*]
+
+set corners     {slow fast}
+set corner_long {slow slow_1p08V_125C fast fast_1p32V_m40C}
+
+# ----------------------------------------------------------------------------
+# Sources, newest first
+# ----------------------------------------------------------------------------
+# A sign-off run counts only if it is newer than the flow's last layout, so
+# that a stale run never stands in for a rerouted level.
+set stages [lsort -dictionary [glob -nocomplain -tails -directory $results {[0-9]_*.def}]]
+set layout_def ""
+if {[file exists $results/final.def]} {
+    set layout_def $results/final.def
+} elseif {[llength $stages]} {
+    set layout_def $results/[lindex $stages end]
+}
+if {$layout_def eq ""} {
+    puts "FAIL $design: no layout in $results"
+    exit 1
+}
+set layout_time [file mtime $layout_def]
+
+set signoff_run $::env(SIGNOFF_DIR)/$design
+set signoff_spefs [lmap {corner name} $corner_long { string cat $signoff_run/parasitics/$name.spef }]
+set signoff_ready [expr {[file exists $signoff_run/layout/final.v]
+    && [file exists $signoff_run/report.json]
+    && [file mtime $signoff_run/report.json] >= $layout_time}]
+foreach spef $signoff_spefs {
+    if {![file exists $spef]} { set signoff_ready 0 }
+}
+
+set flow_spefs {}
+foreach {corner name} $corner_long {
+    foreach candidate [list $results/final_$corner.spef $results/final.spef] {
+        if {[file exists $candidate]} {
+            lappend flow_spefs $candidate
+            break
+        }
+    }
+}
+set flow_ready [expr {[file tail $layout_def] eq "final.def" && [llength $flow_spefs] == 2}]
+
+# ----------------------------------------------------------------------------
+# Sign-off run: netlist and extracted parasitics as they are
+# ----------------------------------------------------------------------------
+if {$signoff_ready} {
+    file copy $signoff_run/layout/final.v $out/netlist.v
+    foreach corner $corners spef $signoff_spefs {
+        file copy $spef $out/$corner.spef
+    }
+    set channel [open $out/source.txt w]
+    puts $channel "$design extracted $signoff_run/parasitics"
+    close $channel
+    puts "$design: netlist and extracted parasitics of $signoff_run"
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Flow layout
+# ----------------------------------------------------------------------------
+# The layout is copied first, because its stage may be rerun meanwhile.
+file copy $layout_def $out/layout.def
+set block_copies {}
+foreach lef $block_lefs {
+    file copy $lef $out/[file tail $lef]
+    lappend block_copies $out/[file tail $lef]
+}
+set lib_copies {}
+foreach lib $block_libs {
+    file copy $lib $out/[file tail $lib]
+    lappend lib_copies $out/[file tail $lib]
+}
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef [concat $sram_lefs $block_copies] {
+    read_lef $lef
+}
+foreach lib [concat [corner_libs slow] $lib_copies] {
+    read_liberty $lib
+}
+read_def $out/layout.def
+write_verilog $out/netlist.v
+
+if {$flow_ready} {
+    foreach corner $corners spef $flow_spefs {
+        file copy $spef $out/$corner.spef
+    }
+    set channel [open $out/source.txt w]
+    puts $channel "$design extracted [join $flow_spefs { }]"
+    close $channel
+    puts "$design: netlist of $layout_def, extracted parasitics [join $flow_spefs { }]"
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Estimated parasitics
+# ----------------------------------------------------------------------------
+# Wires are estimated from placement with the kit's layer values, which have
+# one corner only, so the fast corner gets the same file.
+source $rc_script
+estimate_parasitics -placement -spef_file $out/slow.spef
+file copy $out/slow.spef $out/fast.spef
+set channel [open $out/source.txt w]
+puts $channel "$design estimated [file rootname [file tail $layout_def]]"
+close $channel
+puts "$design: netlist of $layout_def, parasitics estimated from placement"

@@ -1,0 +1,99 @@
+# ----------------------------------------------------------------------------
+# timing.mk  Flat timing, clock tree, IR total and four-state checks
+# ----------------------------------------------------------------------------
+
+STA          ?= sta
+FLAT_DIR     := $(BUILD)/checks/flat
+SIGNOFF_RUNS ?= $(BUILD)/signoff
+SLICE_REPORT ?= $(SIGNOFF_RUNS)/corr_slice/report.json
+TOP_REPORT   ?= $(SIGNOFF_RUNS)/corr_top/report.json
+OWN_FAULTS_DIR := $(BUILD)/checks/own_faults
+
+FLAT_TOOL = FLAT_DIR=$(FLAT_DIR) $(STA) -no_init -no_splash -threads $(NUM_THREADS) -exit
+
+.PHONY: flat-export check-flat-timing check-clock-tree check-ir-total check-xcheck check-own-faults
+
+# ----------------------------------------------------------------------------
+# Netlists and parasitics of both levels
+# ----------------------------------------------------------------------------
+# Redone on every call, because the newest stage of either level decides
+# what is read.
+flat-export:
+	@mkdir -p $(FLAT_DIR)
+	@for level in corr_slice corr_top; do \
+	    DESIGN=$$level FLAT_DIR=$(FLAT_DIR) SIGNOFF_DIR=$(SIGNOFF_RUNS) \
+	        $(OPENROAD) -no_init -no_splash -exit checks/flat_export.tcl > $(FLAT_DIR)/$$level.export.log 2>&1 \
+	        || { tail -5 $(FLAT_DIR)/$$level.export.log; exit 1; }; \
+	    tail -n 1 $(FLAT_DIR)/$$level.export.log; \
+	done
+
+# ----------------------------------------------------------------------------
+# Flat checks
+# ----------------------------------------------------------------------------
+check-flat-timing: flat-export
+	@mkdir -p $(BUILD)/checks/flat_timing
+	@CHECK_DIR=$(BUILD)/checks/flat_timing $(FLAT_TOOL) checks/flat_timing.tcl \
+	    > $(BUILD)/checks/flat_timing/flat_timing.log 2>&1; status=$$?; \
+	grep -vE '^(Warning|Error) [0-9]+:' $(BUILD)/checks/flat_timing/flat_timing.log; \
+	grep -q '^flat timing: all passed' $(BUILD)/checks/flat_timing/flat_timing.log && [ $$status -eq 0 ]
+
+check-clock-tree: flat-export
+	@mkdir -p $(BUILD)/checks/clock_tree
+	@status=0; \
+	for corner in slow fast; do \
+	    log=$(BUILD)/checks/clock_tree/clock_tree_$$corner.log; \
+	    CORNER=$$corner CHECK_DIR=$(BUILD)/checks/clock_tree $(FLAT_TOOL) checks/clock_tree.tcl > $$log 2>&1; result=$$?; \
+	    grep -vE '^(Warning|Error) [0-9]+:' $$log; \
+	    grep -q '^clock tree: all passed' $$log && [ $$result -eq 0 ] || status=1; \
+	done; \
+	exit $$status
+
+check-ir-total:
+	@$(PYTHON_EXE) checks/ir_total.py $(SLICE_REPORT) $(TOP_REPORT)
+
+# ----------------------------------------------------------------------------
+# Four-state simulation
+# ----------------------------------------------------------------------------
+check-xcheck:
+	@mkdir -p $(BUILD)/checks/xcheck
+	@$(MAKE) --no-print-directory sim-xcheck > $(BUILD)/checks/xcheck/xcheck.log 2>&1; status=$$?; \
+	grep -E '^XCHECK |unknown|packets seen' $(BUILD)/checks/xcheck/xcheck.log | head -n 20; \
+	grep -qx 'XCHECK PASS' $(BUILD)/checks/xcheck/xcheck.log && [ $$status -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+# Each case, the check it feeds and the item that must fail on it
+OWN_FAULTS := \
+    bad_own_period.tcl:flat_timing:port_setup/u_slice1/blk_in \
+    bad_own_spef_missing.tcl:flat_timing:inputs \
+    bad_own_clock_limit.tcl:clock_tree:insertion/slow \
+    bad_own_ir_missing.json:ir_total:ir_drop_pct \
+    bad_own_ir_over.json:ir_total:ir_total
+
+# A case is caught when its item fails with a line that the intact inputs do
+# not print, so that a standing failure cannot count as a catch.
+check-own-faults: flat-export
+	@mkdir -p $(OWN_FAULTS_DIR)
+	@CHECK_DIR=$(OWN_FAULTS_DIR)/intact $(FLAT_TOOL) checks/flat_timing.tcl > $(OWN_FAULTS_DIR)/intact.flat_timing.log 2>&1; \
+	CORNER=slow CHECK_DIR=$(OWN_FAULTS_DIR)/intact $(FLAT_TOOL) checks/clock_tree.tcl > $(OWN_FAULTS_DIR)/intact.clock_tree.log 2>&1; \
+	$(PYTHON_EXE) checks/ir_total.py $(SLICE_REPORT) $(TOP_REPORT) > $(OWN_FAULTS_DIR)/intact.ir_total.log 2>&1; \
+	status=0; \
+	for fault in $(OWN_FAULTS); do \
+	    file=tests/cases/$${fault%%:*}; rest=$${fault#*:}; check=$${rest%%:*}; item=$${rest#*:}; \
+	    case=$$(basename $${file%.*}); log=$(OWN_FAULTS_DIR)/$$case.log; \
+	    grep '^FAIL ' $(OWN_FAULTS_DIR)/intact.$$check.log > $(OWN_FAULTS_DIR)/intact.$$check.failures; \
+	    if [ $$check = ir_total ]; then \
+	        $(PYTHON_EXE) checks/ir_total.py $$file $$file > $$log 2>&1; \
+	    else \
+	        CORNER=slow FAULT_CASE=$$file CHECK_DIR=$(OWN_FAULTS_DIR)/$$case $(FLAT_TOOL) checks/$$check.tcl > $$log 2>&1; \
+	    fi; \
+	    result=$$?; \
+	    caught=$$(grep "^FAIL $$item: " $$log | grep -vxF -f $(OWN_FAULTS_DIR)/intact.$$check.failures | head -n 1); \
+	    if [ $$result -ne 0 ] && [ -n "$$caught" ]; then \
+	        echo "caught $$case: $$caught"; \
+	    else \
+	        echo "MISSED $$case: no new FAIL $$item (exit $$result)"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
