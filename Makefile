@@ -17,7 +17,7 @@ SLICE     := $(BUILD)/corr_slice
 TOP       := $(BUILD)/corr_top
 
 .PHONY: all synth floorplan place groute images FORCE
-all: place slice-groute images
+all: place groute slice-gds slice-views images
 
 # ----------------------------------------------------------------------------
 # Stages redone by content
@@ -38,6 +38,12 @@ COMMON_INPUTS = flow/load.tcl flow/settings/kit.tcl flow/settings/$(1).tcl const
 # ----------------------------------------------------------------------------
 # A level's flow
 # ----------------------------------------------------------------------------
+# The stage whose database is handed off: the fill stage, or the ECO stage
+# once an ECO is taken. The subsystem takes its ECO stage.
+FINAL_STAGE ?= 8_final
+FINAL_STAGE_corr_slice ?= $(FINAL_STAGE)
+FINAL_STAGE_corr_top   ?= 9_eco
+
 # $(call level_flow,LEVEL,BLOCK_VIEWS)
 define level_flow
 $(call stage_inputs,$(1),1_synth,$(RTL_FILES) tools/synth.tcl $(call COMMON_INPUTS,$(1)) $(2))
@@ -64,6 +70,34 @@ $(call stage_inputs,$(1),5_groute,$(BUILD)/$(1)/4_place.odb flow/5_groute.tcl fl
 $(BUILD)/$(1)/5_groute.odb: $(BUILD)/$(1)/5_groute.inputs
 	$$(call layout_stage,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,flow/5_groute.tcl,$(BUILD)/$(1)/logs/5_groute.log)
 
+$(call stage_inputs,$(1),6_cts,$(BUILD)/$(1)/5_groute.odb flow/6_cts.tcl flow/repair_chains.tcl flow/scan_tree.tcl flow/memory_cells.tcl flow/reports.tcl $(call COMMON_INPUTS,$(1)) $(2))
+$(BUILD)/$(1)/6_cts.odb: $(BUILD)/$(1)/6_cts.inputs
+	$$(call layout_stage,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,flow/6_cts.tcl,$(BUILD)/$(1)/logs/6_cts.log)
+
+$(call stage_inputs,$(1),7_route,$(BUILD)/$(1)/6_cts.odb flow/7_route.tcl flow/repair_chains.tcl flow/scan_tree.tcl flow/memory_cells.tcl flow/reports.tcl $(call COMMON_INPUTS,$(1)) $(2))
+$(BUILD)/$(1)/7_route.odb: $(BUILD)/$(1)/7_route.inputs
+	$$(call layout_stage,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,flow/7_route.tcl,$(BUILD)/$(1)/logs/7_route.log)
+
+$(call stage_inputs,$(1),8_final,$(BUILD)/$(1)/7_route.odb flow/8_final.tcl flow/reports.tcl $(call COMMON_INPUTS,$(1)) $(2))
+$(BUILD)/$(1)/8_final.odb: $(BUILD)/$(1)/8_final.inputs
+	$$(call layout_stage,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,flow/8_final.tcl,$(BUILD)/$(1)/logs/8_final.log)
+
+$(call stage_inputs,$(1),9_eco,$(BUILD)/$(1)/8_final.odb flow/9_eco.tcl flow/scan_tree.tcl flow/memory_cells.tcl flow/reports.tcl $(call COMMON_INPUTS,$(1)) $(2))
+$(BUILD)/$(1)/9_eco.odb: $(BUILD)/$(1)/9_eco.inputs
+	$$(call layout_stage,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,flow/9_eco.tcl,$(BUILD)/$(1)/logs/9_eco.log)
+
+# The final DEF and parasitics are the last stage's, and the GDS merges it
+# with the cells' and memories' own GDS.
+$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).odb
+	cp $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).def $$@
+	rm -f $(BUILD)/$(1)/final.spef
+	if [ -f $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).spef ]; then cp $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).spef $(BUILD)/$(1)/final.spef; fi
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds_merge.py flow/gds_list.tcl flow/settings/kit.tcl
+	$(PYTHON_EXE) flow/gds_merge.py "$$(shell DESIGN=$(1) tclsh flow/lef_list.tcl)" \
+	    "$$(shell DESIGN=$(1) tclsh flow/gds_list.tcl)" $(BUILD)/$(1)/final.def $$@ \
+	    > $(BUILD)/$(1)/logs/gds_merge.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds_merge.log; false; }
+
 # Pictures of the placed and routed stages
 $(BUILD)/$(1)/images/%.png: $(BUILD)/$(1)/%.odb flow/image.tcl
 	@mkdir -p $$(@D)
@@ -72,19 +106,21 @@ $(BUILD)/$(1)/images/%.png: $(BUILD)/$(1)/%.odb flow/image.tcl
 endef
 
 $(eval $(call level_flow,corr_slice,))
-$(eval $(call level_flow,corr_top,$(SLICE)/views/corr_slice.lef $(SLICE)/views/corr_slice_slow.lib))
+$(eval $(call level_flow,corr_top,$(SLICE)/views/corr_slice.lef $(SLICE)/views/corr_slice_slow.lib $(SLICE)/views/corr_slice_fast.lib))
 
 # ----------------------------------------------------------------------------
 # Slice views for the subsystem
 # ----------------------------------------------------------------------------
-# The abstract and the timing views come from the placed slice, each in a
-# session of its own.
-SLICE_VIEWS := $(SLICE)/views/corr_slice.lef $(foreach corner,slow typ fast,$(SLICE)/views/corr_slice_$(corner).lib)
-$(eval $(call stage_inputs,corr_slice,views,$(SLICE)/4_place.odb flow/abstract.tcl flow/timing_view.tcl $(call COMMON_INPUTS,corr_slice)))
+# The abstract, the stub and the timing views come from the routed and
+# filled slice, each in a session of its own.
+VIEW_STAGE  ?= $(FINAL_STAGE)
+SLICE_VIEWS := $(SLICE)/views/corr_slice.lef $(SLICE)/views/corr_slice.v \
+               $(foreach corner,slow typ fast,$(SLICE)/views/corr_slice_$(corner).lib)
+$(eval $(call stage_inputs,corr_slice,views,$(SLICE)/$(VIEW_STAGE).odb flow/abstract.tcl flow/timing_view.tcl $(call COMMON_INPUTS,corr_slice)))
 $(SLICE_VIEWS) &: $(SLICE)/views.inputs
-	VIEW_STAGE=4_place $(call layout_stage,corr_slice,$(SLICE),constraints/corr_slice.func.sdc,flow/abstract.tcl,$(SLICE)/logs/abstract.log)
+	VIEW_STAGE=$(VIEW_STAGE) $(call layout_stage,corr_slice,$(SLICE),constraints/corr_slice.func.sdc,flow/abstract.tcl,$(SLICE)/logs/abstract.log)
 	for corner in slow typ fast; do \
-	    VIEW_STAGE=4_place VIEW_CORNER=$$corner $(call layout_stage,corr_slice,$(SLICE),constraints/corr_slice.func.sdc,flow/timing_view.tcl,$(SLICE)/logs/timing_view_$$corner.log) || exit 1; \
+	    VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$$corner $(call layout_stage,corr_slice,$(SLICE),constraints/corr_slice.func.sdc,flow/timing_view.tcl,$(SLICE)/logs/timing_view_$$corner.log) || exit 1; \
 	done
 
 # Congestion map of the slice's global route, whole and over the memory basin
@@ -105,13 +141,18 @@ $(SLICE)/reports/5_groute.channel_nets.rpt: $(SLICE)/5_groute.odb flow/channel_n
 # ----------------------------------------------------------------------------
 # Targets by level and stage
 # ----------------------------------------------------------------------------
-STAGES := synth floorplan scan pdn place groute
+STAGES := synth floorplan scan pdn place groute cts route final eco gds
 STAGE_FILE_synth     := 1_synth.v
 STAGE_FILE_floorplan := 2_floorplan.odb
 STAGE_FILE_scan      := 2_scan.odb
 STAGE_FILE_pdn       := 3_pdn.odb
 STAGE_FILE_place     := 4_place.odb
 STAGE_FILE_groute    := 5_groute.odb
+STAGE_FILE_cts       := 6_cts.odb
+STAGE_FILE_route     := 7_route.odb
+STAGE_FILE_final     := 8_final.odb
+STAGE_FILE_eco       := 9_eco.odb
+STAGE_FILE_gds       := final.gds
 
 $(foreach stage,$(STAGES),$(eval .PHONY: slice-$(stage) top-$(stage)))
 $(foreach stage,$(STAGES),$(eval slice-$(stage): $(SLICE)/$(STAGE_FILE_$(stage))))
@@ -119,7 +160,7 @@ $(foreach stage,$(STAGES),$(eval top-$(stage): $(TOP)/$(STAGE_FILE_$(stage))))
 
 .PHONY: slice-views slice-images top-images slice-channels
 slice-views: $(SLICE_VIEWS)
-slice-images: $(SLICE)/images/4_place.png $(SLICE)/images/5_groute_congestion.png $(SLICE)/images/5_groute_basin.png
+slice-images: $(SLICE)/images/$(FINAL_STAGE).png
 top-images: $(TOP)/images/4_place.png
 slice-channels: $(SLICE)/reports/5_groute.channel_nets.rpt
 
@@ -176,6 +217,7 @@ ci: model signoff-fast signoff-mutants place groute signoff-early \
     check-flow-slice check-flow-top
 
 include checks/checks.mk
+include checks/timing.mk
 include tools/scan.mk
 include tools/sim.mk
 include tools/unit.mk

@@ -16,8 +16,9 @@ set_thread_count $thread_count
 # Opening and saving a stage
 # ----------------------------------------------------------------------------
 # A stage opens the netlist or the database of the stage before it, with one
-# corner's timing and the functional constraints. Scan pins are left free,
-# so that shift paths are timed and repaired as well.
+# corner's timing, or those of stage_corners, and the functional
+# constraints. Scan pins are left free, so that shift paths are timed and
+# repaired as well.
 proc open_stage {input} {
     global tech_lef cell_lef sram_lefs block_lefs block_libs
     global design corner rc_script layout_dont_use
@@ -29,8 +30,17 @@ proc open_stage {input} {
             read_lef $lef
         }
     }
-    foreach lib [concat [corner_libs $corner] $block_libs] {
-        read_liberty $lib
+    if {[info exists ::stage_corners]} {
+        define_corners {*}$::stage_corners
+        foreach name $::stage_corners {
+            foreach lib [concat [corner_libs $name] [block_corner_libs $name]] {
+                read_liberty -corner $name $lib
+            }
+        }
+    } else {
+        foreach lib [concat [corner_libs $corner] $block_libs] {
+            read_liberty $lib
+        }
     }
     if {[file extension $input] eq ".v"} {
         read_verilog $input
@@ -43,6 +53,11 @@ proc open_stage {input} {
     read_sdc $::env(SDC)
     source $rc_script
     set_dont_use $layout_dont_use
+}
+
+# A block's views of another corner lie beside its slow view.
+proc block_corner_libs {corner} {
+    lmap lib $::block_libs { regsub {_slow\.lib$} $lib "_$corner.lib" }
 }
 
 proc save_stage {name} {

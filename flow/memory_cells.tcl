@@ -2,14 +2,16 @@
 # memory_cells.tcl  Repair cells at the memory pins join their strips
 # ----------------------------------------------------------------------------
 
-# Repair adds ties, buffers and inverters on the nets of the memories'
-# strips, which would be placed outside the fenced channels, across the
-# corridor. Such a cell joins the memory's group when every other cell on
+# Repair adds ties, buffers, inverters and hold delay cells on the nets of
+# the memories' strips, which would be placed outside the fenced channels,
+# across the corridor. Such a cell joins the memory's group when every other cell on
 # its nets is the memory or already in the strip, so that only cells between
 # the memory's pins and its registers move. Repeaters on the wires between a
 # strip and the lane region stay where repair put them.
 proc hold_memory_cells {} {
-    if {![info exists ::memories]} return
+    if {![info exists ::memories]} {
+        return 0
+    }
     set joinable [list [lindex $::tie_high 0] [lindex $::tie_low 0]]
     set joined 0
     foreach {role spec} $::memories {
@@ -30,7 +32,7 @@ proc hold_memory_cells {} {
                     set cell [$other getInst]
                     set name [[$cell getMaster] getName]
                     if {[$cell getGroup] ne "NULL"} continue
-                    if {$name in $joinable || [string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name]} {
+                    if {$name in $joinable || [regexp {^sg13g2_(buf|inv|dlygate)} $name]} {
                         dict set candidates [$cell getName] $cell
                     }
                 }
@@ -67,6 +69,82 @@ proc hold_memory_cells {} {
         }
     }
     puts "memories: $joined repair cells joined the strips"
+    return $joined
+}
+
+# A chain of repair cells between a memory and its strip cannot join link by
+# link, since each link has the next one outside. Every chain whose ends
+# are all the memory or its strip joins as a whole.
+proc hold_memory_chains {} {
+    if {![info exists ::memories]} {
+        return 0
+    }
+    set joined 0
+    foreach {role spec} $::memories {
+        set group [[block] findGroup "${role}_cells"]
+        set members {}
+        foreach inst [concat [find_macros [lindex $spec 0]] [$group getInsts]] {
+            dict set members [$inst getName] 1
+        }
+        set seen {}
+        foreach inst [concat [find_macros [lindex $spec 0]] [$group getInsts]] {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK}} continue
+                foreach other [$net getITerms] {
+                    set start [$other getInst]
+                    if {[dict exists $members [$start getName]] || [dict exists $seen [$start getName]]} continue
+                    if {![repair_cell $start]} continue
+
+                    # The chain from this cell, and whether it stays closed
+                    set chain [list $start]
+                    set queue [list $start]
+                    set closed 1
+                    dict set seen [$start getName] 1
+                    while {$closed && [llength $queue] && [llength $chain] <= 64} {
+                        set queue [lassign $queue cell]
+                        foreach cell_iterm [$cell getITerms] {
+                            set chain_net [$cell_iterm getNet]
+                            if {$chain_net eq "NULL" || [$cell_iterm getSigType] in {POWER GROUND}} continue
+                            if {[llength [$chain_net getBTerms]] || [llength [$chain_net getITerms]] > 8} {
+                                set closed 0
+                                break
+                            }
+                            foreach link [$chain_net getITerms] {
+                                set next [$link getInst]
+                                set name [$next getName]
+                                if {[dict exists $members $name] || [dict exists $seen $name]} continue
+                                if {![repair_cell $next]} {
+                                    set closed 0
+                                    break
+                                }
+                                dict set seen $name 1
+                                lappend chain $next
+                                lappend queue $next
+                            }
+                            if {!$closed} break
+                        }
+                    }
+                    if {$closed && ![llength $queue]} {
+                        foreach cell $chain {
+                            $group addInst $cell
+                            dict set members [$cell getName] 1
+                            incr joined
+                        }
+                    }
+                }
+            }
+        }
+    }
+    puts "memories: $joined chain cells joined the strips"
+    return $joined
+}
+
+# A tie, buffer, inverter or delay cell that no group holds
+proc repair_cell {inst} {
+    set name [[$inst getMaster] getName]
+    expr {[$inst getGroup] eq "NULL" && ![$inst isFixed] && ![$inst isDoNotTouch] && \
+        ($name in [list [lindex $::tie_high 0] [lindex $::tie_low 0]] || [regexp {^sg13g2_(buf|inv|dlygate)} $name])}
 }
 
 # ----------------------------------------------------------------------------

@@ -79,8 +79,51 @@ proc report_stage {stage} {
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
     puts $summary [format "%-28s %.3f" "wns_ns (func)" [worst_slack -max]]
     puts $summary [format "%-28s %.3f" "tns_ns (func)" [total_negative_slack -max]]
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        puts $summary [format "%-28s %.3f" "hold_wns_ns (func)" [worst_slack -min]]
+        puts $summary [format "%-28s %.3f" "hold_tns_ns (func)" [total_negative_slack -min]]
+        if {[info exists ::stage_corners]} {
+            foreach name $::stage_corners {
+                puts $summary [format "%-28s %.3f" "wns_ns_$name (func)" [worst_slack -max -corner $name]]
+                puts $summary [format "%-28s %.3f" "hold_wns_ns_$name (func)" [worst_slack -min -corner $name]]
+            }
+        }
+        report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+            -fields {slew cap fanout input_pins} -digits 3 > $reports/$stage.func_hold_paths.rpt
+    }
     report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
         -fields {slew cap fanout input_pins} -digits 3 > $reports/$stage.func_paths.rpt
     unset_case_analysis [get_ports {scan_en scan_mode}]
     close $summary
+}
+
+# Clock insertion and skew, and the arrival at each memory's clock pin, at
+# each corner of the session
+proc report_tree {name} {
+    set reports $::results/reports
+    file mkdir $reports
+    set file $reports/$name.rpt
+    close [open $file w]
+    set scenes [expr {[info exists ::stage_corners] ? $::stage_corners : [list {}]}]
+    foreach scene $scenes {
+        set options [expr {$scene eq "" ? {} : [list -scene $scene]}]
+        set text [open $file a]
+        puts $text "\nCorner [expr {$scene eq "" ? $::corner : $scene}]\n"
+        close $text
+        tee -append -file $file [list report_clock_latency -digits 3 {*}$options]
+        tee -append -file $file [list report_clock_skew -digits 3 {*}$options]
+        tee -append -file $file [list report_clock_skew -hold -digits 3 {*}$options]
+    }
+    foreach inst [find_macros *] {
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+            if {![get_property $pin is_register_clock]} continue
+            foreach scene $scenes {
+                set options [expr {$scene eq "" ? {} : [list -scene $scene]}]
+                set text [open $file a]
+                puts $text "\n[get_full_name $pin] $scene"
+                close $text
+                tee -append -file $file [list report_arrival -digits 3 {*}$options $pin]
+            }
+        }
+    }
 }

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# timing_view.tcl  Liberty view of the placed block, slow corner
+# timing_view.tcl  Liberty view of a block at one corner
 # ----------------------------------------------------------------------------
 
 # Each view is written in a session of its own with its corner alone loaded,
@@ -8,8 +8,14 @@
 set ::port_drivers 0
 source flow/load.tcl
 set corner $::env(VIEW_CORNER)
-open_stage $results/$::env(VIEW_STAGE).odb
+set stage  $::env(VIEW_STAGE)
+set ::clock_tree_built [expr {$stage ni {4_place 5_groute}}]
+open_stage $results/$stage.odb
 
-estimate_parasitics -placement
+if {$stage in {7_route 8_final 9_eco}} {
+    extract_parasitics -for_timing -ext_model_file $extraction_rules
+} else {
+    estimate_parasitics -placement
+}
 file mkdir $results/views
 write_timing_model -library_name ${design}_$corner -cell_name $design $results/views/${design}_$corner.lib

@@ -125,8 +125,11 @@ set scan_enable_fanout       8
 set signal_layers    Metal2-Metal5
 set clock_layers     Metal2-Metal5
 
-# Repair on the routed wires, then a new route
-set groute_repair     1
+# Repair on the routed wires, then a new route. The route stage repairs
+# slew and load with a margin, in percent of each limit.
+set groute_repair      1
+set route_slew_margin  20
+set route_cap_margin   20
 
 # Capacity held back on each layer; the router plans on what is left. The
 # corridor carries the memories' wires upright on Metal2 and Metal4 with no
@@ -137,6 +140,33 @@ set layer_adjustments {
     Metal4 0.15
     Metal5 0.15
 }
+
+# ----------------------------------------------------------------------------
+# Clock tree and hold
+# ----------------------------------------------------------------------------
+# From the tree on, each stage is timed at the slow and the fast corner in
+# one session, so that hold is repaired where it is tightest.
+set timing_corners  {slow fast}
+
+# Leaves of 8 registers meet the Liberty fanout limit of 8, which binds the
+# tree too. The skew bound keeps the tree from spending skew on timing.
+set cts_leaf_fanout 8
+set cts_max_skew    0.20
+set cts_ndr         root_only
+
+# Tree levels by which each memory's clock pin moves towards the root
+set memory_clock_levels 2
+
+# Hold into the memories' inputs needs a margin beyond the flops'.
+set hold_margin     0.10
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+# Antenna ratios are kept 30% below the rule's limits, since the memories'
+# abstracts carry no antenna values of their own.
+set antenna_margin     30
+set droute_iterations  64
 
 # ----------------------------------------------------------------------------
 # Pictures

@@ -8,10 +8,12 @@ set thread_count    4
 # ----------------------------------------------------------------------------
 # Blocks and synthesis
 # ----------------------------------------------------------------------------
-# The slice is a hard macro, from the abstract and the slow timing view of the
-# placed slice.
+# The slice is a hard macro, from the abstract and the timing views of the
+# routed and filled slice. The fast view is read beside the slow one from
+# the clock tree on.
 set block_lefs       {build/corr_slice/views/corr_slice.lef}
 set block_libs       {build/corr_slice/views/corr_slice_slow.lib}
+set block_gds        {build/corr_slice/final.gds}
 set synth_blackboxes {corr_slice}
 
 # ----------------------------------------------------------------------------
@@ -133,11 +135,61 @@ set groute_repair     0
 # Capacity held back on each layer; the router plans on what is left.
 set layer_adjustments {
     Metal2    0.30
-    Metal3    0.30
+    Metal3    0.20
     Metal4    0.15
     Metal5    0.15
     TopMetal1 0.15
 }
+
+# ----------------------------------------------------------------------------
+# Clock tree and hold
+# ----------------------------------------------------------------------------
+set timing_corners  {slow fast}
+
+set cts_leaf_fanout 8
+set cts_max_skew    0.20
+set cts_ndr         root_only
+
+# The front-end and APB trees are delayed to 50 ps after the core clock's
+# register latency, since shift mode times hold between the three domains.
+# Matched exactly, the derates left the synchronizers' inputs from fe_clk
+# 31 ps short of hold at the fast corner (top 12).
+set cts_matched_clocks {clk fe_clk apb_pclk}
+set cts_latency_buffer sg13g2_buf_4
+set cts_latency_offset 0.05
+
+# The ring memories are clocked two tree levels ahead of the read
+# registers, which their read path needs more than setup into their inputs.
+set memory_clock_levels 2
+set hold_margin     0.10
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+# Repair on the global routes keeps a margin on slew and load, because the
+# detailed routes come out longer.
+set route_slew_margin  20
+set route_cap_margin   20
+
+# Setup is repaired on the global routes 0.25 ns beyond zero, which covers
+# the loss to extraction from top 11 on (0.17 ns in the flow, and about
+# 0.1 ns more in sign-off's).
+set route_setup_margin 0.25
+
+set antenna_margin     30
+set droute_iterations  64
+
+# ----------------------------------------------------------------------------
+# ECO on the final database
+# ----------------------------------------------------------------------------
+# Sign-off's extraction read up to 0.32 ns less setup slack than the flow's
+# on the register file's read paths in top 12, so setup is repaired 0.40 ns
+# beyond zero on the extracted wires.
+set eco_setup_margin 0.40
+
+# Stitching joins each scan_in port straight to its first flop.
+set eco_port_buffers {scan_in[*]}
+set eco_port_buffer  sg13g2_buf_2
 
 # ----------------------------------------------------------------------------
 # Pictures

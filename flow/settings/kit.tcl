@@ -19,7 +19,10 @@ set sram_macros {
 set sram_lefs     [lmap macro $sram_macros { string cat $kit_views/lef/$macro.lef }]
 
 # Liberty by corner: the cells' and the memories' file names end so. The flow
-# times the slow corner; the other two serve the block's timing views.
+# times the slow corner, and the fast one from the clock tree on; all three
+# serve the block's timing views. The memories have no fast view at -40 C,
+# so their -55 C view, the nearest that the kit gives, is paired with the
+# cells' -40 C one.
 set corner        slow
 set corner_names {
     slow {1p08V_125C 1p08V_125C}
@@ -35,8 +38,14 @@ proc corner_libs {corner} {
     return $libs
 }
 
-# Wire values of the platform
-set rc_script     $kit_views/setRC.tcl
+# Wire values of the platform, and its extraction rules for routed wires
+set rc_script        $kit_views/setRC.tcl
+set extraction_rules $kit_views/rcx_patterns.rules
+
+# Layouts of the cells and memories, and the layer table of the merge
+set cell_gds      $kit_views/gds/sg13g2_stdcell.gds
+set sram_gds      [lmap macro $sram_macros { string cat $kit_views/gds/$macro.gds }]
+set layer_tech    $kit_views/sg13g2.lyt
 
 # ----------------------------------------------------------------------------
 # Cells
@@ -70,6 +79,11 @@ set layout_dont_use {
     sg13g2_ebufn_*
     sg13g2_einvn_*
 }
+
+# Fillers without decap cells, whose Metal1 breaks rule M1.b beside routed
+# wires
+set fill_cells    {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set antenna_diode sg13g2_antennanp
 
 set tie_high      {sg13g2_tiehi L_HI}
 set tie_low       {sg13g2_tielo L_LO}

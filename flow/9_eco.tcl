@@ -1,0 +1,87 @@
+# ----------------------------------------------------------------------------
+# 9_eco.tcl  Timing repair on the extracted final database
+# ----------------------------------------------------------------------------
+
+source flow/load.tcl
+source flow/reports.tcl
+set stage_corners $timing_corners
+set ::clock_tree_built 1
+open_stage $results/8_final.odb
+source flow/scan_tree.tcl
+source flow/memory_cells.tcl
+file mkdir $results/reports
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+# Only the cells that repair adds or resizes move, and only their nets are
+# routed again. Hold met its margin on the global routes, so only ends that
+# now miss it are mended: padding every narrow end here put delay cells on
+# the memories' inputs, whose setup the early memory clock has already
+# shortened.
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+puts [format "eco: wns %.3f ns, hold %.3f ns before repair" [worst_slack -max] [worst_slack -min]]
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
+remove_fillers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental -allow_congestion
+
+# A level may ask for setup slack beyond zero (eco_setup_margin), and for a
+# buffer on ports that scan stitching joined straight to a flop
+# (eco_port_buffers).
+if {![info exists eco_setup_margin]} {
+    set eco_setup_margin 0.0
+}
+if {![info exists eco_port_buffers]} {
+    set eco_port_buffers {}
+}
+foreach port [get_ports -quiet $eco_port_buffers] {
+    insert_buffer -buffer_cell $eco_port_buffer -net [get_nets -of_objects $port] \
+        -buffer_name port_buffer -net_name port_buffer
+}
+
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -setup -setup_margin $eco_setup_margin
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin 0.0
+restore_chain_links
+while {[hold_memory_cells]} {}
+detailed_placement
+check_placement
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Route, antennas and fill
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $results/reports/9_eco.drc.rpt -verbose 1 \
+    -droute_end_iter $droute_iterations
+set antennas [check_antennas -report_file $results/reports/9_eco.antenna.rpt]
+if {$antennas} {
+    puts "eco: $antennas antenna nets after the route"
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    check_placement
+    detailed_route -output_drc $results/reports/9_eco.drc.rpt -verbose 1 \
+        -droute_end_iter $droute_iterations
+    check_antennas -report_file $results/reports/9_eco.antenna.rpt
+}
+
+filler_placement $fill_cells
+global_connect
+check_placement
+drt::check_drc -output_file $results/reports/9_eco.drc.rpt
+
+save_stage 9_eco
+
+# ----------------------------------------------------------------------------
+# Timing on extracted wires
+# ----------------------------------------------------------------------------
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+write_spef $results/9_eco.spef
+report_tree 9_eco.clock
+report_stage 9_eco
