@@ -553,28 +553,45 @@ direction   parts                                           size
 ==========  ==============================================  ===========
 across      left corridor 80 um, slice 1,525.92 um,          3,181.92 um
             channel 30 um, slice 1,525.92 um, margin 20 um
-up          margin 20 um, slice 1,186.92 um, spine 350 um,   2,766.96 um
-            slice 1,186.92 um, margin 20 um
-area                                                        8.80 mm2
+up          margin 20 um, slice 1,186.92 um, spine           3,012.66 um
+            595.56 um, slice 1,186.92 um, margin 20 um
+area                                                        9.59 mm2
 ==========  ==============================================  ===========
 
 The planned outline was 3,170 by 2,050 um (6.50 mm2), from a planned slice of
 1,520 by 820 um and a spine of 370 um. The slice grew with the cell count of
-section 16 and with the area that scan and repair add, and the spine is the
-350 um that the layout builds. The requirement's 6.2 mm2 cannot be met with
-this floorplan. The spine runs the whole width, because the ring's 256-bit
-word must reach both rows of slices from the centre.
+section 16 and with the area that scan and repair add, and the spine grew to
+carry the block bus, as derived below. The requirement's 6.2 mm2 cannot be
+met with this floorplan. The spine runs the whole width, because the ring's
+256-bit word must reach both rows of slices from the centre.
 
-The four ring SRAMs form a 2x2 block at the centre of the spine, about
-1.58 mm wide and 248 um high. The upper pair is placed MX with its pins facing
-up, and the lower pair R0 with its pins facing down, so that each pair's read
-registers lie in the band that feeds the nearer slices. The two register
-bands above and below the SRAM block take the rest of the spine's height.
-Half of the word's bits cross to the other band around the ends of the SRAM
-block, through the logic at either side. The spine registers of each slice
-are placed in the band beside that slice's pins. The sample FIFO, transpose
-unit, APB bridge and result path sit at the left end of the spine, near
-their pins.
+The four ring SRAMs form two pairs, each an R0 SRAM with its pins facing
+down and an MX SRAM above it with its pins facing up. The pairs are centred
+between the block-bus pins of the two columns, with a 120 um corridor
+between them that holds no cells. Every slice needs every bit of the word,
+so each bit's net joins four spine registers and crosses the spine once
+along a register band and twice between the bands, beside the columns of
+block-bus pins at the ends of the ring. Global route has 25 horizontal
+tracks in each 7.2 um row of a band and almost none over the SRAMs, so the
+spine is sized from the widest cut of each band, as measured in the run
+record "Subsystem spine floorplan".
+
+===========  =========  ===============================================
+part         height     content
+===========  =========  ===============================================
+lower band   190 um     up to 622 wires: half of the block bus, the
+                        lower right slice's results, the state writes
+                        and the result path to the bottom pins
+ring         245.56 um  two SRAMs of 118.78 um, 10 um between them and
+                        4 um halos outside
+upper band   150 um     up to 461 wires
+===========  =========  ===============================================
+
+The ring read registers of each SRAM are placed in the four rows along its
+pins, and the spine registers of each slice in a region 60 um deep beside
+that slice's block-bus pins. The upper slices' results cross to the take
+register through the corridor. The sample FIFO, transpose unit, APB bridge
+and register file sit at the left end of the spine, near their pins.
 
 The pins of the subsystem are placed as follows.
 
@@ -680,9 +697,14 @@ budget               figure            derivation
 ===================  ================  ============================================================
 SRAM read            0.33 ns slack     6.45 ns period, less the 256x48's access of 5.35 ns with 5%
                                        derate (5.62 ns), 0.30 ns setup and 0.20 ns uncertainty.
-                                       The SRAM clocks may be placed early to widen it.
-SRAM input hold      up to 1.2 ns      met by hold delay cells, about 300 in each slice, or by an
-                                       early SRAM clock
+                                       The SRAM clocks are early, which widens it.
+SRAM clock           early             each SRAM clock pin hangs two levels up the slice tree, at
+                                       0.83 to 0.87 ns at the slow corner against a mean of
+                                       1.46 ns at the registers (run AD of the record "Slice
+                                       clock tree, route and final database"). Setup into the
+                                       SRAM inputs pays for it.
+SRAM input hold      up to 1.2 ns      met by the early SRAM clock and hold delay cells, 953 in
+                                       the slice (run AD)
 clock insertion      at most 5.1 ns    from the corner pin, made of 2.8 ns of top tree to the slice
                                        clock pin, at most 2.0 ns of slice tree and 0.3 ns margin
 clock skew           at most 0.7 ns    over the registers of all four slices, measured flat
@@ -825,7 +847,8 @@ The project's own checks cover what the sign-off command does not measure.
 * A scan shift simulation through every chain of both levels.
 * A short four-state simulation in which no control output is unknown after
   reset.
-* Static IR drop of each level against its own 1.5%.
+* The sum of the two levels' static IR drops against the 3% of each rail.
+  The sign-off command holds each level to its own 1.5%.
 
 The figures of these checks are recorded in runs/.
 

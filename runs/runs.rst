@@ -1,39 +1,68 @@
 Runs
 ====
 
-Each row below is a run of the layout flow at full size. Times are at the
-slow corner with ideal clocks, and hold and router DRC were not run. The
-basin rows and top 1 give slack with placement parasitics, and the later rows
-give it at the stage reached, global route with the router's parasitics.
-Area is the standard-cell area after scan and repair at that stage.
+Each row below is a run of the layout flow at full size. Up to run U and
+top 9, times are at the slow corner with ideal clocks, and hold and router
+DRC were not run. The basin rows and top 1 give slack with placement
+parasitics, and the later rows give it at the stage reached, global route
+with the router's parasitics. From run V on, the clocks are propagated,
+setup is at the slow corner and hold the worse of the slow and the fast
+corner, with placement parasitics at the tree and extracted wires once the
+slice is routed. The subsystem follows the same rules from top 10 on, and
+its overflow is that of the placed database's global route. Area is the
+standard-cell area after scan and repair at that stage.
 
-========  ==========  =========  ========  ========  ====  ========  ====  ============
-Record    Level       Stage      WNS ns    TNS ns    Hold  Overflow  DRC   Area um2
-========  ==========  =========  ========  ========  ====  ========  ====  ============
-basin A   corr_slice  groute     +0.305    0.000     --    20,860    --    852,516
-basin H   corr_slice  groute     -0.146    -0.168    --    3,717     --    844,494
-top 1     corr_top    place      +0.018    0.000     --    --        --    293,036
-chan I    corr_slice  groute     -2.450    -74.040   --    2,237     --    860,287
-chan J    corr_slice  groute     -2.242    -53.862   --    1,571     --    859,004
-chan K    corr_slice  groute     -1.984    -17.391   --    640       --    859,665
-chan L    corr_slice  groute     -0.621    -1.766    --    5,161     --    863,687
-chan M    corr_slice  groute     -0.645    -2.041    --    4,993     --    863,687
-chan N    corr_slice  groute     -1.984    -17.391   --    640       --    859,665
-chan O    corr_slice  groute     failed    --        --    --        --    --
-chan P    corr_slice  groute     -2.691    -104.605  --    792       --    866,068
-chan Q    corr_slice  groute     -1.278    -2.466    --    139       --    865,708
-chan R    corr_slice  groute     -0.498    -1.436    --    130       --    865,226
-chan S    corr_slice  groute     -0.581    -1.228    --    155       --    865,679
-chan U    corr_slice  groute     -0.037    -0.037    --    31        --    869,364
-top 2     corr_top    groute     -0.819    -17.856   --    48,925    --    284,768
-top 3     corr_top    groute     -2.231    -324.198  --    654,967   --    725,430
-top 4     corr_top    groute     -0.766    -8.438    --    47,265    --    286,058
-========  ==========  =========  ========  ========  ====  ========  ====  ============
+========  ==========  =========  ========  ========  ======  ========  ====  ============
+Record    Level       Stage      WNS ns    TNS ns    Hold    Overflow  DRC   Area um2
+========  ==========  =========  ========  ========  ======  ========  ====  ============
+basin A   corr_slice  groute     +0.305    0.000     --      20,860    --    852,516
+basin H   corr_slice  groute     -0.146    -0.168    --      3,717     --    844,494
+top 1     corr_top    place      +0.018    0.000     --      --        --    293,036
+chan I    corr_slice  groute     -2.450    -74.040   --      2,237     --    860,287
+chan J    corr_slice  groute     -2.242    -53.862   --      1,571     --    859,004
+chan K    corr_slice  groute     -1.984    -17.391   --      640       --    859,665
+chan L    corr_slice  groute     -0.621    -1.766    --      5,161     --    863,687
+chan M    corr_slice  groute     -0.645    -2.041    --      4,993     --    863,687
+chan N    corr_slice  groute     -1.984    -17.391   --      640       --    859,665
+chan O    corr_slice  groute     failed    --        --      --        --    --
+chan P    corr_slice  groute     -2.691    -104.605  --      792       --    866,068
+chan Q    corr_slice  groute     -1.278    -2.466    --      139       --    865,708
+chan R    corr_slice  groute     -0.498    -1.436    --      130       --    865,226
+chan S    corr_slice  groute     -0.581    -1.228    --      155       --    865,679
+chan U    corr_slice  groute     -0.037    -0.037    --      31        --    869,364
+top 2     corr_top    groute     -0.819    -17.856   --      48,925    --    284,768
+top 3     corr_top    groute     -2.231    -324.198  --      654,967   --    725,430
+top 4     corr_top    groute     -0.766    -8.438    --      47,265    --    286,058
+top 5     corr_top    groute     -1.822    -8.811    --      23,610    --    --
+top 6     corr_top    groute     -0.324    -1.154    --      4,279     --    284,600
+top 7     corr_top    groute     +0.331    0.000     --      1,206     --    283,700
+top 8     corr_top    groute     +0.140    0.000     --      872       --    283,182
+top 9     corr_top    groute     +0.324    0.000     --      17        --    282,569
+tree V    corr_slice  cts        -0.255    -1.365    +0.101  --        --    923,116
+tree W    corr_slice  cts        -2.170    -2.881    +0.100  --        --    920,804
+tree X    corr_slice  route      failed    --        --      14,242    --    --
+tree Y    corr_slice  route      failed    --        --      7,858     --    --
+route Z   corr_slice  route      -1.154    -4.566    -0.067  2,999     0     906,808
+route AA  corr_slice  final      -0.213    -0.395    +0.050  2,205     0     913,461
+eco AB    corr_slice  eco        -0.775    -4.446    +0.100  --        0     921,198
+eco AC    corr_slice  eco        -0.413    -3.702    +0.051  --        0     914,543
+route AD  corr_slice  final      +0.138    0.000     +0.061  784       0     908,795
+route AE  corr_slice  final      -0.309    -1.956    +0.078  1,426     0     907,474
+top 10    corr_top    final      -0.323    -1.340    +0.064  18        0     304,364
+top 11    corr_top    final      +0.025    0.000     +0.056  4         0     302,511
+top 12    corr_top    final      +0.181    0.000     +0.082  13        0     310,132
+top 13    corr_top    eco        +0.253    0.000     +0.085  13        0     309,687
+========  ==========  =========  ========  ========  ======  ========  ====  ============
 
 The basin rows are described in the record "Slice placement and the memory
 basin". Top 1 was placed with four instances of the placed slice from its
 abstract and slow timing view, and was not routed.
 
 The chan rows are described in the record "Slice memory channels and the
-slice outline", and the top rows from 2 on in the record "Subsystem global
-route". Run U is the slice's state and top 4 the subsystem's.
+slice outline", top 2 to top 4 in the record "Subsystem global route" and
+top 5 to top 9 in the record "Subsystem spine floorplan". The rows from
+tree V on are described in the record "Slice clock tree, route and final
+database", and top 10 to top 13 in the record "Subsystem clock tree,
+route and final database". Run AD is the slice's state and top 13 the
+subsystem's. Runs X and Y stopped at global route with the overflow given,
+and run AE was undone.

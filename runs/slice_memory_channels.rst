@@ -180,7 +180,9 @@ and the die edge (9) and in the lane region (2). The tightest gcell is in
 the lane region near the pin edge, at (547, 1094) um, where the router
 counts pin access. The picture ``runs/images/corr_slice_5_groute_basin.png``
 shows the basin of run U, with overflow in yellow (1 to 3 tracks), and
-``runs/images/corr_slice_5_groute_congestion.png`` the whole slice.
+``runs/images/corr_slice_5_groute_congestion.png`` the whole slice. The
+routed slice is shown in the record "Slice clock tree, route and final
+database".
 
 The worst placed path is in the lanes' carrier replica
 (``g_lane[2].u_lane.frequency[1]`` to ``u_carrier.stride_12[29]``,
