@@ -167,6 +167,10 @@ k + 3, starting with its announce gap. Segments k + 1 and k + 2 are skipped.
 The channels lose those segments, which the host sees from the segment
 numbers of their dumps.
 
+While ``ENABLE`` is 0 the replay holds no segment, so no overrun occurs. A
+run that is in progress when ``ENABLE`` is cleared finishes, and the writer's
+block 0 of segment k + 4 then finds no segment to overrun and sets no flag.
+
 The replay keeps real time only up to 53 runs for each segment (section 12).
 At 64 runs a segment's replay takes 24 + 64 x 72 = 4,632 cycles, 754 more
 than a segment lasts. The replay of segment 10 is the first to be overrun,
@@ -609,6 +613,18 @@ pins                 place
 The left corridor carries the bottom-edge signals and the clock trunk up to
 the spine.
 
+The tree of ``clk`` is built from the corner pin with a skew bound of
+0.20 ns. Each slice's clock pin is a sink with the insertion delay that the
+slice's timing views give, so the slices' pins are reached about 2 ns before
+the top's own registers, which have their own branch in the spine. The ring
+SRAMs are clocked two tree levels ahead of their read registers, which
+widens their read path at the cost of setup into their inputs. In shift
+mode the three clock pins carry one waveform, so the trees of ``fe_clk`` and
+``apb_pclk`` are delayed by buffers at their pins to 50 ps after the
+register latency of ``clk``, and the paths between the domains meet hold.
+The run record "Subsystem clock tree, route and final database" gives the
+measured latencies.
+
 9.2  Slice
 ----------
 
@@ -815,24 +831,32 @@ run                      case
 =======================  ========================================================================
 test=workload            all 848 real-time slots enabled, samples at 40.92 Msps. Each channel's
                          code phase puts an epoch within its run, so every enabled channel must
-                         deliver a checked dump. The run prints ``FIGURE realtime_channels N``,
-                         the channels whose dumps all arrived correct with no overrun or drop,
-                         which must be at least 848, and gives the activity for power.
+                         deliver a checked dump. Runs 0 to 31 of every lane drift the code
+                         phase across the chip boundaries of each signal type. The run prints
+                         ``FIGURE realtime_channels N``, the channels whose dumps all arrived
+                         correct with no overrun or drop, which must be at least 848, and gives
+                         the activity for power.
 test=reset_core          ``rst_n`` alone in mid-traffic, and APB and AXI4-Stream transfers in
                          the first cycle after it ends
-test=reset_fe            ``fe_rst_n`` alone in mid-traffic, and a sample in the first cycle
-                         after it ends
+test=reset_fe            ``fe_rst_n`` alone in mid-traffic, also with ``fe_clk`` stopped, and
+                         a sample in the first cycle after it ends. A slowed ``clk`` overflows
+                         the sample FIFO, which must set ``SAMPLE_GAP``.
 test=reset_apb           ``apb_presetn`` alone in mid-traffic, and an APB transfer in the first
                          cycle after it ends
 test=field_writes        frequency and rate writes to tracking channels, with code Doppler near
-                         both ends of the offset range
-test=run_count           a change of the run count, with run 0 of every segment checked
-test=backpressure        ``axis_tready`` low across segment boundaries
+                         both ends of the offset range, and one slot of every lane stopped and
+                         started again
+test=run_count           a change of the run count, with run 0 of every segment checked, and a
+                         disable and clear of running slots that must wait for the write-back
+test=backpressure        ``axis_tready`` low across segment boundaries, released just before a
+                         segment completes, with ``DROPS`` checked exactly
 test=dump_burst          epochs in block 63 of one run and block 0 of the next on every lane
-test=short_segments      one and two runs for each segment
+test=short_segments      one and two runs for each segment, with gaps in ``fe_valid``
 test=overrun             64 runs for each segment, with and without back-pressure
 test=hold_write          writes to slots that are prefetched or running, with the engine stopped
                          and at one run for each segment
+test=vectors             the reference model's scenario of eight channels over four segments,
+                         whose packets must equal the model's
 =======================  ========================================================================
 
 The sign-off command runs these on the RTL and the netlists, measures line

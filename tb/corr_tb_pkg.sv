@@ -66,6 +66,7 @@ package corr_tb_pkg;
         real         start_ns;
         real         end_ns;
         bit          refused;
+        bit          order_free;
     } host_write_t;
 
     typedef struct {
@@ -492,6 +493,7 @@ package corr_tb_pkg;
             int          hit;
             int          length;
             int          stages;
+            int          generator;
             logic [10:0] g1;
             logic [10:0] g2;
             logic [26:0] start_fraction;
@@ -522,14 +524,16 @@ package corr_tb_pkg;
                 $fatal(1, "bench: no code phase places an epoch in block %0d", block);
             end
 
-            length = code_length(signal_type);
-            stages = register_stages(signal_type);
-            g1     = g1_sequence[signal_type][(length - ((steps + 1) % length)) % length];
-            g1     = g1 | (random32()[10:0] & ~11'((12'd1 << stages) - 12'd1));
-            g2     = random32()[10:0];
-            if (signal_type == 0 && g2[9:0] == 10'd0)
+            // Type 3 runs as type 0
+            generator = signal_type == 3 ? 0 : signal_type;
+            length    = code_length(generator);
+            stages    = register_stages(generator);
+            g1        = g1_sequence[generator][(length - ((steps + 1) % length)) % length];
+            g1        = g1 | (random32()[10:0] & ~11'((12'd1 << stages) - 12'd1));
+            g2        = random32()[10:0];
+            if (generator == 0 && g2[9:0] == 10'd0)
                 g2[0] = 1'b1;
-            if (signal_type == 2 && g2 == 11'd0)
+            if (generator == 2 && g2 == 11'd0)
                 g2[0] = 1'b1;
 
             plan.slice       = slice;
@@ -537,6 +541,36 @@ package corr_tb_pkg;
             plan.nco         = {1'b1, 2'(signal_type), 2'(stream), frequency, phase};
             plan.code        = {offset, start_fraction, g2, g1};
             plans.push_back(plan);
+        endfunction
+
+
+        // Code states that sweep the chip boundaries. Every boundary of the
+        // chip window lies within 32 units of 2^-27 chip of a multiple of the
+        // code step S. With these offsets the phase at each block start stays
+        // that close to a multiple of S and drifts by 1 or 2 units a visit,
+        // so most blocks test a boundary from close by, and the 32 rows reach
+        // every boundary of each type.
+        function void boundary_row(int row, output int signal_type, output logic [14:0] offset,
+                                   output logic [26:0] fraction);
+            int multiple;
+            int nudge;
+            if (row < 8) begin
+                signal_type = 0;
+                multiple    = 8 + row;
+                offset      = 15'sd3;
+                nudge       = 9;
+            end else if (row < 16) begin
+                signal_type = 2;
+                multiple    = row % 4;
+                offset      = 15'sd6;
+                nudge       = row < 12 ? 14 : 13;
+            end else begin
+                signal_type = 1;
+                multiple    = row;
+                offset      = -15'sd6;
+                nudge       = -20;
+            end
+            fraction = 27'(multiple * code_step_size(signal_type) + nudge);
         endfunction
 
 
@@ -621,6 +655,7 @@ package corr_tb_pkg;
             real           run_min;
             real           run_max;
             int            slot;
+            bit            deferred;
             host_write_t   record;
 
             expected.delete();
@@ -645,6 +680,7 @@ package corr_tb_pkg;
                     for (int s = 0; s < SLICES; s++) begin
                         for (int l = 0; l < LANES; l++) begin
                             slot = 64 * l + r;
+                            deferred = 1'b0;
                             for (int w = 0; w < host_writes.size(); w++) begin
                                 record = host_writes[w];
                                 if (record.slice != s || record.slot != slot || w < next_write[s][slot])
@@ -653,6 +689,9 @@ package corr_tb_pkg;
                                     if (!record.refused)
                                         apply_write(channels[s][slot], record.kind, record.data);
                                     next_write[s][slot] = w + 1;
+                                end else if (record.start_ns <= run_max && record.order_free) begin
+                                    deferred = 1'b1;
+                                    break;
                                 end else if (record.start_ns <= run_max) begin
                                     fail($sformatf("bench: write to slice %0d slot %0d too close to its run", s, slot));
                                     next_write[s][slot] = w + 1;
@@ -663,6 +702,8 @@ package corr_tb_pkg;
                             dumps.delete();
                             run_channel(channels[s][slot], samples, SEGMENT_SAMPLES * schedule[e].segment,
                                         schedule[e].segment, s, slot, dumps);
+                            if (deferred && dumps.size() != 0)
+                                fail($sformatf("bench: slice %0d slot %0d dumps in the run that its write meets", s, slot));
                             foreach (dumps[d]) begin
                                 dumps[d].time_ns = run_max + cycles_ns(dumps[d].block + 12);
                                 expected_index[packet_key(dumps[d].segment, s, slot, dumps[d].block)] = expected.size();

@@ -15,6 +15,11 @@ module corr_top_tb;
     localparam real FE_PERIOD_NS  = 24.438;
     localparam real APB_PERIOD_NS = 20.0;
 
+    // The APB master changes its outputs this long after the rising edge, as
+    // a register would. A change at the edge itself may reach the bridge in
+    // the same edge in the simulator.
+    localparam real APB_DRIVE_NS  = 1.0;
+
     real   clk_period_ns = 6.45;
     string test_name     = "workload";
     int    seed          = 1;
@@ -81,17 +86,23 @@ module corr_top_tb;
     // Clocks
     // ------------------------------------------------------------------------
 
+    // A test may stretch clk for a while through clk_half_ns, and may stop
+    // fe_clk (low) with fe_clock_run. The scoreboard keeps the nominal period.
+    real clk_half_ns  = 3.225;
+    bit  fe_clock_run = 1'b1;
+
     initial begin
         if ($value$plusargs("period_ns=%f", clk_period_ns))
             $display("clk period %0.3f ns", clk_period_ns);
         board.clk_period_ns = clk_period_ns;
+        clk_half_ns = clk_period_ns / 2.0;
         #(clk_period_ns * 0.37);
-        forever #(clk_period_ns / 2.0) clk = ~clk;
+        forever #(clk_half_ns) clk = ~clk;
     end
 
     initial begin
         #(FE_PERIOD_NS * 0.61);
-        forever #(FE_PERIOD_NS / 2.0) fe_clk = ~fe_clk;
+        forever #(FE_PERIOD_NS / 2.0) fe_clk = fe_clock_run && !fe_clk;
     end
 
     initial begin
@@ -134,18 +145,25 @@ module corr_top_tb;
     int          fe_stop_count   = -1;
     bit          core_discard    = 1'b1;
     int          fe_since_reset  = 0;
+    int          fe_written      = 0;
+    int          fe_gap_percent  = 0;
+    logic [31:0] gap_state       = 32'h0bad_cafe;
     logic [31:0] sample_counter  = 32'd0;
     logic [15:0] sample_source[];
     int          source_index    = 0;
 
+    // fe_written counts the samples written since the last front-end reset,
+    // which is the FIFO's write pointer while no sample is lost.
     always @(posedge fe_clk) begin
         bit taken;
+        bit offered;
         taken = fe_valid && fe_rst_n && (fe_since_reset >= 2) && !core_discard;
         if (!fe_rst_n)
             fe_since_reset = 0;
         else if (fe_since_reset < 1000)
             fe_since_reset++;
         if (taken) begin
+            fe_written++;
             board.kept.push_back(fe_data);
             if (board.kept.size() % SEGMENT_SAMPLES == 0) begin
                 board.complete_ns.push_back($realtime);
@@ -153,8 +171,10 @@ module corr_top_tb;
                     fe_drive = 1'b0;
             end
         end
-        fe_valid <= fe_drive;
-        if (fe_drive && source_index < sample_source.size()) begin
+        gap_state = mix32(gap_state + 32'h3c6e_f372);
+        offered   = fe_drive && (gap_state % 100 >= 32'(fe_gap_percent));
+        fe_valid <= offered;
+        if (offered && source_index < sample_source.size()) begin
             fe_data <= sample_source[source_index];
             source_index++;
         end else begin
@@ -165,6 +185,8 @@ module corr_top_tb;
 
     always @(negedge fe_rst_n) begin
         int whole;
+        fe_since_reset = 0;
+        fe_written     = 0;
         whole = board.complete_ns.size() * SEGMENT_SAMPLES;
         if (board.kept.size() > whole) begin
             board.gap_expected = 1'b1;
@@ -211,19 +233,21 @@ module corr_top_tb;
     int          requests_made   = 0;
     int          requests_served = 0;
 
+    // A request made in the time step of the previous completion starts its
+    // setup phase at once, back to back with that transfer.
     initial forever begin
         int waited;
         wait (requests_made != requests_served);
-        if (!request_at_once)
+        if (!request_at_once && $realtime != reply_end_ns)
             @(posedge apb_pclk);
         reply_start_ns = $realtime;
-        apb_psel    <= 1'b1;
-        apb_penable <= 1'b0;
-        apb_pwrite  <= request_write;
-        apb_paddr   <= request_addr;
-        apb_pwdata  <= request_wdata;
+        apb_psel    <= #(APB_DRIVE_NS) 1'b1;
+        apb_penable <= #(APB_DRIVE_NS) 1'b0;
+        apb_pwrite  <= #(APB_DRIVE_NS) request_write;
+        apb_paddr   <= #(APB_DRIVE_NS) request_addr;
+        apb_pwdata  <= #(APB_DRIVE_NS) request_wdata;
         @(posedge apb_pclk);
-        apb_penable <= 1'b1;
+        apb_penable <= #(APB_DRIVE_NS) 1'b1;
         waited       = 0;
         reply_rdata  = 32'd0;
         reply_slverr = 1'b0;
@@ -242,9 +266,16 @@ module corr_top_tb;
             reply_slverr = apb_pslverr;
         end
         reply_end_ns = $realtime;
-        apb_psel    <= 1'b0;
-        apb_penable <= 1'b0;
+        apb_psel    <= #(APB_DRIVE_NS) 1'b0;
+        apb_penable <= #(APB_DRIVE_NS) 1'b0;
         requests_served++;
+    end
+
+    // PREADY belongs to the last cycle of an access phase alone. The bus is
+    // sampled mid-cycle, clear of the driver's updates at the rising edge.
+    always @(negedge apb_pclk) begin
+        if (apb_presetn && apb_pready && !(apb_psel && apb_penable))
+            fail($sformatf("apb_pready high outside an access phase (PSEL %0d PENABLE %0d)", apb_psel, apb_penable));
     end
 
     task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
@@ -316,16 +347,19 @@ module corr_top_tb;
         end
     endtask
 
-    task automatic state_write(int slice, int slot, int kind, logic [63:0] data);
+    // An order-free write may meet the slot's run. The model applies it after
+    // that run, and the test makes sure that either order gives the same packets.
+    task automatic state_write(int slice, int slot, int kind, logic [63:0] data, bit order_free = 1'b0);
         host_write_t record;
         logic [31:0] rdata;
         bit          slverr;
         set_staging(data);
-        record.slice   = slice;
-        record.slot    = slot;
-        record.kind    = kind;
-        record.data    = data;
-        record.refused = write_refused(kind, board.enable_shadow[slice][slot]);
+        record.slice      = slice;
+        record.slot       = slot;
+        record.kind       = kind;
+        record.data       = data;
+        record.order_free = order_free;
+        record.refused    = write_refused(kind, board.enable_shadow[slice][slot]);
         apb_transfer(1'b1, ADDR_CMD, {16'd0, 4'(kind), 2'd0, 2'(slice), 8'(slot)}, rdata, slverr,
                      record.start_ns, record.end_ns);
         if (slverr != record.refused)
@@ -474,7 +508,8 @@ module corr_top_tb;
     // ------------------------------------------------------------------------
 
     task automatic test_workload();
-        int          group;
+        int          first_block;
+        int          blocks;
         int          signal_type;
         int          stream;
         int          good;
@@ -488,23 +523,33 @@ module corr_top_tb;
         real         enable_ns;
         int          segment;
 
-        // Channels in groups of eight share everything but the LFSR state,
-        // so that most of them need two APB transfers of staging data.
-        for (int s = 0; s < SLICES; s++)
-            for (int l = 0; l < LANES; l++)
-                for (int r = 0; r < 53; r++) begin
-                    group = (board.lane_index(s, l) * 53 + r) / 8;
-                    if ((board.lane_index(s, l) * 53 + r) % 8 == 0) begin
-                        signal_type = board.mixed_type(group);
-                        stream      = board.random_below(4);
-                        frequency   = board.random_frequency();
-                        phase       = 30'(board.random32());
-                        offset      = board.random_offset();
-                        fraction    = 27'(board.random32());
-                    end
+        // Slot r of every lane shares everything but the LFSR state, so the
+        // staging registers change once a row and every lane sees the same
+        // code phases. Rows 0 to 31 sweep the chip boundaries, and their
+        // epochs come late in the run so that most of the run is dumped.
+        for (int r = 0; r < 53; r++) begin
+            if (r < 32) begin
+                board.boundary_row(r, signal_type, offset, fraction);
+                first_block = 46;
+                blocks      = 13;
+            end else begin
+                signal_type = board.random_below(4);
+                offset      = board.random_offset();
+                fraction    = 27'(board.random32());
+                first_block = 0;
+                blocks      = BLOCKS;
+            end
+            stream    = board.random_below(4);
+            frequency = board.random_frequency();
+            phase     = 30'(board.random32());
+            for (int s = 0; s < SLICES; s++)
+                for (int l = 0; l < LANES; l++) begin
                     board.plan_channel(s, 64 * l + r, signal_type, stream, frequency, phase, offset, 1,
-                                 board.random_below(BLOCKS), 1'b0, fraction, 1'b1);
+                                       first_block + board.random_below(blocks), 1'b0, fraction, 1'b1);
+                    if (r < 32 && board.plans[board.plans.size() - 1].code[48:22] != fraction)
+                        fail($sformatf("bench: the code phase of row %0d was redrawn", r));
                 end
+        end
         write_plans();
         $display("set-up of %0d channels done at %0t", board.plans.size(), $realtime);
 
@@ -679,6 +724,35 @@ module corr_top_tb;
         if (!board.gap_expected)
             fail("bench: the front-end reset met no partial segment");
 
+        // clk stretched to 40 ns, below the sample rate, so that the FIFO fills
+        // and samples are lost. A front-end reset then discards whatever
+        // partial segment the restart left.
+        write_ok(ADDR_STATUS, 32'h2);
+        check_status(32'h0);
+        while (board.kept.size() < 3 * SEGMENT_SAMPLES + 100)
+            @(posedge fe_clk);
+        clk_half_ns = 20.0;
+        repeat (60) @(posedge fe_clk);
+        clk_half_ns = clk_period_ns / 2.0;
+        #300.0;
+        check_status(32'h2);
+        fe_rst_n = 1'b0;
+        #300.0;
+        fe_rst_n = 1'b1;
+
+        // A reset with fe_clk stopped must clear the FIFO by itself. The write
+        // pointer is left off a multiple of 16, so that a FIFO that kept it
+        // would hand old samples to the core.
+        while (board.kept.size() < 3 * SEGMENT_SAMPLES + 16 || fe_written % 16 != 7)
+            @(posedge fe_clk);
+        fe_clock_run = 1'b0;
+        #(FE_PERIOD_NS);
+        fe_rst_n = 1'b0;
+        #300.0;
+        fe_rst_n = 1'b1;
+        #150.0;
+        fe_clock_run = 1'b1;
+
         finish_era(5);
         check_status(32'h2);
         write_ok(ADDR_STATUS, 32'h2);
@@ -719,20 +793,20 @@ module corr_top_tb;
 
         // A transfer attempted in reset must not complete
         @(posedge apb_pclk);
-        apb_psel    <= 1'b1;
-        apb_penable <= 1'b0;
-        apb_pwrite  <= 1'b1;
-        apb_paddr   <= ADDR_CTRL;
-        apb_pwdata  <= board.ctrl_word(1'b1, 7);
+        apb_psel    <= #(APB_DRIVE_NS) 1'b1;
+        apb_penable <= #(APB_DRIVE_NS) 1'b0;
+        apb_pwrite  <= #(APB_DRIVE_NS) 1'b1;
+        apb_paddr   <= #(APB_DRIVE_NS) ADDR_CTRL;
+        apb_pwdata  <= #(APB_DRIVE_NS) board.ctrl_word(1'b1, 7);
         @(posedge apb_pclk);
-        apb_penable <= 1'b1;
+        apb_penable <= #(APB_DRIVE_NS) 1'b1;
         repeat (8) begin
             @(posedge apb_pclk);
             if (apb_pready || apb_pslverr || apb_prdata != 32'd0)
                 fail("APB outputs not 0 while apb_presetn is low");
         end
-        apb_psel    <= 1'b0;
-        apb_penable <= 1'b0;
+        apb_psel    <= #(APB_DRIVE_NS) 1'b0;
+        apb_penable <= #(APB_DRIVE_NS) 1'b0;
         #200.0;
         apb_abandon = 1'b0;
         @(posedge apb_pclk);
@@ -798,7 +872,7 @@ module corr_top_tb;
                         2:       offset = 15'sd16380 - 15'(board.random_below(8));
                         default: offset = board.random_offset();
                     endcase
-                    run_count = 3 + (s + l + i) % 3;
+                    run_count = runs[i] == 45 ? 3 : 3 + (s + l + i) % 3;
                     board.plan_channel(s, 64 * l + runs[i], board.mixed_type(s + l + i), board.random_below(4),
                                  board.random_frequency(), 30'(board.random32()), offset, run_count, board.random_below(BLOCKS));
                 end
@@ -831,15 +905,19 @@ module corr_top_tb;
                             board.offset_data(l[0] ? -15'sd16384 + 15'(board.random_below(4)) : 15'sd16383 - 15'(board.random_below(4))));
             end
 
-        // Segment 2: run 45 of two slices stops for one segment
+        // Segment 2: run 45 stops for one segment on every lane, in the run
+        // that holds its first epoch, so the stopped slots must send nothing
+        // and dump one segment later. Slice 0 also gets its code word back.
         wait_after_segment(2, 1000);
-        state_write(0, 45, KIND_ENABLE, 64'd0);
-        state_write(1, 64 + 45, KIND_ENABLE, 64'd0);
+        for (int s = 0; s < SLICES; s++)
+            for (int l = 0; l < LANES; l++)
+                state_write(s, 64 * l + 45, KIND_ENABLE, 64'd0);
         state_write(0, 45, KIND_CODE, 64'd0);
         state_write(0, 45, KIND_CODE, board.plans[3 * 16].code);
         wait_after_segment(3, 1000);
-        state_write(0, 45, KIND_ENABLE, MASK_ENABLE);
-        state_write(1, 64 + 45, KIND_ENABLE, MASK_ENABLE);
+        for (int s = 0; s < SLICES; s++)
+            for (int l = 0; l < LANES; l++)
+                state_write(s, 64 * l + 45, KIND_ENABLE, MASK_ENABLE);
 
         finish_era(6);
     endtask
@@ -849,12 +927,20 @@ module corr_top_tb;
     // ------------------------------------------------------------------------
 
     task automatic test_run_count();
-        int runs[$];
+        int    runs[$];
+        plan_t restart;
 
         runs = '{0};
         board.plan_runs(runs, 1, 8);
         runs = '{1, 39, 40, 52};
         board.plan_runs(runs, 2, 4);
+
+        // Runs 2 to 32 (even) hold one slot of each slice and lane, with its
+        // first epoch in segment 7
+        for (int i = 0; i < SLICES * LANES; i++)
+            board.plan_channel(i % SLICES, 64 * (i / SLICES) + 2 + 2 * i, board.mixed_type(i), board.random_below(4),
+                               board.random_frequency(), 30'(board.random32()), board.random_offset(), 8,
+                               board.random_below(BLOCKS));
         write_plans();
         write_ctrl(board.ctrl_word(1'b1, 53));
         start_samples(8);
@@ -863,6 +949,31 @@ module corr_top_tb;
         write_ctrl(board.ctrl_word(1'b1, 40));
         wait_after_segment(5, 1500);
         write_ctrl(board.ctrl_word(1'b1, 53));
+
+        // Segment 6: each of these slots is disabled while it runs and then
+        // cleared. Both writes must wait for the write-back, which would
+        // otherwise undo the clear. New code and nco words restart the slots
+        // with an epoch in segment 7, so it does not matter whether a disable
+        // met the run or came just before it.
+        //
+        // A disable starts 8 cycles before the run's nominal load (replay
+        // start about 8 cycles after the segment is complete, 24-cycle
+        // announce gap, 5-cycle block bus) and reaches the slice about 15
+        // cycles later, so a clear that did not wait would land about 40
+        // cycles into the run.
+        board.plan_channel(0, 0, 0, board.random_below(4), board.random_frequency(), 30'(board.random32()),
+                           board.random_offset() & 15'h3fff, 1, board.random_below(BLOCKS));
+        restart = board.plans.pop_back();
+        set_staging(restart.code);
+        for (int i = 0; i < SLICES * LANES; i++) begin
+            wait_after_segment(6, 8 + 24 + 5 + RUN_CYCLES * (2 + 2 * i) - 8);
+            state_write(i % SLICES, 64 * (i / SLICES) + 2 + 2 * i, KIND_ENABLE, restart.code, 1'b1);
+            state_write(i % SLICES, 64 * (i / SLICES) + 2 + 2 * i, KIND_CLEAR, restart.code, 1'b1);
+        end
+        for (int i = 0; i < SLICES * LANES; i++)
+            state_write(i % SLICES, 64 * (i / SLICES) + 2 + 2 * i, KIND_CODE, restart.code, 1'b1);
+        for (int i = 0; i < SLICES * LANES; i++)
+            state_write(i % SLICES, 64 * (i / SLICES) + 2 + 2 * i, KIND_NCO, restart.nco, 1'b1);
         finish_era(8);
     endtask
 
@@ -874,7 +985,7 @@ module corr_top_tb;
         int          missing[SLICES];
         int          flagged[SLICES];
         int          late;
-        real         release_ns;
+        int          missing_old;
 
         for (int r = 44; r <= 52; r++)
             for (int s = 0; s < SLICES; s++)
@@ -892,12 +1003,15 @@ module corr_top_tb;
         wait_after_segment(2, 72 * 5);
         ready_hold = 1'b0;
 
-        // Across two boundaries: the dumps of segment 3 become too old
+        // Across the start of segment 4, and released about 50 cycles before
+        // segment 5 is complete. The FIFOs still hold dumps of segment 3 when
+        // the replay of segment 5 starts, and these must be discarded as too
+        // old although the output is free.
         wait_after_segment(3, 72 * 44);
         ready_hold = 1'b1;
-        wait_after_segment(5, 72 * 10);
+        while (board.kept.size() < 6 * SEGMENT_SAMPLES - 12)
+            @(posedge fe_clk);
         ready_hold = 1'b0;
-        release_ns = $realtime;
 
         wait_segments(7);
         wait_cycles(5000);
@@ -908,17 +1022,32 @@ module corr_top_tb;
         write_ok(ADDR_DROPS, 32'd0);
         check_read(ADDR_DROPS, 32'd0);
 
+        // No packet of segment 3 may leave once the replay of segment 5 has
+        // started, whatever its start latency.
         late = 0;
         for (int s = 0; s < SLICES; s++)
             flagged[s] = 0;
         foreach (board.received[p]) begin
             if (board.received[p].bits[32])
                 flagged[board.received[p].bits[9:8]]++;
-            if (board.received[p].bits[31:16] == 16'd3 && board.received[p].time_ns > release_ns)
+            if (board.received[p].bits[31:16] == 16'd3 &&
+                board.received[p].time_ns > board.complete_ns[5] + board.cycles_ns(board.START_LATE_CYCLES))
                 late++;
         end
-        if (late > SLICES + 1)
+        if (late != 0)
             fail($sformatf("%0d packets of segment 3 were sent after segment 5 started", late));
+
+        // A full FIFO discards at most two dumps of segment 3 in each slice,
+        // so most of the missing ones went stale.
+        missing_old = 0;
+        foreach (board.expected[i])
+            if (board.expected[i].segment == 3)
+                missing_old++;
+        foreach (board.received[p])
+            if (board.received[p].bits[31:16] == 16'd3)
+                missing_old--;
+        if (missing_old < 3 * SLICES)
+            fail($sformatf("bench: only %0d dumps of segment 3 are missing, too few went stale", missing_old));
         for (int s = 0; s < SLICES; s++) begin
             if (missing[s] == 0)
                 fail($sformatf("bench: slice %0d dropped nothing", s));
@@ -971,6 +1100,19 @@ module corr_top_tb;
         write_ctrl(board.ctrl_word(1'b1, 1));
         start_samples(8);
 
+        // Gaps in fe_valid for part of segment 2. The FIFO then runs nearly
+        // empty, and no sample may be lost.
+        fork
+            begin
+                while (board.kept.size() < 2 * SEGMENT_SAMPLES + 200)
+                    @(posedge fe_clk);
+                fe_gap_percent = 40;
+                while (board.kept.size() < 2 * SEGMENT_SAMPLES + 800)
+                    @(posedge fe_clk);
+                fe_gap_percent = 0;
+            end
+        join_none
+
         wait_after_segment(1, 1500);
         state_write(0, 0, KIND_FREQUENCY, board.frequency_data(board.random_frequency()));
         state_write(2, 64, KIND_OFFSET, board.offset_data(board.random_offset()));
@@ -979,6 +1121,7 @@ module corr_top_tb;
         wait_after_segment(5, 1500);
         state_write(1, 1, KIND_FREQUENCY, board.frequency_data(board.random_frequency()));
         finish_era(8, 2000);
+        check_status(32'h0);
     endtask
 
     // ------------------------------------------------------------------------
