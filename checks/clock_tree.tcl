@@ -31,6 +31,10 @@ foreach corner $corners {
     foreach pin [all_registers -clock_pins -edge_triggered] {
         set cell [$pin instance]
         if {[get_property $cell is_macro]} continue
+
+        # The kit's SRAM views do not mark the memories as macros. Their
+        # clocks are early on purpose, and the targets bind the registers.
+        if {[string match RM_IHPSG13_* [get_property [get_property $cell liberty_cell] name]]} continue
         set late  [get_property $pin arrival_max_rise]
         set early [get_property $pin arrival_min_rise]
         if {$late eq "" || $early eq ""} continue
