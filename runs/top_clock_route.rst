@@ -9,7 +9,7 @@ It was then taken through the clock tree (``6_cts``), the global and
 detailed route with antenna repair (``7_route``), fill (``8_final``) and a
 timing ECO on the final database (``9_eco``), which is the subsystem's
 final stage. Top 10 and top 11 use the views of the slice's run AA, and
-top 12 and top 13 those of its run AD, whose final DEF also has its
+top 12 to top 15 those of its run AD, whose final DEF also has its
 extracted SPEF beside it.
 
 From the tree on, every stage is timed at the slow and the fast corner in
@@ -25,8 +25,8 @@ builder with a skew bound of 0.20 ns and leaves of 8 registers. The slices'
 clock pins are sinks whose insertion delay the builder takes from the
 views' clock tree paths, so the trunk runs up the left corridor and the
 slices' pins are reached about 2 ns before the top's own registers, which
-get their own branch in the spine. In top 13, on extracted wires at the slow
-corner, the four slice pins lie within 0.02 ns of each other and the top's
+get their own branch in the spine. In top 10, on extracted wires at the slow
+corner, the four slice pins lie within 0.03 ns of each other and the top's
 registers sit 2.62 to 2.99 ns after the corner pin.
 
 The ring SRAMs' clock pins are moved two levels up the tree (early), because
@@ -55,9 +55,9 @@ buffers, 3.001 and 3.051 ns against 2.906 ns).
 
 The layer adjustment on Metal3 was lowered from 0.30 to 0.20, which took the
 global-route overflow of the placed database from 18 tracks to 4 (top 11).
-It depends on the placement, and was 13 tracks in top 12 and top 13. No
-run left a router violation or an antenna violation. The second global route
-of the route stage, after repair, reports 7 to 103 tracks, and detailed route
+It depends on the placement, and was 13 tracks from top 12 on. No run left
+a router violation or an antenna violation. The second global route of the
+route stage, after repair, reports 7 to 103 tracks, and detailed route
 cleared each time.
 
 In top 10, setup on extracted wires failed at the final database::
@@ -68,14 +68,25 @@ In top 10, setup on extracted wires failed at the final database::
      3    0.17    1.60    1.39    6.01 v _05195_/Y (sg13g2_nand2b_1)
                                  -0.32   slack (VIOLATED)
 
-Repair on the global routes now keeps a margin of 20% on slew and load and
-0.25 ns on setup, and the ECO stage repairs setup 0.40 ns beyond zero on the
-extracted wires, because sign-off's extraction read 0.32 ns less slack than
-the flow's on the register file's read paths of top 12. A margin of 0.60 ns
-was also tried on top 13. It resized 7 cells and moved no figure, because
-repair stops on the ring read registers, whose slack does not improve, and
-was taken back. The ECO also puts a buffer on each ``scan_in`` port, which
-stitching had joined straight to a flop (sign-off's ``port_buffers``).
+From top 11 on, repair on the global routes keeps 20% of the slew and load
+limits in hand. Top 11 to top 13 also repaired setup there 0.25 ns beyond
+zero, which the shared route stage no longer does from top 14 on.
+
+Sign-off's extraction reads 10 to 15% more wire capacitance than the
+flow's. On the register file's read paths of top 12 it read 0.32 ns less
+setup slack, and on the 2 mm state-write nets to ``u_slice3`` of top 13
+0.54 ns less (flow +0.40 ns, sign-off -0.14 ns). The subsystem's final stage
+is therefore the ECO stage, which repairs setup 0.40 ns beyond zero on the
+extracted wires (top 13). A margin of 0.60 ns resized 7 cells and moved no
+figure, because repair stops on the ring read registers, whose slack does
+not improve, and was taken back. In top 14 repair had buffered only some
+ports, and sign-off found 59 ports without a buffer and one driver at
+307.6 fF against 300 fF. Top 15 puts a buffer on every port in the ECO stage
+and keeps 20% of the slew and load limits in hand there too.
+
+The pictures ``runs/images/corr_top_4_place.png`` (placed cells),
+``runs/images/corr_top_5_groute_congestion.png`` (overflow) and
+``runs/images/corr_top_9_eco.png`` (final database) show top 15.
 
 3 Runs
 ------
@@ -84,7 +95,8 @@ The table below gives the runs. Sign-off is ``signoff run --only
 slack,electrical,clocks,sdc,constrained,exceptions``. The flat figures are
 from the clock tree check on the final databases of both levels with their
 extracted parasitics, except top 10, which was measured on its tree stage
-with estimated wires.
+with estimated wires. Top 14 and top 15 are built with the shared stage
+scripts as the slice's run AD left them.
 
 ======  ==================================  ========  ========  ========  ========  ==========  ========
 Run     Change                              Overflow  WNS ns    Hold ns   Sign-off  Insertion   Skew ns
@@ -93,19 +105,23 @@ Run     Change                              Overflow  WNS ns    Hold ns   Sign-o
 top 10  first tree and route                18        -0.323    +0.064    --        3.964       0.837
 top 11  Metal3 adjustment 0.20, ring        4         +0.025    +0.056    -0.080    3.137       1.065
         clocks early, route margins
-top 12  new slice views, matched clock      13        +0.181    +0.082    -0.140    3.270       1.067
+top 12  slice run AD, matched clock         13        +0.181    +0.082    -0.140    3.270       1.067
         latencies
-top 13  latencies 50 ps later, ECO stage    13        +0.253    +0.085    -0.142    see 4       see 4
+top 13  latencies 50 ps later, ECO stage    13        +0.253    +0.085    -0.142    --          --
         with 0.40 ns margin, scan_in
         buffers
+top 14  shared route stage without its      13        +0.204    +0.057    -0.225    3.179       1.097
+        setup margin
+top 15  every port buffered, slew and       13        +0.204    +0.057    -0.225    3.179       1.097   
+        load margins in the ECO
 ======  ==================================  ========  ========  ========  ========  ==========  ========
 
-Top 11 was signed off with the slice's new views, which had replaced those
-it was built on, so its sign-off figures are only indicative. They showed
-the shift hold misses above, 78 ports without a buffer, one clock pin at
-163 ps of slew at the typical corner and two setup misses. Top 12, on
-matching views, left 12 setup ends on the register file's read paths, the
-five shift hold ends and the four ``scan_in`` ports. Top 13 leaves one
+Top 11 was signed off with the slice's views of run AD, which had replaced
+those it was built on, so its sign-off figures are only indicative. They
+showed the shift hold misses above, 78 ports without a buffer, one clock
+pin at 163 ps of slew at the typical corner and two setup misses. Top 12,
+on matching views, left 12 setup ends on the register file's read paths,
+the five shift hold ends and the four ``scan_in`` ports. Top 13 left one
 end::
 
     fail setup/func/slow_1p08V_125C: -0.14225 ns (at least 0),
@@ -114,34 +130,69 @@ end::
 
 That net runs about 2 mm from the state-write unit to the upper right slice
 through ``sg13g2_inv_4`` and ``sg13g2_buf_2`` stages that drive 0.2 to
-0.46 pF. The flow reads +0.40 ns on it, and sign-off, with 10 to 15% more
-capacitance on each stage, -0.14 ns. Electrical, clocks, sdc, constrained
-and exceptions pass.
+0.46 pF. Top 14 failed setup by -0.225 ns on three such ends
+(``st_data[63]`` to ``u_slice3``), the port buffers, one load limit and the
+clock slew at one register (160.4 ps at the typical corner against
+150 ps). Top 15 leaves the three setup ends and that clock pin::
+
+    fail setup/func/slow_1p08V_125C: -0.22471 ns (at least 0),
+        u_state_write.st_data[63]$_DFFE_PP0P_/Q to u_slice3/st_data[63]
+    fail slew/func/typ_1p20V_25C: 160.41 ps (at most 150),
+        u_ring.g_entry[1].data[238]$_DFF_PP0_/CLK
+    figures: setup_slack_ns=-0.22471 hold_slack_ns=0.008405
+
+Electrical, sdc, constrained and exceptions pass. The state-write nets
+reach all four slices from one register each, so each spans the spine, and
+repair leaves ``sg13g2_inv_1`` to ``sg13g2_inv_4`` stages on 0.19 to 0.47 pF
+of it.
 
 4 Clock tree and flat timing
 ----------------------------
 
+On top 15 the flow gate passes every item but ``flow_top_sdc``, which is
+pending: reading the functional constraints warns (STA-3793) that the case
+analysis on the slices' ``scan_en`` and ``scan_mode`` pins does not reach
+inside the slice's timing model. The warning first appears with the routed
+slice's views. The floorplan check passes every item.
+
 The flat clock check gives the insertion from the corner pin within the
-5.1 ns of the specification in every run (3.27 ns at the slow corner in top
-12, at a spine read register). Skew over the four slices fails. The four
-slice pins arrive within 0.02 ns, but the check counts the slices' SRAM
-clock pins as registers, and the slice clocks them about 1 ns before its
-flops on purpose. In top 12 the least mean arrival in each slice is that of
-an SRAM (1.61 to 1.63 ns) and the most that of a flop (2.66 to 2.68 ns).
+5.1 ns of the specification in every run (3.179 ns at the slow corner in top
+15, at a spine read register, and 1.425 ns at the fast corner). Skew over
+the four slices passes at the fast corner (0.494 ns) and fails at the slow
+one (1.097 ns).
+The four slice pins arrive within 0.05 ns, but the check counts the slices'
+SRAM clock pins as registers, and the slice clocks them about 1 ns before
+its flops on purpose. In top 15 the least mean arrival in each slice is that
+of an SRAM (1.61 to 1.66 ns) and the most that of a flop (2.66 to 2.71 ns).
 Over the flops alone the slices span about 0.3 ns. The SRAMs' Liberty has no
 ``is_macro_cell``, so the check's filter on macros does not apply to them in
 the flat netlist.
 
-The flat timing check on top 12 fails on the subsystem's own ports:
-``axis_tdata`` outputs by -2.40 ns of setup and ``fe_data`` and ``apb_*``
-inputs by -2.31 ns of hold at the slow corner. In those paths the external
-delay counts from time 0, not from the registers' mean arrival, which
-sign-off applies and under which these ports pass. It also reports hold
-misses of -0.005 to -0.162 ns at the slices' ``scan_out`` and one
-``st_out`` group, which the views do not show.
+The following lines are from the check on top 15 at the slow corner.
+
+======  ==========  =========  =========  =========
+corner  level       least ns   most ns    latest ns
+======  ==========  =========  =========  =========
+slow    u_slice0    1.629      2.675      2.808
+slow    u_slice1    1.621      2.667      2.800
+slow    u_slice2    1.663      2.708      2.843
+slow    u_slice3    1.611      2.656      2.789
+slow    corr_top    2.421      3.027      3.179
+======  ==========  =========  =========  =========
+
+The flat timing check on top 15 fails setup by -2.51 ns and hold by
+-2.51 ns at the slow corner and -1.10 ns at the fast corner. In top 12,
+whose worst paths were read, these are the subsystem's own ports: the
+``axis_tdata`` outputs for setup and the ``fe_data`` and ``apb_*`` inputs
+for hold. In those paths the external delay counts from time 0, not from
+the registers' mean arrival, which sign-off applies and under which these
+ports pass. The check also fails setup at the ``scan_out`` group of
+``u_slice3`` (-0.450 ns in top 15), which the views do not show.
 
 5 Not run
 ---------
 
 DRC, LVS, antenna, IR drop and the other sign-off groups were not run on
-the subsystem. Setup at the state-write port of ``u_slice3`` is not closed.
+the subsystem, and the worst flat paths of top 15 were not read. Setup at
+the state-write port of ``u_slice3`` and the clock slew at one ring
+register are not closed.
