@@ -78,11 +78,11 @@ $(call stage_inputs,$(1),7_route,$(BUILD)/$(1)/6_cts.odb flow/7_route.tcl flow/r
 $(BUILD)/$(1)/7_route.odb: $(BUILD)/$(1)/7_route.inputs
 	$$(call layout_stage,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,flow/7_route.tcl,$(BUILD)/$(1)/logs/7_route.log)
 
-$(call stage_inputs,$(1),8_final,$(BUILD)/$(1)/7_route.odb flow/8_final.tcl flow/reports.tcl $(call COMMON_INPUTS,$(1)) $(2))
+$(call stage_inputs,$(1),8_final,$(BUILD)/$(1)/7_route.odb flow/8_final.tcl flow/net_names.tcl flow/reports.tcl $(call COMMON_INPUTS,$(1)) $(2))
 $(BUILD)/$(1)/8_final.odb: $(BUILD)/$(1)/8_final.inputs
 	$$(call layout_stage,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,flow/8_final.tcl,$(BUILD)/$(1)/logs/8_final.log)
 
-$(call stage_inputs,$(1),9_eco,$(BUILD)/$(1)/8_final.odb flow/9_eco.tcl flow/scan_tree.tcl flow/memory_cells.tcl flow/reports.tcl $(call COMMON_INPUTS,$(1)) $(2))
+$(call stage_inputs,$(1),9_eco,$(BUILD)/$(1)/8_final.odb flow/9_eco.tcl flow/net_names.tcl flow/scan_tree.tcl flow/memory_cells.tcl flow/reports.tcl $(call COMMON_INPUTS,$(1)) $(2))
 $(BUILD)/$(1)/9_eco.odb: $(BUILD)/$(1)/9_eco.inputs
 	$$(call layout_stage,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,flow/9_eco.tcl,$(BUILD)/$(1)/logs/9_eco.log)
 

@@ -31,21 +31,19 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -start_incremental -allow_congestion
 
-# A level may ask for setup slack beyond zero (eco_setup_margin), and for a
-# buffer on ports that scan stitching joined straight to a flop
-# (eco_port_buffers).
-if {![info exists eco_setup_margin]} {
-    set eco_setup_margin 0.0
+# A level may keep margins on slew, load and setup here (eco_slew_margin,
+# eco_cap_margin, eco_setup_margin), and may have a buffer put on every
+# port (eco_buffer_ports).
+foreach {name value} {eco_slew_margin 0 eco_cap_margin 0 eco_setup_margin 0.0 eco_buffer_ports 0} {
+    if {![info exists $name]} {
+        set $name $value
+    }
 }
-if {![info exists eco_port_buffers]} {
-    set eco_port_buffers {}
-}
-foreach port [get_ports -quiet $eco_port_buffers] {
-    insert_buffer -buffer_cell $eco_port_buffer -net [get_nets -of_objects $port] \
-        -buffer_name port_buffer -net_name port_buffer
+if {$eco_buffer_ports} {
+    buffer_ports -buffer_cell $eco_port_buffer
 }
 
-repair_design
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_case_analysis [get_ports {scan_en scan_mode}]
@@ -75,6 +73,9 @@ filler_placement $fill_cells
 global_connect
 check_placement
 drt::check_drc -output_file $results/reports/9_eco.drc.rpt
+
+source flow/net_names.tcl
+rename_nets_apart
 
 save_stage 9_eco
 

@@ -133,6 +133,9 @@ set clock_layers     Metal2-TopMetal1
 set groute_repair     0
 
 # Capacity held back on each layer; the router plans on what is left.
+# Metal3 holds back 0.20, which took global route from 18 tracks of
+# overflow at the corners of the ring pairs to 4 (top 11), and detailed
+# route stays clean.
 set layer_adjustments {
     Metal2    0.30
     Metal3    0.20
@@ -171,24 +174,23 @@ set hold_margin     0.10
 set route_slew_margin  20
 set route_cap_margin   20
 
-# Setup is repaired on the global routes 0.25 ns beyond zero, which covers
-# the loss to extraction from top 11 on (0.17 ns in the flow, and about
-# 0.1 ns more in sign-off's).
-set route_setup_margin 0.25
-
 set antenna_margin     30
 set droute_iterations  64
 
 # ----------------------------------------------------------------------------
 # ECO on the final database
 # ----------------------------------------------------------------------------
-# Sign-off's extraction read up to 0.32 ns less setup slack than the flow's
-# on the register file's read paths in top 12, so setup is repaired 0.40 ns
-# beyond zero on the extracted wires.
+# Sign-off's extraction reads 10 to 15% more wire capacitance than the
+# flow's, which cost the long state-write nets to u_slice3 up to 0.54 ns of
+# setup and left one driver 2.5% over its load limit (top 13 and top 14).
+# Slew and load keep 20% in hand, and setup 0.40 ns.
+set eco_slew_margin  20
+set eco_cap_margin   20
 set eco_setup_margin 0.40
 
-# Stitching joins each scan_in port straight to its first flop.
-set eco_port_buffers {scan_in[*]}
+# Repair buffers some ports and not others, and stitching joins each
+# scan_in port straight to a flop, so every port gets a buffer here.
+set eco_buffer_ports 1
 set eco_port_buffer  sg13g2_buf_2
 
 # ----------------------------------------------------------------------------
