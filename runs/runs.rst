@@ -48,10 +48,13 @@ eco AB    corr_slice  eco        -0.775    -4.446    +0.100  --        0     921
 eco AC    corr_slice  eco        -0.413    -3.702    +0.051  --        0     914,543
 route AD  corr_slice  final      +0.138    0.000     +0.061  784       0     908,795
 route AE  corr_slice  final      -0.309    -1.956    +0.078  1,426     0     907,474
+ports AF  corr_slice  final      -0.503    -25.570   -0.071  898       0     917,620
 top 10    corr_top    final      -0.323    -1.340    +0.064  18        0     304,364
 top 11    corr_top    final      +0.025    0.000     +0.056  4         0     302,511
 top 12    corr_top    final      +0.181    0.000     +0.082  13        0     310,132
 top 13    corr_top    eco        +0.253    0.000     +0.085  13        0     309,687
+top 14    corr_top    eco        +0.204    0.000     +0.057  13        0     310,491
+top 15    corr_top    eco        +0.204    0.000     +0.057  13        0     311,877
 ========  ==========  =========  ========  ========  ======  ========  ====  ============
 
 The basin rows are described in the record "Slice placement and the memory
@@ -62,7 +65,11 @@ The chan rows are described in the record "Slice memory channels and the
 slice outline", top 2 to top 4 in the record "Subsystem global route" and
 top 5 to top 9 in the record "Subsystem spine floorplan". The rows from
 tree V on are described in the record "Slice clock tree, route and final
-database", and top 10 to top 13 in the record "Subsystem clock tree,
-route and final database". Run AD is the slice's state and top 13 the
+database", and top 10 to top 15 in the record "Subsystem clock tree,
+route and final database". Run AD is the slice's state and top 15 the
 subsystem's. Runs X and Y stopped at global route with the overflow given,
-and run AE was undone.
+and run AE was undone. Run AF is described in the record "Slice port
+buffers and wire capacitance by corner". It times the slow corner with the
+wire capacitance of sign-off's extraction, so its slack reads lower than
+that of the earlier rows for the same layout. It was built apart from the
+slice's state.
