@@ -128,3 +128,9 @@ Run AF fails sign-off and cannot replace run AD. The following remain:
 * The testbench, the lane bench and the equivalence proof were not run,
   since the RTL is unchanged. The sign-off rule decks (``drc``, ``lvs``),
   power and IR drop were not run on run AF.
+
+The flow changes of run AF (corner capacitance factors, via resistances,
+the scaled extraction step, port buffers after the scan swap and on the
+chain ports) were taken back out of the flow after this run, so the
+committed flow builds run AD. They are described above for the next
+attempt.
