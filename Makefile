@@ -78,20 +78,18 @@ $(call stage_inputs,$(1),7_route,$(BUILD)/$(1)/6_cts.odb flow/7_route.tcl flow/r
 $(BUILD)/$(1)/7_route.odb: $(BUILD)/$(1)/7_route.inputs
 	$$(call layout_stage,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,flow/7_route.tcl,$(BUILD)/$(1)/logs/7_route.log)
 
-$(call stage_inputs,$(1),8_final,$(BUILD)/$(1)/7_route.odb flow/8_final.tcl flow/net_names.tcl flow/reports.tcl $(call COMMON_INPUTS,$(1)) $(2))
+$(call stage_inputs,$(1),8_final,$(BUILD)/$(1)/7_route.odb flow/8_final.tcl flow/reports.tcl $(call COMMON_INPUTS,$(1)) $(2))
 $(BUILD)/$(1)/8_final.odb: $(BUILD)/$(1)/8_final.inputs
 	$$(call layout_stage,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,flow/8_final.tcl,$(BUILD)/$(1)/logs/8_final.log)
 
-$(call stage_inputs,$(1),9_eco,$(BUILD)/$(1)/8_final.odb flow/9_eco.tcl flow/net_names.tcl flow/scan_tree.tcl flow/memory_cells.tcl flow/reports.tcl $(call COMMON_INPUTS,$(1)) $(2))
+$(call stage_inputs,$(1),9_eco,$(BUILD)/$(1)/8_final.odb flow/9_eco.tcl flow/scan_tree.tcl flow/memory_cells.tcl flow/reports.tcl $(call COMMON_INPUTS,$(1)) $(2))
 $(BUILD)/$(1)/9_eco.odb: $(BUILD)/$(1)/9_eco.inputs
 	$$(call layout_stage,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,flow/9_eco.tcl,$(BUILD)/$(1)/logs/9_eco.log)
 
 # The final DEF and parasitics are the last stage's, and the GDS merges it
 # with the cells' and memories' own GDS.
-$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).odb
-	cp $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).def $$@
-	rm -f $(BUILD)/$(1)/final.spef
-	if [ -f $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).spef ]; then cp $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).spef $(BUILD)/$(1)/final.spef; fi
+$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).odb flow/net_names.tcl
+	FINAL_STAGE=$(FINAL_STAGE_$(1)) $$(call layout_stage,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,flow/net_names.tcl,$(BUILD)/$(1)/logs/net_names.log)
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds_merge.py flow/gds_list.tcl flow/settings/kit.tcl
 	$(PYTHON_EXE) flow/gds_merge.py "$$(shell DESIGN=$(1) tclsh flow/lef_list.tcl)" \

@@ -22,12 +22,6 @@ check_placement
 drt::check_drc -output_file $results/reports/8_final.drc.rpt
 check_antennas -report_file $results/reports/8_final.antenna.rpt
 
-# ----------------------------------------------------------------------------
-# Net names
-# ----------------------------------------------------------------------------
-source flow/net_names.tcl
-rename_nets_apart
-
 save_stage 8_final
 
 # ----------------------------------------------------------------------------

@@ -74,9 +74,6 @@ global_connect
 check_placement
 drt::check_drc -output_file $results/reports/9_eco.drc.rpt
 
-source flow/net_names.tcl
-rename_nets_apart
-
 save_stage 9_eco
 
 # ----------------------------------------------------------------------------
