@@ -69,3 +69,43 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
+# Lockup latches
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["g_lockup*u_cell", "scan_lockup_*"]
+reason = "scan lockup latches between the slices and where a chain changes clock domain; open only while their clock is low, and unused with scan_en low"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sample_fifo.write_gray", "u_sample_fifo.read_gray", "u_sample_fifo.lost_toggle", "u_apb_bridge.request", "u_apb_bridge.acknowledge", "u_apb_bridge.core_active"]
+reason = "the sample FIFO's Gray pointers and lost-sample toggle, the APB request and acknowledge, and the flag that the core is out of reset, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sample_fifo.g_entry*word", "u_apb_bridge.held_write", "u_apb_bridge.held_address", "u_apb_bridge.held_wdata", "u_apb_bridge.result_rdata", "u_apb_bridge.result_error"]
+reason = "FIFO entries read only below the synchronized write pointer, and the APB access and result held stable for the whole four-phase handshake"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_slice*.rst_n"]
+modes  = ["func"]
+reason = "the raw core reset is buffered to each slice, which releases it through its own synchronizer, checked at the slice's level"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "fe_rst_n", "apb_presetn"]
+modes  = ["func"]
+reason = "each raw reset is released through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "fe_rst_n", "apb_presetn"]
+modes  = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers in shift, so each reset pin drives its flops directly"
