@@ -210,7 +210,7 @@ signoff-early: $(SLICE)/4_place.def $(TOP)/4_place.def
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: ci
-ci: model signoff-fast signoff-mutants place groute signoff-early \
+ci: model signoff-fast signoff-mutants slice-gds top-gds signoff-early \
     eq-slice eq-top eq-faults check-floorplan-slice check-floorplan-top \
     check-flow-slice check-flow-top
 

@@ -113,10 +113,10 @@ stands in the testbench's output and the run table, not here.
 |     |                                      |          | cycles, and the slices prefetch again  |                        |
 |     |                                      |          | when next_run changes.                 |                        |
 +-----+--------------------------------------+----------+----------------------------------------+------------------------+
-| S3  | The AXI4-Stream outputs could not    | serious  | Port budgets count from the mean clock | timing of the top      |
-|     | meet their 3.2 ns output delay       |          | arrival at the top's registers, and    | after clock tree       |
-|     | behind a 4.8 ns clock tree if the    |          | the AXI4-Stream output registers are   | synthesis, not built   |
-|     | delay were counted from the clock    |          | placed beside their pins.              | yet                    |
+| S3  | The AXI4-Stream outputs could not    | serious  | Port budgets count from the mean clock | sign-off timing of the |
+|     | meet their 3.2 ns output delay       |          | arrival at the top's registers, and    | routed top (run top    |
+|     | behind a 4.8 ns clock tree if the    |          | the AXI4-Stream output registers are   | 15): the outputs meet  |
+|     | delay were counted from the clock    |          | placed beside their pins.              | with 0.007 ns to spare |
 |     | pin.                                 |          |                                        |                        |
 +-----+--------------------------------------+----------+----------------------------------------+------------------------+
 | S4  | The channel enable bits live in      | serious  | After every core reset each slice      | test=reset_core, and   |
