@@ -70,6 +70,33 @@ utilisation (with macros)   72.9%
 router and DRC violations   0 and 0
 ==========================  ==============
 
+1.1  Slice after renaming
+-------------------------
+
+The checks that had stopped were run again on the renamed final database of
+the same run (``--only rtl,structure,equiv,crossings,parasitics,power,ir,
+gatesim,slack,electrical``, 14 minutes). Renaming changed no geometry, so DRC
+and LVS were not repeated.
+
+::
+
+    PASS  structure    6 of 6 items passed
+    PASS  crossings    3 of 3 items passed
+    FAIL  electrical   18 of 19 items passed (port_buffers, as before)
+    PASS  equiv        6 of 6 items passed
+    PASS  parasitics   3 of 3 items passed
+    FAIL  slack        38 of 39 items passed (-0.20333 ns, as before)
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  rtl          7 of 7 items passed
+            note: not a full proof: 401 of 23927 compare points rest on 20000
+            random cycles (g_lane[0].u_lane.accumulator[0][18], ...)
+    figures: power_mw=43.181 ir_drop_pct=0.0514
+
+The power comes from the testbench's workload on the final netlist, and the
+drop is fed from the slice's TopMetal1 straps, as the top feeds them.
+
 2  Subsystem, run top 15
 ========================
 
@@ -110,5 +137,4 @@ equivalence proof shows, but the configuration does not yet say so.
 3  Not run
 ==========
 
-DRC, gate-level simulation, power and IR drop of the subsystem, and the
-checks of the slice that read its netlist, on the renamed final database.
+DRC, gate-level simulation, power and IR drop of the subsystem.
