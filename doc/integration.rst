@@ -10,7 +10,7 @@ Correlator engine integration notes
 =========
 
 The correlator engine is delivered as one hard subsystem, ``corr_top``, of
-about 3.17 by 2.05 mm in IHP SG13G2. It contains four placed instances of the
+about 3.18 by 3.01 mm in IHP SG13G2. It contains four placed instances of the
 hardened slice ``corr_slice`` and 24 SRAMs of the kit. The chip supplies three
 asynchronous clocks and their resets, the front-end samples, an APB host and
 an AXI4-Stream receiver, and it connects the subsystem's power on TopMetal2.

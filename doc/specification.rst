@@ -42,7 +42,7 @@ sizing parameter         ``LANES`` of ``corr_slice``, 2 to 4 (section 16)
 The planned size is 28,000 cells for each slice and 22,000 for the top's own
 logic, about 134,000 in all, with 24 SRAMs (4 in the ring, 5 in each slice).
 The requirement's estimate for the subsystem is about 6.2 mm2. The outline
-derived in section 9.1 is 8.80 mm2, because the slice placed at four lanes
+derived in section 9.1 is 9.59 mm2, because the slice placed at four lanes
 takes 1.81 mm2 and the spine that the ring needs runs the whole width.
 
 Every port and register is listed in the Correlator engine interface, which
