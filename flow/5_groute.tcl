@@ -9,6 +9,13 @@ file mkdir $results/reports
 file delete -force $results/reports/5_groute.reroute.rpt
 
 # ----------------------------------------------------------------------------
+# Antenna diodes at hardened blocks, where the level names them
+# ----------------------------------------------------------------------------
+if {[info exists diode_blocks]} {
+    source flow/slice_diodes.tcl
+}
+
+# ----------------------------------------------------------------------------
 # Layers
 # ----------------------------------------------------------------------------
 set_routing_layers -signal $signal_layers -clock $clock_layers

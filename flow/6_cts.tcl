@@ -27,8 +27,12 @@ foreach group [[block] getGroups] {
 }
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set cts_options {}
+if {[info exists cts_leaf_diameter]} {
+    lappend cts_options -sink_clustering_max_diameter $cts_leaf_diameter
+}
 clock_tree_synthesis -sink_clustering_size $cts_leaf_fanout -max_skew $cts_max_skew \
-    -apply_ndr $cts_ndr
+    -apply_ndr $cts_ndr {*}$cts_options
 set_propagated_clock [all_clocks]
 
 # A tree buffer whose loads all lie in one strip joins it, from the leaves
@@ -175,6 +179,12 @@ while {[hold_memory_cells]} {}
 hold_memory_chains
 detailed_placement
 check_placement
+
+# Repair puts buffers ahead of some block pins and leaves their antenna
+# diodes behind on the driver's net, so those pins get new ones.
+if {[info exists diode_blocks]} {
+    source flow/slice_diodes.tcl
+}
 estimate_parasitics -placement
 
 report_tree 6_cts.clock

@@ -82,13 +82,17 @@ proc tie_high {} {
     return $net
 }
 
-proc lockup {chain index flop} {
+# A lockup latch on the launching clock, from the data net to a new net
+proc lockup {chain index data clock} {
     set cell [[ord::get_db] findMaster $::lockup_cell]
-    set inst [odb::dbInst_create [block] $cell "scan_lockup_${chain}_$index"]
-    [$inst findITerm D] connect [output_net $flop Q]
-    [$inst findITerm GATE_N] connect [[$flop findITerm CLK] getNet]
+    set name "scan_lockup_${chain}_$index"
+    set inst [odb::dbInst_create [block] $cell $name]
+    [$inst findITerm D] connect $data
+    [$inst findITerm GATE_N] connect $clock
     [$inst findITerm RESET_B] connect [tie_high]
-    return $inst
+    set net [odb::dbNet_create [block] $name]
+    [$inst findITerm Q] connect $net
+    return $net
 }
 
 set pieces {}
@@ -117,11 +121,29 @@ foreach domain $scan_domains {
 set stitched 0
 set lockups 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set head [[block] findBTerm "[lindex $scan_head 1]\[$chain\]"]
-    set net [$head getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create [block] [$head getName]]
-        $head connect $net
+
+    # The head is an input port, or a block's scan output and the block's
+    # clock pin. A chain that comes out of a block is latched on that clock
+    # first, because it leaves the block's level.
+    if {[lindex $scan_head 0] eq "port"} {
+        set head [[block] findBTerm "[lindex $scan_head 1]\[$chain\]"]
+        set net [$head getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create [block] [$head getName]]
+            $head connect $net
+        }
+    } else {
+        lassign [lrange $scan_head 1 end] block_name pin clock_pin
+        set head_block [[block] findInst $block_name]
+        set head [$head_block findITerm "$pin\[$chain\]"]
+        set net [$head getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} {
+            $head disconnect
+            set net [odb::dbNet_create [block] "scan_head_$chain"]
+            $head connect $net
+        }
+        set net [lockup $chain $lockups $net [[$head_block findITerm $clock_pin] getNet]]
+        incr lockups
     }
 
     set segments [dict get $pieces $chain]
@@ -132,14 +154,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             incr stitched
         }
         if {$piece ne [lindex $segments end] || [lindex $scan_tail 0] eq "pin"} {
-            set latch [lockup $chain $lockups [lindex $piece end]]
-            set net [odb::dbNet_create [block] "scan_lockup_${chain}_$lockups"]
-            [$latch findITerm Q] connect $net
+            set net [lockup $chain $lockups $net [[[lindex $piece end] findITerm CLK] getNet]]
             incr lockups
         }
     }
 
-    # The tail is an output port, tied low until now, or a block's scan input.
+    # The tail is an output port, tied low or driven by a block until now,
+    # or a block's scan input.
     if {[lindex $scan_tail 0] eq "port"} {
         set tail [[block] findBTerm "[lindex $scan_tail 1]\[$chain\]"]
     } else {
@@ -149,7 +170,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $tail disconnect
     $tail connect $net
 
-    # A tie cell that now drives nothing goes.
+    # A tie cell that now drives nothing goes, and so does a net left empty.
     if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
         set loads [lsearch -all -inline -not [lmap iterm [$old getITerms] { $iterm isOutputSignal }] 1]
         if {![llength $loads]} {

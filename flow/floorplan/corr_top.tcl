@@ -144,7 +144,9 @@ foreach inst $ring box $ring_boxes part {0 1 2 3} {
 # Spine registers
 # ----------------------------------------------------------------------------
 # Each slice's copy of the block bus is held in a region along its pin edge,
-# as wide as its block-bus pins and spine_depth into the spine.
+# as wide as its block-bus pins and spine_depth into the spine. The scan
+# lockup latches into a slice join its region, which also holds the slice's
+# scan inputs.
 set slice_index 0
 foreach name [lsort [dict keys $slice_insts]] {
     set inst [dict get $slice_insts $name]
@@ -162,15 +164,21 @@ foreach name [lsort [dict keys $slice_insts]] {
     set group [odb::dbGroup_create $region "spine_$slice_index"]
 
     set pattern [format $spine_pattern $slice_index]
+    set latches [format $lockup_pattern $slice_index]
     set members 0
+    set lockups 0
     foreach cell [[block] getInsts] {
-        if {[string match $pattern [string map {\\ {}} [$cell getName]]]} {
+        set cell_name [string map {\\ {}} [$cell getName]]
+        if {[string match $pattern $cell_name]} {
             $group addInst $cell
             incr members
+        } elseif {[string match $latches $cell_name]} {
+            $group addInst $cell
+            incr lockups
         }
     }
-    puts [format "spine: %d registers of %s held in %.1f-%.1f x %.1f-%.1f um" \
-        $members $name $x0 $x1 $y0 $y1]
+    puts [format "spine: %d registers and %d lockup latches of %s held in %.1f-%.1f x %.1f-%.1f um" \
+        $members $lockups $name $x0 $x1 $y0 $y1]
     incr slice_index
 }
 

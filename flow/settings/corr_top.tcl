@@ -56,6 +56,11 @@ set read_strip_depth 15.12
 set spine_pattern    {u_broadcast.g_spine\[%d\].*}
 set spine_depth      60.0
 
+# The RTL's lockup latch into each slice stands beside the slice's scan
+# inputs. Placed midway between two slices, it drove 0.21 pF of wire on a
+# half-cycle path and missed setup by 0.084 ns at sign-off.
+set lockup_pattern   {g_lockup\[%d\].*}
+
 # Pins. The sample port is on the left edge at the spine, the core clock on
 # the left edge at the lower-left corner, and APB, results, scan and the
 # core reset on the bottom edge below the left corridor (spans in um).
@@ -106,12 +111,15 @@ set macro_grids {
 set place_density       0.60
 set place_repair_timing 1
 
-# Four chains from scan_in through the top's own flops, domain by domain,
-# into u_slice0; the slices follow through the RTL's lockup latches.
+# The RTL runs each chain from scan_in through the four slices in order,
+# with lockup latches between them. The top's own flops follow u_slice3,
+# domain by domain, behind a lockup latch on the slice's clock pin, which
+# the head names. The core clock's flops come last, because scan_out is
+# timed on clk and a chain that ended on an APB flop made a crossing there.
 set scan_chains      4
 set scan_domains     {fe_clk apb_pclk clk}
-set scan_head        {port scan_in}
-set scan_tail        {pin u_slice0 scan_in}
+set scan_head        {pin u_slice3 scan_out clk}
+set scan_tail        {port scan_out}
 set scan_sync_first  {*meta*}
 set scan_column      40.0
 
@@ -127,6 +135,11 @@ set scan_enable_fanout       8
 # ----------------------------------------------------------------------------
 set signal_layers    Metal2-TopMetal1
 set clock_layers     Metal2-TopMetal1
+
+# The flow's antenna check does not count the gates behind the slice's
+# inputs, where sign-off found 13 nets over the ratio in top 15. Diodes go
+# beside the slices' pins and the gates that they drive before the route.
+set diode_blocks     {corr_slice}
 
 # Repair on the routed wires, then a new route. Not at this level while the
 # spine overflows, because the detours there made repair add 41,504 buffers.
@@ -152,6 +165,11 @@ set timing_corners  {slow fast}
 set cts_leaf_fanout 8
 set cts_max_skew    0.20
 set cts_ndr         root_only
+
+# Leaf clusters span at most 60 um. Unbounded, the builder hung registers of
+# one band on leaves in the other, whose nets are routed around the ring
+# memories (160 ps of clock slew at the typical corner in top 15).
+set cts_leaf_diameter 60.0
 
 # The front-end and APB trees are delayed to 50 ps after the core clock's
 # register latency, since shift mode times hold between the three domains.
@@ -189,7 +207,7 @@ set eco_cap_margin   20
 set eco_setup_margin 0.40
 
 # Repair buffers some ports and not others, and stitching joins each
-# scan_in port straight to a flop, so every port gets a buffer here.
+# scan_out port straight to a flop, so every port gets a buffer here.
 set eco_buffer_ports 1
 set eco_port_buffer  sg13g2_buf_2
 
