@@ -41,7 +41,7 @@ COMMON_INPUTS = flow/load.tcl flow/settings/kit.tcl flow/settings/$(1).tcl const
 # The stage whose database is handed off: the fill stage, or the ECO stage
 # once an ECO is taken. The subsystem takes its ECO stage.
 FINAL_STAGE ?= 8_final
-FINAL_STAGE_corr_slice ?= $(FINAL_STAGE)
+FINAL_STAGE_corr_slice ?= 9_eco
 FINAL_STAGE_corr_top   ?= 9_eco
 
 # $(call level_flow,LEVEL,BLOCK_VIEWS)
@@ -111,7 +111,7 @@ $(eval $(call level_flow,corr_top,$(SLICE)/views/corr_slice.lef $(SLICE)/views/c
 # ----------------------------------------------------------------------------
 # The abstract, the stub and the timing views come from the routed and
 # filled slice, each in a session of its own.
-VIEW_STAGE  ?= $(FINAL_STAGE)
+VIEW_STAGE  ?= $(FINAL_STAGE_corr_slice)
 SLICE_VIEWS := $(SLICE)/views/corr_slice.lef $(SLICE)/views/corr_slice.v \
                $(foreach corner,slow typ fast,$(SLICE)/views/corr_slice_$(corner).lib)
 $(eval $(call stage_inputs,corr_slice,views,$(SLICE)/$(VIEW_STAGE).odb flow/abstract.tcl flow/timing_view.tcl $(call COMMON_INPUTS,corr_slice)))
@@ -158,7 +158,7 @@ $(foreach stage,$(STAGES),$(eval top-$(stage): $(TOP)/$(STAGE_FILE_$(stage))))
 
 .PHONY: slice-views slice-images top-images slice-channels
 slice-views: $(SLICE_VIEWS)
-slice-images: $(SLICE)/images/$(FINAL_STAGE).png
+slice-images: $(SLICE)/images/$(FINAL_STAGE_corr_slice).png
 top-images: $(TOP)/images/4_place.png
 slice-channels: $(SLICE)/reports/5_groute.channel_nets.rpt
 

@@ -19,7 +19,10 @@ file mkdir $results/reports
 # now miss it are mended: padding every narrow end here put delay cells on
 # the memories' inputs, whose setup the early memory clock has already
 # shortened.
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+# The wires are timed as sign-off extracts them, and the wires that repair
+# adds or changes are estimated at the same corner capacitance.
+corner_wire_rc
+extract_corners $results/9_eco.start.spef
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 puts [format "eco: wns %.3f ns, hold %.3f ns before repair" [worst_slack -max] [worst_slack -min]]
 unset_case_analysis [get_ports {scan_en scan_mode}]
@@ -41,6 +44,60 @@ foreach {name value} {eco_slew_margin 0 eco_cap_margin 0 eco_setup_margin 0.0 ec
 }
 if {$eco_buffer_ports} {
     buffer_ports -buffer_cell $eco_port_buffer
+}
+
+# ----------------------------------------------------------------------------
+# Buffers on register ports
+# ----------------------------------------------------------------------------
+# A port wired straight to a register pin gets a buffer between the two,
+# placed below its pin, so that the neighbouring level drives and sees a
+# cell of known strength.
+proc register_port {bterm} {
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[regexp $::register_cells [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The port's net keeps the port's name, or the netlist joins the two by an
+# assignment that the timer reads as a net without parasitics. New names
+# carry no brackets, which netlist and parasitics escape differently.
+proc port_buffer {bterm} {
+    set net   [$bterm getNet]
+    set name  [$bterm getName]
+    set plain [string map {[ _ ] {}} $name]
+    $net rename "port_buffered_$plain"
+    set outer [odb::dbNet_create [block] $name]
+    $bterm disconnect
+    $bterm connect $outer
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $::eco_port_buffer] "port_buffer_$plain"]
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $outer
+        [$buffer findITerm X] connect $net
+    } else {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $outer
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set top [[[block] getCoreArea] yMax]
+    $buffer setLocation [$pin xMin] [expr {$top - [[$buffer getMaster] getHeight]}]
+    $buffer setPlacementStatus PLACED
+}
+
+if {[info exists eco_register_ports] && $eco_register_ports} {
+    set buffered {}
+    foreach bterm [[block] getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
+        if {[register_port $bterm]} {
+            lappend buffered [$bterm getName]
+        }
+    }
+    foreach name $buffered {
+        port_buffer [[block] findBTerm $name]
+    }
+    puts "eco: [llength $buffered] register ports buffered: [join $buffered { }]"
 }
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
@@ -79,7 +136,6 @@ save_stage 9_eco
 # ----------------------------------------------------------------------------
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
-extract_parasitics -for_timing -ext_model_file $extraction_rules
-write_spef $results/9_eco.spef
+extract_corners $results/9_eco.spef
 report_tree 9_eco.clock
 report_stage 9_eco

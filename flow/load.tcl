@@ -66,6 +66,57 @@ proc save_stage {name} {
 }
 
 # ----------------------------------------------------------------------------
+# Wire values by corner
+# ----------------------------------------------------------------------------
+proc timed_corners {} {
+    expr {[info exists ::stage_corners] ? $::stage_corners : [list $::corner]}
+}
+
+# Estimates for new and changed wires, at each corner's capacitance
+proc corner_wire_rc {} {
+    set channel [open $::rc_script]
+    set lines [split [read $channel] \n]
+    close $channel
+    foreach name [timed_corners] {
+        set scale [dict get $::wire_cap_scale $name]
+        foreach line $lines {
+            set command [lindex $line 0]
+            if {$command ni {set_layer_rc set_wire_rc}} continue
+            set words [lrange $line 1 end]
+            set at [lsearch -exact $words -capacitance]
+            if {$at >= 0} {
+                lset words [expr {$at + 1}] [expr {[lindex $words [expr {$at + 1}]] * $scale}]
+            }
+            if {[info exists ::stage_corners]} {
+                lappend words -corner $name
+            }
+            $command {*}$words
+        }
+    }
+}
+
+# Routed wires are extracted once and written to spef. Each corner then
+# reads a copy whose capacitance unit carries its scale.
+proc extract_corners {spef} {
+    foreach {layer ohms} $::via_resistances {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    extract_parasitics -for_timing -ext_model_file $::extraction_rules
+    write_spef $spef
+    foreach name [timed_corners] {
+        set scale [dict get $::wire_cap_scale $name]
+        set corner_spef [file rootname $spef]_$name.spef
+        exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $corner_spef
+        exec grep -q "^\\*C_UNIT $scale PF\$" $corner_spef
+        if {[info exists ::stage_corners]} {
+            read_spef -corner $name $corner_spef
+        } else {
+            read_spef $corner_spef
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Tracks
 # ----------------------------------------------------------------------------
 proc make_kit_tracks {} {

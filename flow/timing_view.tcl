@@ -12,10 +12,10 @@ set stage  $::env(VIEW_STAGE)
 set ::clock_tree_built [expr {$stage ni {4_place 5_groute}}]
 open_stage $results/$stage.odb
 
+file mkdir $results/views
 if {$stage in {7_route 8_final 9_eco}} {
-    extract_parasitics -for_timing -ext_model_file $extraction_rules
+    extract_corners $results/views/$corner.spef
 } else {
     estimate_parasitics -placement
 }
-file mkdir $results/views
 write_timing_model -library_name ${design}_$corner -cell_name $design $results/views/${design}_$corner.lib

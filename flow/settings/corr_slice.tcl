@@ -169,6 +169,19 @@ set antenna_margin     30
 set droute_iterations  64
 
 # ----------------------------------------------------------------------------
+# ECO on the final database
+# ----------------------------------------------------------------------------
+# Repair reads the wires as sign-off extracts them, so only a small setup
+# margin is kept for the nets that it changes and estimates.
+set eco_slew_margin    5
+set eco_cap_margin     5
+set eco_setup_margin   0.05
+
+# Ports wired straight to a register get a buffer of their own.
+set eco_register_ports 1
+set eco_port_buffer    sg13g2_buf_4
+
+# ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 set image_resolution 2.0

@@ -42,6 +42,24 @@ proc corner_libs {corner} {
 set rc_script        $kit_views/setRC.tcl
 set extraction_rules $kit_views/rcx_patterns.rules
 
+# Sign-off extracts with the same rules, but gives each cut the kit's
+# resistance and scales wire capacitance by corner. The platform's values
+# are nominal, so a stage that repairs on routed wires reads them so too.
+set via_resistances {
+    Cont    22.0
+    Via1    20.0
+    Via2    20.0
+    Via3    20.0
+    Via4    20.0
+    TopVia1  4.0
+    TopVia2  2.2
+}
+set wire_cap_scale {
+    slow 1.12
+    typ  1.00
+    fast 0.88
+}
+
 # Layouts of the cells and memories, and the layer table of the merge
 set cell_gds      $kit_views/gds/sg13g2_stdcell.gds
 set sram_gds      [lmap macro $sram_macros { string cat $kit_views/gds/$macro.gds }]
@@ -95,6 +113,9 @@ set scan_twins {
     sg13g2_dfrbp_1  sg13g2_sdfrbp_1
 }
 set lockup_cell   sg13g2_dllrq_1
+
+# Flip-flops and latches, by master name
+set register_cells {^sg13g2_(s?dfr|dll)}
 
 # ----------------------------------------------------------------------------
 # Rows and tracks
