@@ -207,6 +207,26 @@ signoff-early: $(SLICE)/4_place.def $(TOP)/4_place.def
 	$(SIGNOFF) run signoff/corr_top.toml --early $(TOP)/4_place.def --out $(BUILD)/signoff/corr_top.early -j $(SIGNOFF_JOBS)
 
 # ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+# Both levels to GDS, the sign-off command on each, then the project's own
+# checks. Every step runs even when one before it fails, and the target
+# fails if any did.
+OWN_CHECKS := check-floorplan-slice check-floorplan-top scan-shift-slice scan-shift-top \
+              check-clock-tree check-flat-timing check-ir-total check-xcheck check-own-faults
+
+.PHONY: signoff
+signoff: slice-gds slice-views top-gds
+	@status=0; \
+	for level in corr_slice corr_top; do \
+	    $(SIGNOFF) run signoff/$$level.toml --out $(SIGNOFF_RUNS)/$$level -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: ci
