@@ -41,7 +41,7 @@ COMMON_INPUTS = flow/load.tcl flow/settings/kit.tcl flow/settings/$(1).tcl const
 # The stage whose database is handed off: the fill stage, or the ECO stage
 # once an ECO is taken. The subsystem takes its ECO stage.
 FINAL_STAGE ?= 8_final
-FINAL_STAGE_corr_slice ?= $(FINAL_STAGE)
+FINAL_STAGE_corr_slice ?= 9_eco
 FINAL_STAGE_corr_top   ?= 9_eco
 
 # $(call level_flow,LEVEL,BLOCK_VIEWS)
@@ -111,7 +111,7 @@ $(eval $(call level_flow,corr_top,$(SLICE)/views/corr_slice.lef $(SLICE)/views/c
 # ----------------------------------------------------------------------------
 # The abstract, the stub and the timing views come from the routed and
 # filled slice, each in a session of its own.
-VIEW_STAGE  ?= $(FINAL_STAGE)
+VIEW_STAGE  ?= $(FINAL_STAGE_corr_slice)
 SLICE_VIEWS := $(SLICE)/views/corr_slice.lef $(SLICE)/views/corr_slice.v \
                $(foreach corner,slow typ fast,$(SLICE)/views/corr_slice_$(corner).lib)
 $(eval $(call stage_inputs,corr_slice,views,$(SLICE)/$(VIEW_STAGE).odb flow/abstract.tcl flow/timing_view.tcl $(call COMMON_INPUTS,corr_slice)))
@@ -158,7 +158,7 @@ $(foreach stage,$(STAGES),$(eval top-$(stage): $(TOP)/$(STAGE_FILE_$(stage))))
 
 .PHONY: slice-views slice-images top-images slice-channels
 slice-views: $(SLICE_VIEWS)
-slice-images: $(SLICE)/images/$(FINAL_STAGE).png
+slice-images: $(SLICE)/images/$(FINAL_STAGE_corr_slice).png
 top-images: $(TOP)/images/4_place.png
 slice-channels: $(SLICE)/reports/5_groute.channel_nets.rpt
 
@@ -205,6 +205,26 @@ signoff-mutants:
 signoff-early: $(SLICE)/4_place.def $(TOP)/4_place.def
 	$(SIGNOFF) run signoff/corr_slice.toml --early $(SLICE)/4_place.def --out $(BUILD)/signoff/corr_slice.early -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/corr_top.toml --early $(TOP)/4_place.def --out $(BUILD)/signoff/corr_top.early -j $(SIGNOFF_JOBS)
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+# Both levels to GDS, the sign-off command on each, then the project's own
+# checks. Every step runs even when one before it fails, and the target
+# fails if any did.
+OWN_CHECKS := check-floorplan-slice check-floorplan-top scan-shift-slice scan-shift-top \
+              check-clock-tree check-flat-timing check-ir-total check-xcheck check-own-faults
+
+.PHONY: signoff
+signoff: slice-gds slice-views top-gds
+	@status=0; \
+	for level in corr_slice corr_top; do \
+	    $(SIGNOFF) run signoff/$$level.toml --out $(SIGNOFF_RUNS)/$$level -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration
