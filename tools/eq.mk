@@ -9,11 +9,8 @@ EQ_STAGE    ?=
 EQ_CLOCKS_corr_slice := clk
 EQ_CLOCKS_corr_top   := clk fe_clk apb_pclk
 
-# The first slice's scan inputs end the top's own chains in the layout.
-EQ_REWIRE_corr_top := u_slice0/scan_in
-
 # $(call eq_level,LEVEL,WORK,EXTRA_ENVIRONMENT)
-eq_level = BUILD=$(BUILD) EQ_CLOCKS="$(EQ_CLOCKS_$(1))" EQ_REWIRE="$(EQ_REWIRE_$(1))" EQ_STAGE="$(EQ_STAGE)" \
+eq_level = BUILD=$(BUILD) EQ_CLOCKS="$(EQ_CLOCKS_$(1))" EQ_STAGE="$(EQ_STAGE)" \
     EQ_BUDGET_S=$(EQ_BUDGET_S) EQ_THREADS=$(NUM_THREADS) $(3) bash tools/eq_level.sh $(1) $(2)
 
 .PHONY: eq eq-slice eq-top eq-faults

@@ -71,7 +71,7 @@ blackboxes=$(sed -n 2p <<< "$settings")
 # ----------------------------------------------------------------------------
 # Layout netlist
 # ----------------------------------------------------------------------------
-EQ_DATABASE=$work/$stage.odb EQ_OUTPUT=$work/in EQ_REWIRE="${EQ_REWIRE:-}" \
+EQ_DATABASE=$work/$stage.odb EQ_OUTPUT=$work/in \
     laypnr -threads "$threads" -no_init -no_splash -exit tools/eq_netlist.tcl > "$work/netlist.log" 2>&1 \
     || { tail -5 "$work/netlist.log"; fail "the netlist could not be written"; }
 grep '^eq_netlist:' "$work/netlist.log"
