@@ -66,15 +66,15 @@ $(call stage_inputs,$(1),4_place,$(BUILD)/$(1)/3_pdn.odb flow/4_place.tcl flow/s
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place.inputs
 	$$(call layout_stage,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,flow/4_place.tcl,$(BUILD)/$(1)/logs/4_place.log)
 
-$(call stage_inputs,$(1),5_groute,$(BUILD)/$(1)/4_place.odb flow/5_groute.tcl flow/scan_tree.tcl flow/memory_cells.tcl flow/reports.tcl $(call COMMON_INPUTS,$(1)) $(2))
+$(call stage_inputs,$(1),5_groute,$(BUILD)/$(1)/4_place.odb flow/5_groute.tcl flow/slice_diodes.tcl flow/scan_tree.tcl flow/memory_cells.tcl flow/reports.tcl $(call COMMON_INPUTS,$(1)) $(2))
 $(BUILD)/$(1)/5_groute.odb: $(BUILD)/$(1)/5_groute.inputs
 	$$(call layout_stage,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,flow/5_groute.tcl,$(BUILD)/$(1)/logs/5_groute.log)
 
-$(call stage_inputs,$(1),6_cts,$(BUILD)/$(1)/5_groute.odb flow/6_cts.tcl flow/repair_chains.tcl flow/scan_tree.tcl flow/memory_cells.tcl flow/reports.tcl $(call COMMON_INPUTS,$(1)) $(2))
+$(call stage_inputs,$(1),6_cts,$(BUILD)/$(1)/5_groute.odb flow/6_cts.tcl flow/slice_diodes.tcl flow/repair_chains.tcl flow/scan_tree.tcl flow/memory_cells.tcl flow/reports.tcl $(call COMMON_INPUTS,$(1)) $(2))
 $(BUILD)/$(1)/6_cts.odb: $(BUILD)/$(1)/6_cts.inputs
 	$$(call layout_stage,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,flow/6_cts.tcl,$(BUILD)/$(1)/logs/6_cts.log)
 
-$(call stage_inputs,$(1),7_route,$(BUILD)/$(1)/6_cts.odb flow/7_route.tcl flow/repair_chains.tcl flow/scan_tree.tcl flow/memory_cells.tcl flow/reports.tcl $(call COMMON_INPUTS,$(1)) $(2))
+$(call stage_inputs,$(1),7_route,$(BUILD)/$(1)/6_cts.odb flow/7_route.tcl flow/slice_diodes.tcl flow/repair_chains.tcl flow/scan_tree.tcl flow/memory_cells.tcl flow/reports.tcl $(call COMMON_INPUTS,$(1)) $(2))
 $(BUILD)/$(1)/7_route.odb: $(BUILD)/$(1)/7_route.inputs
 	$$(call layout_stage,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,flow/7_route.tcl,$(BUILD)/$(1)/logs/7_route.log)
 
@@ -82,7 +82,7 @@ $(call stage_inputs,$(1),8_final,$(BUILD)/$(1)/7_route.odb flow/8_final.tcl flow
 $(BUILD)/$(1)/8_final.odb: $(BUILD)/$(1)/8_final.inputs
 	$$(call layout_stage,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,flow/8_final.tcl,$(BUILD)/$(1)/logs/8_final.log)
 
-$(call stage_inputs,$(1),9_eco,$(BUILD)/$(1)/8_final.odb flow/9_eco.tcl flow/scan_tree.tcl flow/memory_cells.tcl flow/reports.tcl $(call COMMON_INPUTS,$(1)) $(2))
+$(call stage_inputs,$(1),9_eco,$(BUILD)/$(1)/8_final.odb flow/9_eco.tcl flow/slice_diodes.tcl flow/scan_tree.tcl flow/memory_cells.tcl flow/reports.tcl $(call COMMON_INPUTS,$(1)) $(2))
 $(BUILD)/$(1)/9_eco.odb: $(BUILD)/$(1)/9_eco.inputs
 	$$(call layout_stage,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,flow/9_eco.tcl,$(BUILD)/$(1)/logs/9_eco.log)
 

@@ -3,4 +3,4 @@
 # ----------------------------------------------------------------------------
 
 source flow/settings/kit.tcl
-puts $cell_lib_slow
+puts [lindex [corner_libs slow] 0]

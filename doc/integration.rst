@@ -174,9 +174,9 @@ registers.
 =======
 
 The subsystem has four scan chains, from ``scan_in[3:0]`` to
-``scan_out[3:0]``. Each chain runs through the top's own flops and then
-through all four slices, with lockup latches between the slices and between
-clock domains. In ``shift`` mode ``scan_en`` and ``scan_mode`` are high, the
+``scan_out[3:0]``. Each chain runs through all four slices and then
+through the top's own flops, with lockup latches between the slices, after
+``u_slice3`` and between clock domains. In ``shift`` mode ``scan_en`` and ``scan_mode`` are high, the
 clock gates are open, the reset synchronizers are bypassed and the SRAMs are
 disabled. The SRAMs' BIST inputs are tied off, so the memories are not tested
 through these ports. In ``func`` mode ``scan_en`` and ``scan_mode`` must be

@@ -528,11 +528,13 @@ three clock pins are driven at 25 MHz from one tester clock, in phase, and
 open, bypasses the reset synchronizers and holds the SRAMs disabled.
 
 Each level has four scan chains. The top's ``scan_in`` feeds the chains of
-``u_slice0``, each next slice is fed from the previous slice's ``scan_out``
-through a lockup latch, and ``u_slice3`` drives the top's ``scan_out``. The
-top's own flops are stitched in front of ``u_slice0``. A chain that passes
-from one clock domain to another also gets a lockup latch. The chains are
-stitched in the layout, and in the RTL ``scan_out`` is tied to 0.
+``u_slice0``, and each next slice is fed from the previous slice's
+``scan_out`` through a lockup latch. The top's own flops follow ``u_slice3``
+behind a lockup latch on the slice's clock, by clock domain in the order
+``fe_clk``, ``apb_pclk``, ``clk``, and the last ``clk`` flop drives the top's
+``scan_out``. A chain that passes from one clock domain to another also gets a
+lockup latch. The chains are stitched in the layout, and in the RTL
+``scan_out`` is tied to 0.
 
 Clock gates (sg13g2_slgcp_1), synchronizers, lockup latches (sg13g2_dllrq_1)
 and SRAMs stand behind wrapper modules.

@@ -50,6 +50,9 @@ while {[hold_memory_cells]} {}
 hold_memory_chains
 detailed_placement
 check_placement
+if {[info exists diode_blocks]} {
+    source flow/slice_diodes.tcl
+}
 
 tee -file $results/reports/7_route.groute.rpt [list global_route -verbose \
     -congestion_report_file $results/reports/7_route.congestion.rpt]

@@ -107,6 +107,9 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin 0.0
 restore_chain_links
 while {[hold_memory_cells]} {}
+if {[info exists diode_blocks]} {
+    source flow/slice_diodes.tcl
+}
 detailed_placement
 check_placement
 global_route -end_incremental

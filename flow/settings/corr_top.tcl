@@ -198,13 +198,13 @@ set droute_iterations  64
 # ----------------------------------------------------------------------------
 # ECO on the final database
 # ----------------------------------------------------------------------------
-# Sign-off's extraction reads 10 to 15% more wire capacitance than the
-# flow's, which cost the long state-write nets to u_slice3 up to 0.54 ns of
-# setup and left one driver 2.5% over its load limit (top 13 and top 14).
-# Slew and load keep 20% in hand, and setup 0.40 ns.
+# The stage reads the wires at sign-off's capacitance scale. Slew and load
+# keep 20% in hand, because one long state-write driver ended 2.5% over its
+# load limit in top 14, and setup keeps 0.10 ns for the nets that repair
+# changes and estimates.
 set eco_slew_margin  20
 set eco_cap_margin   20
-set eco_setup_margin 0.40
+set eco_setup_margin 0.10
 
 # Repair buffers some ports and not others, and stitching joins each
 # scan_out port straight to a flop, so every port gets a buffer here.
