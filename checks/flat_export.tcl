@@ -17,8 +17,6 @@ set corner_long {slow slow_1p08V_125C fast fast_1p32V_m40C}
 # ----------------------------------------------------------------------------
 # Sources, newest first
 # ----------------------------------------------------------------------------
-# A sign-off run counts only if it is newer than the flow's last layout, so
-# that a stale run never stands in for a rerouted level.
 set stages [lsort -dictionary [glob -nocomplain -tails -directory $results {[0-9]_*.def}]]
 set layout_def ""
 if {[file exists $results/final.def]} {
@@ -32,13 +30,33 @@ if {$layout_def eq ""} {
 }
 set layout_time [file mtime $layout_def]
 
-set signoff_run $::env(SIGNOFF_DIR)/$design
-set signoff_spefs [lmap {corner name} $corner_long { string cat $signoff_run/parasitics/$name.spef }]
-set signoff_ready [expr {[file exists $signoff_run/layout/final.v]
-    && [file exists $signoff_run/report.json]
-    && [file mtime $signoff_run/report.json] >= $layout_time}]
-foreach spef $signoff_spefs {
-    if {![file exists $spef]} { set signoff_ready 0 }
+# The newest sign-off run of this design that read the layout as it is now
+# is taken, so that a stale run never stands in for a rerouted level.
+# Sign-off writes its own copy of the DEF when a run starts, and a copy older
+# than the layout marks a run of an earlier database.
+package require json
+set signoff_run ""
+set signoff_time 0
+foreach report [glob -nocomplain $::env(SIGNOFF_DIR)/*/report.json] {
+    set run [file dirname $report]
+    set channel [open $report]
+    set summary [json::json2dict [read $channel]]
+    close $channel
+    set name [expr {[dict exists $summary name] ? [dict get $summary name] : ""}]
+    set wanted [list $run/layout/final.def $run/layout/final.v]
+    foreach name_long [dict values $corner_long] {
+        lappend wanted $run/parasitics/$name_long.spef
+    }
+    if {$name ne $design || 0 in [lmap file $wanted { file exists $file }]} continue
+    if {[file mtime $run/layout/final.def] < $layout_time} continue
+    if {[file mtime $report] > $signoff_time} {
+        set signoff_run $run
+        set signoff_time [file mtime $report]
+    }
+}
+set signoff_ready [expr {$signoff_run ne ""}]
+if {$signoff_ready} {
+    set signoff_spefs [lmap {corner name} $corner_long { string cat $signoff_run/parasitics/$name.spef }]
 }
 
 set flow_spefs {}

@@ -30,12 +30,31 @@ flat-export:
 # ----------------------------------------------------------------------------
 # Flat checks
 # ----------------------------------------------------------------------------
+# Each mode and corner is timed in a session of its own, the four side by
+# side on one thread each.
+FLAT_TIMING_DIR := $(BUILD)/checks/flat_timing
+FLAT_SCENES     := func_slow func_fast shift_slow shift_fast
+FLAT_SCENE_TOOL  = FLAT_DIR=$(FLAT_DIR) $(STA) -no_init -no_splash -threads 1 -exit
+
 check-flat-timing: flat-export
-	@mkdir -p $(BUILD)/checks/flat_timing
-	@CHECK_DIR=$(BUILD)/checks/flat_timing $(FLAT_TOOL) checks/flat_timing.tcl \
-	    > $(BUILD)/checks/flat_timing/flat_timing.log 2>&1; status=$$?; \
-	grep -vE '^(Warning|Error) [0-9]+:' $(BUILD)/checks/flat_timing/flat_timing.log; \
-	grep -q '^flat timing: all passed' $(BUILD)/checks/flat_timing/flat_timing.log && [ $$status -eq 0 ]
+	@mkdir -p $(FLAT_TIMING_DIR)
+	@rm -f $(FLAT_TIMING_DIR)/*.tsv $(FLAT_TIMING_DIR)/*.rpt $(FLAT_TIMING_DIR)/*.log $(FLAT_TIMING_DIR)/*.spef
+	@status=0; sessions=""; \
+	for scene in $(FLAT_SCENES); do \
+	    MODE=$${scene%_*} CORNER=$${scene#*_} CHECK_DIR=$(FLAT_TIMING_DIR) \
+	        $(FLAT_SCENE_TOOL) checks/flat_timing.tcl > $(FLAT_TIMING_DIR)/$$scene.log 2>&1 & \
+	    sessions="$$sessions $$!"; \
+	done; \
+	for session in $$sessions; do wait $$session || status=1; done; \
+	for scene in $(FLAT_SCENES); do \
+	    log=$(FLAT_TIMING_DIR)/$$scene.log; \
+	    grep -E '^(FAIL|PASS (setup|hold|reference|parasitics)|parasitics|nets across|clock tree|flat timing)' $$log; \
+	    grep -qx "flat timing $${scene%_*}/$${scene#*_}: all passed" $$log || status=1; \
+	done; \
+	FLAT_SCENES="$(FLAT_SCENES)" CHECK_DIR=$(FLAT_TIMING_DIR) tclsh checks/flat_timing.tcl \
+	    > $(FLAT_TIMING_DIR)/summary.log 2>&1 || status=1; \
+	cat $(FLAT_TIMING_DIR)/summary.log; \
+	grep -qx 'flat timing: all passed' $(FLAT_TIMING_DIR)/summary.log && exit $$status
 
 check-clock-tree: flat-export
 	@mkdir -p $(BUILD)/checks/clock_tree
@@ -63,10 +82,12 @@ check-xcheck:
 # ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
-# Each case, the check it feeds and the item that must fail on it
+# Each case, the check it feeds and the item that must fail on it. The flat
+# timing cases run in the func mode at the slow corner.
 OWN_FAULTS := \
-    bad_own_period.tcl:flat_timing:port_setup/u_slice1/blk_in \
+    bad_own_period.tcl:flat_timing:port_setup/func/slow/u_slice1/blk_in \
     bad_own_spef_missing.tcl:flat_timing:inputs \
+    bad_own_scene_record.tsv:flat_summary:scenes \
     bad_own_clock_limit.tcl:clock_tree:insertion/slow \
     bad_own_ir_missing.json:ir_total:ir_drop_pct \
     bad_own_ir_over.json:ir_total:ir_total
@@ -74,8 +95,10 @@ OWN_FAULTS := \
 # A case is caught when its item fails with a line that the intact inputs do
 # not print, so that a standing failure cannot count as a catch.
 check-own-faults: flat-export
-	@mkdir -p $(OWN_FAULTS_DIR)
-	@CHECK_DIR=$(OWN_FAULTS_DIR)/intact $(FLAT_TOOL) checks/flat_timing.tcl > $(OWN_FAULTS_DIR)/intact.flat_timing.log 2>&1; \
+	@mkdir -p $(OWN_FAULTS_DIR)/intact
+	@rm -f $(OWN_FAULTS_DIR)/intact/*.tsv
+	@MODE=func CORNER=slow CHECK_DIR=$(OWN_FAULTS_DIR)/intact $(FLAT_TOOL) checks/flat_timing.tcl > $(OWN_FAULTS_DIR)/intact.flat_timing.log 2>&1; \
+	FLAT_SCENES=func_slow CHECK_DIR=$(OWN_FAULTS_DIR)/intact tclsh checks/flat_timing.tcl > $(OWN_FAULTS_DIR)/intact.flat_summary.log 2>&1; \
 	CORNER=slow CHECK_DIR=$(OWN_FAULTS_DIR)/intact $(FLAT_TOOL) checks/clock_tree.tcl > $(OWN_FAULTS_DIR)/intact.clock_tree.log 2>&1; \
 	$(PYTHON_EXE) checks/ir_total.py $(SLICE_REPORT) $(TOP_REPORT) > $(OWN_FAULTS_DIR)/intact.ir_total.log 2>&1; \
 	status=0; \
@@ -85,8 +108,11 @@ check-own-faults: flat-export
 	    grep '^FAIL ' $(OWN_FAULTS_DIR)/intact.$$check.log > $(OWN_FAULTS_DIR)/intact.$$check.failures; \
 	    if [ $$check = ir_total ]; then \
 	        $(PYTHON_EXE) checks/ir_total.py $$file $$file > $$log 2>&1; \
+	    elif [ $$check = flat_summary ]; then \
+	        rm -rf $(OWN_FAULTS_DIR)/$$case; mkdir -p $(OWN_FAULTS_DIR)/$$case; cp $$file $(OWN_FAULTS_DIR)/$$case/func_slow.tsv; \
+	        FLAT_SCENES=func_slow CHECK_DIR=$(OWN_FAULTS_DIR)/$$case tclsh checks/flat_timing.tcl > $$log 2>&1; \
 	    else \
-	        CORNER=slow FAULT_CASE=$$file CHECK_DIR=$(OWN_FAULTS_DIR)/$$case $(FLAT_TOOL) checks/$$check.tcl > $$log 2>&1; \
+	        MODE=func CORNER=slow FAULT_CASE=$$file CHECK_DIR=$(OWN_FAULTS_DIR)/$$case $(FLAT_TOOL) checks/$$check.tcl > $$log 2>&1; \
 	    fi; \
 	    result=$$?; \
 	    caught=$$(grep "^FAIL $$item: " $$log | grep -vxF -f $(OWN_FAULTS_DIR)/intact.$$check.failures | head -n 1); \
