@@ -38,11 +38,13 @@ COMMON_INPUTS = flow/load.tcl flow/settings/kit.tcl flow/settings/$(1).tcl const
 # ----------------------------------------------------------------------------
 # A level's flow
 # ----------------------------------------------------------------------------
-# The stage whose database is handed off: the fill stage, or the ECO stage
-# once an ECO is taken. The subsystem takes its ECO stage.
+# The stage whose database is handed off: the fill stage, the ECO stage once
+# an ECO is taken, or the shift-mode hold stage after it. The slice takes its
+# ECO stage, and the subsystem, whose three clock domains meet in shift mode,
+# its hold stage.
 FINAL_STAGE ?= 8_final
 FINAL_STAGE_corr_slice ?= 9_eco
-FINAL_STAGE_corr_top   ?= 9_eco
+FINAL_STAGE_corr_top   ?= 10_hold
 
 # $(call level_flow,LEVEL,BLOCK_VIEWS)
 define level_flow
@@ -85,6 +87,10 @@ $(BUILD)/$(1)/8_final.odb: $(BUILD)/$(1)/8_final.inputs
 $(call stage_inputs,$(1),9_eco,$(BUILD)/$(1)/8_final.odb flow/9_eco.tcl flow/slice_diodes.tcl flow/scan_tree.tcl flow/memory_cells.tcl flow/reports.tcl $(call COMMON_INPUTS,$(1)) $(2))
 $(BUILD)/$(1)/9_eco.odb: $(BUILD)/$(1)/9_eco.inputs
 	$$(call layout_stage,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,flow/9_eco.tcl,$(BUILD)/$(1)/logs/9_eco.log)
+
+$(call stage_inputs,$(1),10_hold,$(BUILD)/$(1)/9_eco.odb flow/10_hold.tcl flow/slice_diodes.tcl flow/scan_tree.tcl constraints/$(1).shift.sdc $(call COMMON_INPUTS,$(1)) $(2))
+$(BUILD)/$(1)/10_hold.odb: $(BUILD)/$(1)/10_hold.inputs
+	$$(call layout_stage,$(1),$(BUILD)/$(1),constraints/$(1).shift.sdc,flow/10_hold.tcl,$(BUILD)/$(1)/logs/10_hold.log)
 
 # The final DEF and parasitics are the last stage's, and the GDS merges it
 # with the cells' and memories' own GDS.
@@ -139,7 +145,7 @@ $(SLICE)/reports/5_groute.channel_nets.rpt: $(SLICE)/5_groute.odb flow/channel_n
 # ----------------------------------------------------------------------------
 # Targets by level and stage
 # ----------------------------------------------------------------------------
-STAGES := synth floorplan scan pdn place groute cts route final eco gds
+STAGES := synth floorplan scan pdn place groute cts route final eco hold gds
 STAGE_FILE_synth     := 1_synth.v
 STAGE_FILE_floorplan := 2_floorplan.odb
 STAGE_FILE_scan      := 2_scan.odb
@@ -150,6 +156,7 @@ STAGE_FILE_cts       := 6_cts.odb
 STAGE_FILE_route     := 7_route.odb
 STAGE_FILE_final     := 8_final.odb
 STAGE_FILE_eco       := 9_eco.odb
+STAGE_FILE_hold      := 10_hold.odb
 STAGE_FILE_gds       := final.gds
 
 $(foreach stage,$(STAGES),$(eval .PHONY: slice-$(stage) top-$(stage)))

@@ -11,7 +11,7 @@ set level [expr {$design eq "corr_slice" ? "slice" : "top"}]
 # ----------------------------------------------------------------------------
 # Stage, database and pending items
 # ----------------------------------------------------------------------------
-set stages {9_eco 8_final 7_route 6_cts 5_groute 4_place}
+set stages {10_hold 9_eco 8_final 7_route 6_cts 5_groute 4_place}
 set stage ""
 foreach name $stages {
     if {[file exists $results/$name.odb]} {
@@ -21,7 +21,7 @@ foreach name $stages {
 }
 set database [expr {[info exists ::env(GATE_DB)] ? $::env(GATE_DB) : "$results/$stage.odb"}]
 set sdc      [expr {[info exists ::env(GATE_SDC)] ? $::env(GATE_SDC) : "constraints/$design.func.sdc"}]
-set routed   [expr {$stage in {7_route 8_final 9_eco}}]
+set routed   [expr {$stage in {7_route 8_final 9_eco 10_hold}}]
 
 set pending {}
 if {[file exists signoff/pending]} {

@@ -82,11 +82,23 @@ foreach inst [find_macros *] {
         if {![get_property $pin is_register_clock]} continue
         set iterm [$inst findITerm [get_property $pin lib_pin_name]]
         set net [$iterm getNet]
+        set candidates [list $net]
         for {set level 0} {$level < $memory_clock_levels} {incr level} {
             set driver [$net getFirstOutput]
             if {$driver eq "NULL" || ![passes_through [$driver getInst]]} break
             set net [[[$driver getInst] findITerm A] getNet]
+            lappend candidates $net
         }
+
+        # The highest net that still has room under the fanout limit
+        set level [expr {[llength $candidates] - 1}]
+        while {$level > 0} {
+            set net [lindex $candidates $level]
+            set loads [llength [lsearch -all [lmap load [$net getITerms] { $load isInputSignal }] 1]]
+            if {$loads < $cts_leaf_fanout} break
+            incr level -1
+        }
+        set net [lindex $candidates $level]
         $iterm disconnect
         $iterm connect $net
         puts "cts: [get_full_name $pin] moved up $level levels to [$net getName]"

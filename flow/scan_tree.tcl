@@ -119,7 +119,10 @@ proc scan_enable_tree {} {
         incr level
     }
 
+    # Where the top level's buffers lie millimetres apart, the port's own net
+    # is left to repair, which puts repeaters along it.
     foreach net $tree_nets {
+        if {$net eq $root && [info exists ::scan_enable_root_free] && $::scan_enable_root_free} continue
         $net setDoNotTouch 1
     }
     foreach buffer $tree_buffers {

@@ -130,6 +130,10 @@ set scan_enable_leaf_fanout  8
 set scan_enable_buffer       sg13g2_buf_8
 set scan_enable_fanout       8
 
+# The top level of the tree spans the die, and its 3.5 mm port net reached
+# 3.5 ns of slew at the slow corner in top 20, so repair buffers it.
+set scan_enable_root_free    1
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
@@ -210,6 +214,11 @@ set eco_setup_margin 0.10
 # scan_out port straight to a flop, so every port gets a buffer here.
 set eco_buffer_ports 1
 set eco_port_buffer  sg13g2_buf_2
+
+# Hold in shift mode, between the clock domains, is mended on the routed
+# database in a stage of its own. The flow read the two ends that sign-off
+# failed by 11 ps (top 20) 6 ps worse than sign-off did.
+set shift_hold_margin 0.02
 
 # ----------------------------------------------------------------------------
 # Pictures
