@@ -243,6 +243,7 @@ ci: model signoff-fast signoff-mutants slice-gds top-gds signoff-early \
 
 include checks/checks.mk
 include checks/timing.mk
+include checks/budgets.mk
 include tools/scan.mk
 include tools/sim.mk
 include tools/unit.mk
