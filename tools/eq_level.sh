@@ -27,7 +27,7 @@ fail() {
 # no older than the one before it. A later stage that is older than an
 # earlier one is left over from a previous run and is passed over.
 if [ -z "$stage" ]; then
-    for candidate in 4_place 5_groute 6_cts 7_route 8_final 9_eco; do
+    for candidate in 4_place 5_groute 6_cts 7_route 8_final 9_eco 10_hold; do
         database=$results/$candidate.odb
         [ -f "$database" ] || continue
         if [ -z "$stage" ] || [ ! "$database" -ot "$results/$stage.odb" ]; then
