@@ -143,6 +143,7 @@ module corr_top_tb;
 
     bit          fe_drive        = 1'b0;
     int          fe_stop_count   = -1;
+    int          fe_pause_at     = -1;
     bit          core_discard    = 1'b1;
     int          fe_since_reset  = 0;
     int          fe_written      = 0;
@@ -170,6 +171,8 @@ module corr_top_tb;
                 if (board.complete_ns.size() == fe_stop_count)
                     fe_drive = 1'b0;
             end
+            if (board.kept.size() == fe_pause_at)
+                fe_drive = 1'b0;
         end
         gap_state = mix32(gap_state + 32'h3c6e_f372);
         offered   = fe_drive && (gap_state % 100 >= 32'(fe_gap_percent));
@@ -424,13 +427,14 @@ module corr_top_tb;
 
 
 
-    task automatic write_plans();
-        foreach (board.plans[i])
-            state_write(board.plans[i].slice, board.plans[i].slot, KIND_CLEAR, {board.data_hi_shadow, board.data_lo_shadow});
-        foreach (board.plans[i])
-            state_write(board.plans[i].slice, board.plans[i].slot, KIND_CODE, board.plans[i].code);
-        foreach (board.plans[i])
-            state_write(board.plans[i].slice, board.plans[i].slot, KIND_NCO, board.plans[i].nco);
+    task automatic write_plans(int first = 0, bit order_free = 1'b0);
+        for (int i = first; i < board.plans.size(); i++)
+            state_write(board.plans[i].slice, board.plans[i].slot, KIND_CLEAR, {board.data_hi_shadow, board.data_lo_shadow},
+                        order_free);
+        for (int i = first; i < board.plans.size(); i++)
+            state_write(board.plans[i].slice, board.plans[i].slot, KIND_CODE, board.plans[i].code, order_free);
+        for (int i = first; i < board.plans.size(); i++)
+            state_write(board.plans[i].slice, board.plans[i].slot, KIND_NCO, board.plans[i].nco, order_free);
     endtask
 
     // ------------------------------------------------------------------------
@@ -981,6 +985,12 @@ module corr_top_tb;
     // test=backpressure: axis_tready low across segment boundaries
     // ------------------------------------------------------------------------
 
+    // Segments of the long stall that follows the short ones
+    localparam int LONG_STALL_FIRST   = 7;
+    localparam int LONG_STALL_RELEASE = 12;
+    localparam int LONG_STALL_LAST    = 13;
+    localparam int LONG_STALL_DUMPS   = 3;
+
     task automatic test_backpressure();
         int          missing[SLICES];
         int          flagged[SLICES];
@@ -992,10 +1002,11 @@ module corr_top_tb;
                 for (int l = 0; l < LANES; l++)
                     board.plan_channel(s, 64 * l + r, board.mixed_type(r + l), board.random_below(4), board.random_frequency(),
                                  30'(board.random32()), board.random_offset(), l < 2 ? 2 : l + 2, board.random_below(BLOCKS));
+        plan_long_stall();
         write_plans();
         write_ctrl(board.ctrl_word(1'b1, 53));
         ready_percent = 80;
-        start_samples(7);
+        start_samples(LONG_STALL_LAST + 1);
 
         // Across the boundary of segments 1 and 2: the FIFOs fill
         wait_after_segment(1, 72 * 44);
@@ -1013,8 +1024,7 @@ module corr_top_tb;
             @(posedge fe_clk);
         ready_hold = 1'b0;
 
-        wait_segments(7);
-        wait_cycles(5000);
+        wait_after_segment(6, 600);
         board.build_schedule(6);
         board.run_model(1.0e12);
         board.check_packets(1'b1, missing);
@@ -1054,6 +1064,173 @@ module corr_top_tb;
             if (flagged[s] == 0)
                 fail($sformatf("slice %0d: no packet flags its drops", s));
         end
+
+        check_long_stall();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Long stall: axis_tready low across five replay starts
+    // ------------------------------------------------------------------------
+
+    // Slice 3 dumps from segment 7 on, and slices 0 to 2 start one segment
+    // apart from segment 8, three dumps a segment each. An old dump then
+    // waits in slice 3 across several replays while the other slices always
+    // show a younger head. Six young dumps at most wait in a slice, so no
+    // result FIFO fills, and every discard comes from the age rule.
+    function automatic void plan_long_stall();
+        int lane;
+        int run;
+        for (int s = 0; s < SLICES; s++)
+            for (int k = LONG_STALL_FIRST + (s + 1) % SLICES; k <= LONG_STALL_LAST; k++)
+                for (int i = 0; i < LONG_STALL_DUMPS; i++) begin
+                    lane = (s + i + k) % LANES;
+                    run  = 6 + 12 * i + k - LONG_STALL_FIRST;
+                    board.plan_channel(s, 64 * lane + run, board.mixed_type(s + i + k), board.random_below(4),
+                                       board.random_frequency(), 30'(board.random32()), board.random_offset(), k + 1,
+                                       board.random_below(BLOCKS));
+                end
+    endfunction
+
+    // The segment whose replay surely started last before `time_ns`. A start
+    // that may fall either side fails. The replay goes through the segments
+    // in order here, so the age of a dump is a difference of segment numbers.
+    function automatic int replay_at(real time_ns);
+        int current;
+        current = -1;
+        foreach (board.schedule[e]) begin
+            if (board.schedule[e].segment != board.schedule[0].segment + e)
+                fail($sformatf("bench: the replay skipped segment %0d", board.schedule[0].segment + e));
+            if (board.schedule[e].start_max_ns < time_ns)
+                current = board.schedule[e].segment;
+            else if (board.schedule[e].start_min_ns <= time_ns)
+                fail($sformatf("bench: %0t lies within the start window of segment %0d", time_ns,
+                               board.schedule[e].segment));
+        end
+        return current;
+    endfunction
+
+    // The output is idle when it stalls in segment 7, so the first dump of
+    // the stall becomes the packet being sent and leaves at the release.
+    // Every later dump of segments 7 to 10 is two or more replays old by
+    // then, and must be discarded while the output still stalls.
+    task automatic check_long_stall();
+        int          missing[SLICES];
+        int          dropped[SLICES];
+        int          dropped_early[SLICES];
+        bit          flag_due[SLICES];
+        bit          delivered[];
+        real         stall_ns;
+        real         release_ns;
+        real         read_start_ns;
+        real         read_end_ns;
+        logic [31:0] drops_early;
+        bit          slverr;
+        int          current;
+        int          current_early;
+        int          index;
+        bit          sent;
+        int          starts;
+        int          segment;
+        int          slice;
+        int          age;
+        int          key;
+
+        // Stall, a read of DROPS in mid-stall, release
+        ready_percent = 100;
+        wait_after_segment(LONG_STALL_FIRST, 72 * 2);
+        if ($realtime > board.complete_ns[LONG_STALL_FIRST] + board.cycles_ns(72 * 4))
+            fail("bench: the long stall started too late");
+        stall_ns   = $realtime;
+        ready_hold = 1'b1;
+        wait_after_segment(LONG_STALL_FIRST + 3, 72 * 20);
+        apb_transfer(1'b0, ADDR_DROPS, 32'd0, drops_early, slverr, read_start_ns, read_end_ns);
+        if (slverr)
+            fail("read of DROPS in the long stall: PSLVERR set");
+        wait_after_segment(LONG_STALL_RELEASE, 72 * 29);
+        release_ns = $realtime;
+        ready_hold = 1'b0;
+
+        wait_segments(LONG_STALL_LAST + 1);
+        wait_cycles(4000);
+        board.build_schedule(LONG_STALL_LAST);
+        board.run_model(1.0e12);
+        board.check_packets(1'b1, missing);
+
+        starts = 0;
+        foreach (board.schedule[e])
+            if (board.schedule[e].start_min_ns > stall_ns && board.schedule[e].start_max_ns < release_ns)
+                starts++;
+        if (starts <= 4)
+            fail($sformatf("bench: the long stall spans %0d replay starts", starts));
+        current       = replay_at(release_ns);
+        current_early = replay_at(read_start_ns);
+        if (replay_at(read_end_ns) != current_early)
+            fail("bench: a replay started during the read of DROPS");
+
+        // Packets of the stall, in the order received
+        delivered = new[board.expected.size()];
+        foreach (delivered[i])
+            delivered[i] = 1'b0;
+        sent = 1'b0;
+        for (int s = 0; s < SLICES; s++)
+            flag_due[s] = 1'b1;
+        foreach (board.received[p]) begin
+            segment = int'(board.received[p].bits[31:16]);
+            slice   = int'(board.received[p].bits[9:8]);
+            key     = packet_key(segment, slice, int'(board.received[p].bits[7:0]), int'(board.received[p].bits[15:10]));
+            if (segment < LONG_STALL_FIRST || !board.expected_index.exists(key))
+                continue;
+            index = board.expected_index[key];
+            delivered[index] = 1'b1;
+            if (!sent) begin
+                sent = 1'b1;
+                if (segment != LONG_STALL_FIRST)
+                    fail($sformatf("the first packet after the long stall is of segment %0d, not the dump being sent",
+                                   segment));
+                continue;
+            end
+            age = current - segment;
+            if (age >= 2)
+                fail($sformatf("packet of segment %0d slice %0d slot %0d sent %0d replays after its own",
+                               segment, slice, int'(board.received[p].bits[7:0]), age));
+            if (board.received[p].bits[32] != flag_due[slice])
+                fail($sformatf("slice %0d: packet of segment %0d after the long stall has drop flag %0d",
+                               slice, segment, board.received[p].bits[32]));
+            flag_due[slice] = 1'b0;
+        end
+        if (!sent)
+            fail("no packet left after the long stall");
+
+        // Dumps discarded, at the release and in mid-stall
+        for (int s = 0; s < SLICES; s++) begin
+            dropped[s]       = 0;
+            dropped_early[s] = 0;
+            if (flag_due[s])
+                fail($sformatf("slice %0d sent nothing after the long stall", s));
+        end
+        foreach (board.expected[i]) begin
+            segment = board.expected[i].segment;
+            if (segment < LONG_STALL_FIRST)
+                continue;
+            if (board.expected[i].time_ns < stall_ns + board.cycles_ns(board.START_LATE_CYCLES + 12))
+                fail($sformatf("bench: a dump of segment %0d may come before the long stall", segment));
+            age = current - segment;
+            if (age < 2 && !delivered[i])
+                fail($sformatf("dump of segment %0d slice %0d slot %0d block %0d, %0d replays old at the release, was lost",
+                               segment, board.expected[i].slice, board.expected[i].slot, board.expected[i].block, age));
+            if (!delivered[i]) begin
+                dropped[board.expected[i].slice]++;
+                if (current_early - segment >= 2)
+                    dropped_early[board.expected[i].slice]++;
+            end
+        end
+        for (int s = 0; s < SLICES; s++)
+            if (drops_early[8 * s +: 8] != 8'(dropped_early[s]))
+                fail($sformatf("slice %0d: DROPS %0d in mid-stall, expected %0d", s, drops_early[8 * s +: 8],
+                               dropped_early[s]));
+        check_drops_register(dropped);
+        $display("long stall: %0d replay starts, drops %0d %0d %0d %0d", starts, dropped[0], dropped[1], dropped[2],
+                 dropped[3]);
     endtask
 
     // ------------------------------------------------------------------------
@@ -1198,6 +1375,82 @@ module corr_top_tb;
             entry.segment      = k;
             entry.runs         = (k > abandoned + 3) ? 1 : 64;
             entry.runs_done    = (k == abandoned) ? done_runs : (k > abandoned + 3) ? 1 : 64;
+            entry.start_min_ns = board.complete_ns[k];
+            entry.start_max_ns = board.complete_ns[k] + 1.0e6;
+            board.schedule.push_back(entry);
+        end
+        board.run_model(1.0e12);
+        board.check_packets(1'b0, missing);
+        check_drops_register(missing);
+
+        check_stop_at_overrun();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // ENABLE cleared in the run that the writer's block 0 meets
+    // ------------------------------------------------------------------------
+
+    // The replay restarts at 64 runs from an idle ring, so it falls behind by
+    // 752 cycles a segment and replays back to back. Segment first + 10 is the
+    // one that the writer's block 0 of segment first + 14 meets. The bench
+    // holds the sample that completes that block, clears ENABLE early in run
+    // STOP_RUN, and lets the sample through once the write has completed, so
+    // the block waits for a segment that is no longer held.
+    localparam int STOP_SEGMENT       = 10;
+    localparam int STOP_RUN           = 60;
+    localparam int REPLAY_CYCLES      = 24 + 64 * RUN_CYCLES;
+
+    // The replay starts 8 cycles after its segment completes. ENABLE falls
+    // about 7 cycles after the APB write starts, and the held block reaches
+    // the ring about 32 cycles after it. A write 10 cycles into the run thus
+    // keeps both within the run's 64 blocks with about 17 cycles to spare on
+    // either side. The figures were measured on this bench.
+    localparam int STOP_START_CYCLES  = 8;
+    localparam int STOP_DELAY_CYCLES  = 10;
+
+    task automatic check_stop_at_overrun();
+        int  first;
+        int  plan_first;
+        int  missing[SLICES];
+        real run_ns;
+        replay_t entry;
+
+        // Run STOP_RUN of the stopped segment must finish and the next run
+        // must not start, which a channel dumping in each of them shows.
+        first      = board.complete_ns.size();
+        plan_first = board.plans.size();
+        board.plan_channel(1, 64 + STOP_RUN, 0, board.random_below(4), board.random_frequency(),
+                           30'(board.random32()), board.random_offset(), STOP_SEGMENT + 1, 32);
+        board.plan_channel(2, 128 + STOP_RUN + 1, 0, board.random_below(4), board.random_frequency(),
+                           30'(board.random32()), board.random_offset(), STOP_SEGMENT + 1, 0);
+        write_plans(plan_first, 1'b1);
+        write_ctrl(board.ctrl_word(1'b1, 64));
+        check_status(32'h0);
+
+        // Writer held at block 0 of segment first + 14
+        fe_pause_at = (first + STOP_SEGMENT + 4) * SEGMENT_SAMPLES + BLOCK_SAMPLES - 1;
+        start_samples(-1);
+        wait_segments(first + 1);
+        run_ns = board.complete_ns[first] + board.cycles_ns(STOP_START_CYCLES + STOP_SEGMENT * REPLAY_CYCLES + 24
+                                                          + RUN_CYCLES * STOP_RUN);
+        // Stop in the run that the held block meets
+        wait_until_ns(run_ns + board.cycles_ns(STOP_DELAY_CYCLES));
+        if (board.kept.size() != fe_pause_at)
+            fail($sformatf("bench: the writer is not held at block 0 of segment %0d", first + STOP_SEGMENT + 4));
+        write_ctrl(board.ctrl_word(1'b0, 64));
+        fe_pause_at = fe_pause_at + 1;
+        fe_drive    = 1'b1;
+
+        // No overrun flag, and every run made is checked
+        wait_cycles(1000);
+        if (board.kept.size() != fe_pause_at)
+            fail($sformatf("bench: block 0 of segment %0d was not completed", first + STOP_SEGMENT + 4));
+        check_status(32'h0);
+
+        for (int k = first; k <= first + STOP_SEGMENT; k++) begin
+            entry.segment      = k;
+            entry.runs         = 64;
+            entry.runs_done    = k == first + STOP_SEGMENT ? STOP_RUN + 1 : 64;
             entry.start_min_ns = board.complete_ns[k];
             entry.start_max_ns = board.complete_ns[k] + 1.0e6;
             board.schedule.push_back(entry);
