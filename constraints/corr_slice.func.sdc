@@ -49,6 +49,13 @@ set_load 0.010 [all_outputs]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
+# Budgets count from the mean clock arrival at the slice's registers. The
+# block bus keeps 40% of the period. The other groups were set from the
+# first flat run of the subsystem with extracted parasitics, as the worst of
+# the four instances plus 0.20 ns late and 0.10 ns early, rounded outward to
+# 0.05 ns (Correlator engine specification, section 11). The top's registers
+# are clocked up to 0.9 ns after the slices', so its inputs arrive late and
+# some outputs are taken back early.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -57,22 +64,24 @@ set_input_delay  {*}$outside -max $budget [get_ports {blk_valid blk_tag[*] blk_d
 set_input_delay  {*}$outside -min 0.0     [get_ports {blk_valid blk_tag[*] blk_data[*]}]
 
 # State writes
-set_input_delay  {*}$outside -max $budget [get_ports {st_req st_addr[*] st_data[*]}]
+set_input_delay  {*}$outside -max 5.20    [get_ports {st_req st_addr[*] st_data[*]}]
 set_input_delay  {*}$outside -min 0.0     [get_ports {st_req st_addr[*] st_data[*]}]
 set_output_delay {*}$outside -max $budget [get_ports {st_ack st_rej}]
-set_output_delay {*}$outside -min 0.0     [get_ports {st_ack st_rej}]
+set_output_delay {*}$outside -min -0.20   [get_ports {st_ack st_rej}]
 
 # Results
-set_input_delay  {*}$outside -max $budget [get_ports res_ready]
+set_input_delay  {*}$outside -max 4.95    [get_ports res_ready]
 set_input_delay  {*}$outside -min 0.0     [get_ports res_ready]
-set_output_delay {*}$outside -max $budget [get_ports {res_valid res_drop res_data[*]}]
-set_output_delay {*}$outside -min 0.0     [get_ports {res_valid res_drop res_data[*]}]
+set_output_delay {*}$outside -max 4.50    [get_ports {res_valid res_drop res_data[*]}]
+set_output_delay {*}$outside -min -0.10   [get_ports {res_valid res_drop res_data[*]}]
 
-# Scan
-set_input_delay  {*}$outside -max $budget [get_ports {scan_en scan_mode scan_in[*]}]
-set_input_delay  {*}$outside -min 0.0     [get_ports {scan_en scan_mode scan_in[*]}]
-set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0.0     [get_ports {scan_out[*]}]
+# Scan, whose inputs come from the top's lockup latches half a period late
+set_input_delay  {*}$outside -max $budget [get_ports {scan_en scan_mode}]
+set_input_delay  {*}$outside -min 0.0     [get_ports {scan_en scan_mode}]
+set_input_delay  {*}$outside -max 5.20    [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min 0.0     [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 4.70    [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -0.20   [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------
 # Reset

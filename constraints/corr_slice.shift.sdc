@@ -51,17 +51,21 @@ set_load 0.010 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Scan
-set_input_delay  {*}$outside -max $budget [get_ports {scan_en scan_mode scan_in[*]}]
-set_input_delay  {*}$outside -min 0.0     [get_ports {scan_en scan_mode scan_in[*]}]
+# Scan. The scan inputs come from the top's lockup latches, which open half
+# a period late, and the outputs keep the functional mode's early budgets.
+set_input_delay  {*}$outside -max $budget [get_ports {scan_en scan_mode}]
+set_input_delay  {*}$outside -min 0.0     [get_ports {scan_en scan_mode}]
+set_input_delay  {*}$outside -max 24.0    [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min 0.0     [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0.0     [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -0.20   [get_ports {scan_out[*]}]
 
 # Functional ports keep their budgets, since their registers still toggle.
 set_input_delay  {*}$outside -max $budget [get_ports {blk_valid blk_tag[*] blk_data[*] st_req st_addr[*] st_data[*] res_ready}]
 set_input_delay  {*}$outside -min 0.0     [get_ports {blk_valid blk_tag[*] blk_data[*] st_req st_addr[*] st_data[*] res_ready}]
 set_output_delay {*}$outside -max $budget [get_ports {st_ack st_rej res_valid res_drop res_data[*]}]
-set_output_delay {*}$outside -min 0.0     [get_ports {st_ack st_rej res_valid res_drop res_data[*]}]
+set_output_delay {*}$outside -min -0.20   [get_ports {st_ack st_rej}]
+set_output_delay {*}$outside -min -0.10   [get_ports {res_valid res_drop res_data[*]}]
 
 # ----------------------------------------------------------------------------
 # Reset

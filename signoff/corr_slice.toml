@@ -23,15 +23,46 @@ sdc  = ["constraints/corr_slice.shift.sdc"]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# Registered on both sides, 40% of the period each way in both modes
-# (specification, section 11). Driver and load are those of a spine register and 100 um of
-# wire in the top.
+# 40% of the period each way in both modes, where the groups below name no
+# other budget (specification, section 11). Driver and load are those of a
+# spine register and 100 um of wire in the top.
 [[timing.port]]
 name      = "*"
 input_ns  = [0.0, 2.58]
 output_ns = [0.0, 2.58]
 driver    = "sg13g2_buf_2"
 load_ff   = 10
+
+# Groups rebudgeted from the first flat run of the subsystem (specification,
+# section 11)
+[[timing.port]]
+name      = ["st_req", "st_addr*", "st_data*", "scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 5.20]
+
+[[timing.port]]
+name      = ["st_ack", "st_rej"]
+output_ns = [-0.20, 2.58]
+
+[[timing.port]]
+name      = "res_ready"
+modes     = ["func"]
+input_ns  = [0.0, 4.95]
+
+[[timing.port]]
+name      = ["res_valid", "res_drop", "res_data*"]
+modes     = ["func"]
+output_ns = [-0.10, 4.50]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [-0.20, 4.70]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 24.0]
 
 # ----------------------------------------------------------------------------
 # Memories
