@@ -45,6 +45,7 @@ module corr_replay (
     logic [5:0]  block;
     logic [4:0]  count;
     logic        more_runs;
+    logic        run_disabled;
 
     logic        last_run;
     logic        last_block;
@@ -123,6 +124,7 @@ module corr_replay (
             block           <= '0;
             count           <= '0;
             more_runs       <= 1'b0;
+            run_disabled    <= 1'b0;
             seq             <= 2'd3;
             overrun         <= 1'b0;
         end else begin
@@ -133,6 +135,7 @@ module corr_replay (
                 segment_runs_m1 <= runs_m1;
                 run             <= '0;
                 more_runs       <= 1'b1;
+                run_disabled    <= 1'b0;
                 count           <= 5'(ANNOUNCE_GAP - 1);
                 seq             <= seq + 2'd1;
             end else begin
@@ -152,13 +155,19 @@ module corr_replay (
                             block <= '0;
                         end
                     end
+                    // ENABLE low at any cycle of a run ends the segment
+                    // after that run, even if it is set again before the end.
                     RUN: begin
                         block <= block + 6'd1;
+                        if (!enable) begin
+                            run_disabled <= 1'b1;
+                        end
                         if (last_block) begin
-                            state     <= enable ? GAP : OFF;
-                            count     <= 5'(GAP_CYCLES - 1);
-                            more_runs <= !last_run;
-                            run       <= next_run;
+                            state        <= enable && !run_disabled ? GAP : OFF;
+                            count        <= 5'(GAP_CYCLES - 1);
+                            more_runs    <= !last_run;
+                            run          <= next_run;
+                            run_disabled <= 1'b0;
                         end
                     end
                     GAP: begin
