@@ -220,7 +220,9 @@ signoff-early: $(SLICE)/4_place.def $(TOP)/4_place.def
 # checks. Every step runs even when one before it fails, and the target
 # fails if any did.
 OWN_CHECKS := check-floorplan-slice check-floorplan-top scan-shift-slice scan-shift-top \
-              check-clock-tree check-flat-timing check-ir-total check-xcheck check-own-faults
+              check-clock-tree check-flat-timing check-port-budgets check-ir-total \
+              check-xcheck check-antenna-strict check-own-faults check-port-budget-faults \
+              check-antenna-faults
 
 .PHONY: signoff
 signoff: slice-gds slice-views top-gds
@@ -244,6 +246,7 @@ ci: model signoff-fast signoff-mutants slice-gds top-gds signoff-early \
 include checks/checks.mk
 include checks/timing.mk
 include checks/budgets.mk
+include checks/antenna.mk
 include tools/scan.mk
 include tools/sim.mk
 include tools/unit.mk
