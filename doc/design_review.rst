@@ -160,11 +160,11 @@ specification. The findings are listed below.
 |     | stop or a frequency write applied at |          | RTL does, and both documents say so.   |                        |
 |     | the run start.                       |          |                                        |                        |
 +-----+--------------------------------------+----------+----------------------------------------+------------------------+
-| A4  | A dump waiting in a slice while the  | serious  | The top takes and drops every head of  | none yet: a stall of   |
-|     | output stalled for about 75 us came  |          | age 2 or more at once, stall or not.   | more than four         |
-|     | round to age 0 and was stamped four  |          |                                        | segments is still to   |
-|     | segments late.                       |          |                                        | be added to            |
-|     |                                      |          |                                        | test=backpressure      |
+| A4  | A dump waiting in a slice while the  | serious  | The top takes and drops every head of  | test=backpressure      |
+|     | output stalled for about 75 us came  |          | age 2 or more at once, stall or not.   | (a stall across five   |
+|     | round to age 0 and was stamped four  |          |                                        | replay starts)         |
+|     | segments late.                       |          |                                        |                        |
+|     |                                      |          |                                        |                        |
 +-----+--------------------------------------+----------+----------------------------------------+------------------------+
 | A5  | A lane of up to 7 stages left too    | minor    | The specification gives the fixed      | every testbench run    |
 |     | few idle cycles for four write-backs |          | write-back schedule and the three      |                        |

@@ -726,12 +726,10 @@ SRAM input hold      up to 1.2 ns      met by the early SRAM clock and hold dela
 clock insertion      at most 5.1 ns    from the corner pin, made of 2.8 ns of top tree to the slice
                                        clock pin, at most 2.0 ns of slice tree and 0.3 ns margin
 clock skew           at most 0.7 ns    over the registers of all four slices, measured flat
-slice port budgets   2.58 ns           40% of the period each way, minimum 0, counted from the
-                                       mean clock arrival at the registers. Every slice port is
-                                       registered beside its pin. The budgets are set once more
-                                       from the first flat run of the subsystem, and the budgets
-                                       and the slack of every instance before and after are
-                                       recorded.
+slice port budgets   see below         counted from the mean clock arrival at the slice's
+                                       registers. Set first at 40% of the period each way,
+                                       minimum 0, and set once more from the first flat run of
+                                       the subsystem, as listed below.
 static IR drop       1.5% per level    3% per rail, shared equally between slice and top
 slice utilization    63%               standard-cell area over the core area less the SRAMs and
                                        their halos (the 0.399 mm2 of SRAM is outside it)
@@ -740,6 +738,37 @@ cells                28,000, 22,000    slice and top's own logic, counted withou
                                        (56,000 and 44,000), and its size check allows 1.5
                                        times those.
 ===================  ================  ============================================================
+
+The slice's port budgets were set once more from the first flat run of the
+subsystem with extracted parasitics (run top 20 with slice run AG, record
+"Slice port budgets" in runs/). For each group, the latest input arrival
+and the most external delay left after an output were taken from the worst
+of the four instances at the slow corner, and the earliest at the fast
+corner, all counted from that instance's own reference. The budget adds
+0.20 ns late (the setup uncertainty) and 0.10 ns early (twice the hold
+uncertainty), rounded outward to 0.05 ns. The table below lists the budgets
+of the functional mode. The top's own registers are clocked up to 0.9 ns
+after the slices' registers, its state-write data pass a chain of repair
+buffers, ``res_valid`` feeds about ten levels of logic in the top, and the
+scan inputs come from lockup latches that open half a period late. These
+are why four groups need more than 40%.
+
+==================  ===================================  ==================  ==================
+group               ports                                input (ns)          output (ns)
+==================  ===================================  ==================  ==================
+block bus           ``blk_valid``, ``blk_tag``,          0 to 2.58           none
+                    ``blk_data``
+state writes        ``st_req``, ``st_addr``,             0 to 5.20           -0.20 to 2.58
+                    ``st_data``; ``st_ack``, ``st_rej``
+results             ``res_ready``; ``res_valid``,        0 to 4.95           -0.10 to 4.50
+                    ``res_drop``, ``res_data``
+scan                ``scan_in``; ``scan_out``            0 to 5.20           -0.20 to 4.70
+test pins           ``scan_en``, ``scan_mode``           0 to 2.58           none
+==================  ===================================  ==================  ==================
+
+In shift mode (40 ns) every budget is 40% of the period with minimum 0,
+except the scan inputs (0 to 24.0 ns, half the period and the late top
+clock) and the early output budgets, which are those of the functional mode.
 
 12  Sizes
 =========
@@ -851,10 +880,14 @@ test=field_writes        frequency and rate writes to tracking channels, with co
 test=run_count           a change of the run count, with run 0 of every segment checked, and a
                          disable and clear of running slots that must wait for the write-back
 test=backpressure        ``axis_tready`` low across segment boundaries, released just before a
-                         segment completes, with ``DROPS`` checked exactly
+                         segment completes, with ``DROPS`` checked exactly. It is then held low
+                         across five replay starts, in which every dump two or more replays
+                         old must be discarded and counted while the output stalls.
 test=dump_burst          epochs in block 63 of one run and block 0 of the next on every lane
 test=short_segments      one and two runs for each segment, with gaps in ``fe_valid``
-test=overrun             64 runs for each segment, with and without back-pressure
+test=overrun             64 runs for each segment, with and without back-pressure, and
+                         ``ENABLE`` cleared in the run that the writer's block 0 of a later
+                         segment meets, which must set no flag
 test=hold_write          writes to slots that are prefetched or running, with the engine stopped
                          and at one run for each segment
 test=vectors             the reference model's scenario of eight channels over four segments,
@@ -868,6 +901,8 @@ The project's own checks cover what the sign-off command does not measure.
 
 * Flat timing of ``corr_top`` with four slices and their extracted parasitics
   at the slow and fast corners, in both modes.
+* The slice's port budgets against the arrivals measured flat in every
+  instance.
 * Clock insertion and skew over the registers of all four slices.
 * Slice utilization and the channels between the slices.
 * A scan shift simulation through every chain of both levels.
