@@ -94,12 +94,97 @@ set the budgets.
 2.2  First flat run with extracted parasitics
 ---------------------------------------------
 
-Not yet run. Neither level is routed, so no extracted SPEF exists.
+The first flat run with extracted parasitics at both levels was made on
+run top 20 with the slice of run AG, both routed and with propagated
+clocks. Each level's wires came from its flow's own extraction, which is
+nominal, so the slow and fast corners share one set of wires. Two own
+checks read the same netlists and wires: ``make check-flat-timing`` (slack
+through the slice ports, each mode and corner in a session of its own) and
+``make check-port-budgets`` (the figures that the budgets must cover).
+
+The budget check counts each figure from the mean clock arrival at the
+registers of that instance, as the budgets do. An input's figure is the
+data arrival at the slice pin. An output's figure is the external delay
+that the top takes after the pin, stated as an output delay. Late figures
+are taken at the slow corner and early ones at the fast corner. The table
+below gives the worst instance of each group against the budgets of
+section 1.
+
+==========  =====  ==================  ==================  ==========  =======
+group       dir    late (instance)     early (instance)    budget      verdict
+==========  =====  ==================  ==================  ==========  =======
+``blk_*``   in     2.234 (u_slice3)    0.380 (u_slice0)    0 to 2.58   meets
+``st_*``    in     4.977 (u_slice3)    0.416 (u_slice0)    0 to 2.58   late
+``st_*``    out    1.851 (u_slice1)    -0.058 (u_slice2)   0 to 2.58   early
+``res_*``   in     4.739 (u_slice1)    0.530 (u_slice0)    0 to 2.58   late
+``res_*``   out    4.276 (u_slice3)    0.033 (u_slice0)    0 to 2.58   late
+``scan_*``  in     4.967 (u_slice3)    0.744 (u_slice0)    0 to 2.58   late
+``scan_*``  out    4.494 (u_slice2)    -0.058 (u_slice0)   0 to 2.58   both
+==========  =====  ==================  ==================  ==========  =======
+
+The flat slack through the slice ports was positive everywhere, so the
+layout worked, but the budgets did not describe it. The paths show four
+causes. The top's own registers are clocked about 0.9 ns after the slices'
+mean at slow (for example ``u_state_write.st_data[63]`` at 3.561 ns against
+2.632 ns for ``u_slice1``) and about 0.4 ns after at fast. The state-write
+data pass four ``sg13g2_buf_2`` repair buffers on their way down the spine
+(3.3 ns). ``res_valid`` is not registered beside its pin in the top, where
+it feeds about ten levels of logic into ``u_result.drop_count``. The scan
+inputs come from the top's lockup latches, which open on the falling edge.
+
+The flat slack through the slice ports before rebudgeting, the worst of
+the four scenes, is given below (ns).
+
+==========  ==========  ========  =========  ========  =========
+instance    group       setup in  setup out  hold in   hold out
+==========  ==========  ========  =========  ========  =========
+u_slice0    ``blk_*``   3.421     none       0.559     none
+u_slice0    ``st_*``    1.796     4.101      0.614     0.363
+u_slice0    ``res_*``   3.523     1.980      0.792     0.302
+u_slice0    ``scan_*``  1.756     1.034      0.872     0.296
+u_slice1    ``blk_*``   3.402     none       0.580     none
+u_slice1    ``st_*``    0.676     2.407      1.073     0.401
+u_slice1    ``res_*``   0.360     1.251      1.903     0.405
+u_slice1    ``scan_*``  0.536     0.749      3.801     0.434
+u_slice2    ``blk_*``   3.373     none       0.609     none
+u_slice2    ``st_*``    2.180     3.797      0.709     0.395
+u_slice2    ``res_*``   1.672     1.564      1.477     0.369
+u_slice2    ``scan_*``  0.626     0.639      3.751     0.455
+u_slice3    ``blk_*``   3.271     none       0.598     none
+u_slice3    ``st_*``    0.560     3.647      1.174     0.500
+u_slice3    ``res_*``   0.825     1.270      1.709     0.374
+u_slice3    ``scan_*``  0.476     0.916      3.795     0.418
+==========  ==========  ========  =========  ========  =========
 
 3  Rebudgeting
 ==============
 
-Not yet done. It follows from section 2.2.
+Each group's budget was set to its worst figure over the four instances,
+plus 0.20 ns late (the setup uncertainty, about one ``buf_2`` stage of
+rerouting) and 0.10 ns early (twice the hold uncertainty), rounded outward
+to 0.05 ns. The block bus and the test pins keep their budgets. The new
+budgets are given below (ns) and stand in the slice's constraints and in
+its sign-off configuration, and in section 11 of the specification.
+
+==========  =====  ==============  ==============
+group       dir    before          after
+==========  =====  ==============  ==============
+``blk_*``   in     0 to 2.58       0 to 2.58
+``st_*``    in     0 to 2.58       0 to 5.20
+``st_*``    out    0 to 2.58       -0.20 to 2.58
+``res_*``   in     0 to 2.58       0 to 4.95
+``res_*``   out    0 to 2.58       -0.10 to 4.50
+``scan_*``  in     0 to 2.58       0 to 5.20
+``scan_*``  out    0 to 2.58       -0.20 to 4.70
+==========  =====  ==============  ==============
+
+A 5.20 ns input budget leaves about 0.73 ns inside the slice for the wire
+and port buffer in front of the port register, and a 4.70 ns output budget
+leaves about 1.55 ns from the clock to the pin. In shift mode the scan
+inputs get 24.0 ns, half the 40 ns period and the top's late clock, and the
+outputs keep the early budgets above. Balancing the top's own registers to
+the slices' clock arrival and registering ``res_valid`` beside its pin in
+the top would have let most groups keep 40%, and were not done.
 
 4  Slack after rebudgeting
 ==========================

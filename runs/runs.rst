@@ -55,6 +55,13 @@ top 12    corr_top    final      +0.181    0.000     +0.082  13        0     310
 top 13    corr_top    eco        +0.253    0.000     +0.085  13        0     309,687
 top 14    corr_top    eco        +0.204    0.000     +0.057  13        0     310,491
 top 15    corr_top    eco        +0.204    0.000     +0.057  13        0     311,877
+top 19    corr_top    eco        +0.428    0.000     +0.060  --        0     318,830
+eco AG    corr_slice  eco        +0.062    0.000     +0.057  --        0     909,156
+top 20    corr_top    eco        +0.056    0.000     +0.062  --        0     321,911
+top 21    corr_top    hold       +0.105    0.000     +0.043  --        0     320,410
+eco AH    corr_slice  eco        +0.016    0.000     +0.025  --        0     913,532
+top 22    corr_top    hold       +0.002    0.000     +0.038  --        0     319,873
+top 23    corr_top    hold       +0.114    0.000     +0.028  --        0     318,190
 ========  ==========  =========  ========  ========  ======  ========  ====  ============
 
 The basin rows are described in the record "Slice placement and the memory
@@ -66,10 +73,17 @@ slice outline", top 2 to top 4 in the record "Subsystem global route" and
 top 5 to top 9 in the record "Subsystem spine floorplan". The rows from
 tree V on are described in the record "Slice clock tree, route and final
 database", and top 10 to top 15 in the record "Subsystem clock tree,
-route and final database". Run AD is the slice's state and top 15 the
-subsystem's. Runs X and Y stopped at global route with the overflow given,
+route and final database". Runs X and Y stopped at global route with the overflow given,
 and run AE was undone. Run AF is described in the record "Slice port
 buffers and wire capacitance by corner". It times the slow corner with the
 wire capacitance of sign-off's extraction, so its slack reads lower than
 that of the earlier rows for the same layout. It was built apart from the
-slice's state.
+slice's state. From runs AG and top 20 on, every ECO and hold row is timed at sign-off's
+capacitance scale. Run AG is described in the record "Slice ECO on
+sign-off's extraction, run AG", run AH in the record "Slice port budgets",
+and top 16 to top 23 in the record "Subsystem scan order, antennas, clock
+slew and shift hold". Runs top 16 to top 18 were steps towards top 19 and
+are described there without a row. A hold row gives setup at the ECO stage
+and hold as the worse of the functional hold at the ECO stage and the shift
+hold after the hold stage. Run AH is the slice's state and top 23 the
+subsystem's.

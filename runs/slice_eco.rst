@@ -1,0 +1,76 @@
+.. ----------------------------------------------------------------------------
+.. slice_eco.rst  Slice ECO on sign-off's extraction, run AG
+.. ----------------------------------------------------------------------------
+
+###########################################
+Slice ECO on sign-off's extraction, run AG
+###########################################
+
+Run AG takes the final database of run AD through a new ECO stage
+(``flow/9_eco.tcl``), which is now the slice's last stage and the source of
+its views. Nothing before the ECO was rebuilt, so placement, the clock tree
+and the routes of run AD are kept.
+
+1  Cause
+========
+
+Run AD met setup in the flow by 0.138 ns and missed it at sign-off by
+0.203 ns on 6 ends in the chip window of lane 3. Run AF found the cause
+(record "Slice port buffers and wire capacitance by corner"): sign-off reads
+every wire with 12% more capacitance at the slow corner and 12% less at the
+fast one, and gives each cut the kit's resistance, while the flow timed
+nominal wires. Run AF also buffered every port before placement, and its
+result was worse on both counts, so the two changes are taken apart here.
+
+2  Fix
+======
+
+The ECO extracts the routed wires with the kit's cut resistances, and each
+corner reads a copy of the parasitics whose capacitance unit carries that
+corner's scale (``extract_corners`` in ``flow/load.tcl``). Wires that repair
+adds or changes are estimated with the platform's values at the same scale.
+Only the 23 ports wired straight to a register get a buffer
+(``sg13g2_buf_4``), placed below the pin and legalised with the repair
+cells. The port keeps its net name and the new net and cell take plain names
+without brackets. A first attempt named them after the bus bit, and
+sign-off then found 39 nets without parasitics, because the netlist and the
+parasitics file escape such names differently.
+
+The ECO log shows the flow and sign-off agreeing before repair::
+
+    eco: wns -0.236 ns, hold 0.057 ns before repair
+    eco: 23 register ports buffered: blk_tag[0] blk_tag[1] blk_tag[4] ...
+    [INFO RSZ-0094] Found 18 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 12 instances: 11 up, 0 up match, 1 down, 0 VT
+
+The detailed route of the changed nets took under a minute and ended with no
+violation.
+
+3  Results
+==========
+
+The table below compares sign-off of the two runs. The figures of run AG
+come from its whole sign-off run, which was stopped after the gate-level
+simulation, so DRC, LVS and the mutation check were not run on it. Every
+other check passed. Run AG was then replaced by run AH, which is built the
+same way on the rebudgeted slice constraints (record "Slice port
+budgets").
+
+==============================  ============  ============
+check or figure                 run AD        run AG
+==============================  ============  ============
+setup, func, slow (ns)          -0.203        +0.127
+ends that miss setup            6             0
+hold, func, slow (ns)           +0.144        +0.144
+hold, func, fast (ns)           +0.052        +0.052
+ports without a buffer          23            0
+parasitics                      pass          pass
+electrical                      fail          pass
+cell area (um2)                 908,795       909,156
+flow setup at the stage (ns)    +0.138        +0.062
+==============================  ============  ============
+
+The flow's figure of run AG is read at sign-off's capacitance and is now
+within 0.07 ns of sign-off, against 0.34 ns for run AD. The worst setup path
+runs from ``g_lane[1].u_lane.signal_type[0]`` into ``chips_1[28]``, the same
+fanout of the signal type into the chip windows that limited run AD.
