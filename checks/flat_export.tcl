@@ -59,16 +59,17 @@ if {$signoff_ready} {
     set signoff_spefs [lmap {corner name} $corner_long { string cat $signoff_run/parasitics/$name.spef }]
 }
 
+# The final parasitics have the nominal wire capacitance. Each corner gets
+# a copy with the capacitance unit scaled as sign-off scales it.
 set flow_spefs {}
-foreach {corner name} $corner_long {
-    foreach candidate [list $results/final_$corner.spef $results/final.spef] {
-        if {[file exists $candidate]} {
-            lappend flow_spefs $candidate
-            break
-        }
+foreach corner $corners {
+    if {[file exists $results/final_$corner.spef]} {
+        lappend flow_spefs $corner $results/final_$corner.spef 1
+    } elseif {[file exists $results/final.spef]} {
+        lappend flow_spefs $corner $results/final.spef [dict get $wire_cap_scale $corner]
     }
 }
-set flow_ready [expr {[file tail $layout_def] eq "final.def" && [llength $flow_spefs] == 2}]
+set flow_ready [expr {[file tail $layout_def] eq "final.def" && [llength $flow_spefs] == 3 * [llength $corners]}]
 
 # ----------------------------------------------------------------------------
 # Sign-off run: netlist and extracted parasitics as they are
@@ -113,13 +114,28 @@ read_def $out/layout.def
 write_verilog $out/netlist.v
 
 if {$flow_ready} {
-    foreach corner $corners spef $flow_spefs {
-        file copy $spef $out/$corner.spef
+    set sources {}
+    foreach {corner spef scale} $flow_spefs {
+        lappend sources "$spef x$scale"
+        if {$scale == 1} {
+            file copy $spef $out/$corner.spef
+            continue
+        }
+        set channel [open $spef]
+        set text [read $channel]
+        close $channel
+        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+            puts "FAIL $design: $spef gives its capacitance in another unit than 1 PF"
+            exit 1
+        }
+        set channel [open $out/$corner.spef w]
+        puts -nonewline $channel $text
+        close $channel
     }
     set channel [open $out/source.txt w]
-    puts $channel "$design extracted [join $flow_spefs { }]"
+    puts $channel "$design extracted [join $sources {, }]"
     close $channel
-    puts "$design: netlist of $layout_def, extracted parasitics [join $flow_spefs { }]"
+    puts "$design: netlist of $layout_def, extracted parasitics [join $sources {, }]"
     exit 0
 }
 

@@ -211,18 +211,56 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
 # ----------------------------------------------------------------------------
 # Port budget references
 # ----------------------------------------------------------------------------
-# Once the tree is built, every clock's port budgets must count from a
-# register of the top. Without one they would count from time 0.
+# Once the tree is built, every port delay must count from one register of
+# the top for its clock. Without one it counts from time 0, and a register
+# inside a slice means that the slices' clock was not held off. The delays
+# are read back from the constraints as the timer wrote them, because not
+# every timer records the register that the SDC helper picked.
+set written_sdc $out/${mode}_$corner.sdc
+write_sdc $written_sdc
+set channel [open $written_sdc]
+set written [string map [list "\\\n" " "] [read $channel]]
+close $channel
+
+set object {(?:\{[^\}]*\}|[^\]\s]+)}
+set reference_pins {}
+set from_zero {}
+set delays 0
+foreach line [split $written \n] {
+    if {![regexp "^set_(?:input|output)_delay .*-clock \\\[get_clocks ($object)\\\]" $line -> clock]} continue
+    incr delays
+    set clock [string trim $clock "{}"]
+    set port ""
+    regexp "\\\[get_ports ($object)\\\]\\s*\$" $line -> port
+    if {[regexp -- "-reference_pin \\\[get_pins ($object)\\\]" $line -> pin]} {
+        dict set reference_pins $clock [string trim $pin "{}"] 1
+    } else {
+        dict set from_zero $clock [string trim $port "{}"] 1
+    }
+}
+if {!$delays} {
+    puts "FAIL reference/$scene: no port delay in the constraints as written ($written_sdc)"
+    set failed 1
+}
+
 set references {}
 foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
-    set pins [lmap key [array names ::clock_arrival::chosen $clock,*] { lindex [split $key ,] 1 }]
-    if {[llength $pins]} {
-        puts "PASS reference/$scene/$clock: [join $pins { }]"
-    } elseif {$::clock_tree_built} {
-        puts "FAIL reference/$scene/$clock: the port budgets count from time 0"
-        set failed 1
-    }
+    set pins [expr {[dict exists $reference_pins $clock] ? [dict keys [dict get $reference_pins $clock]] : {}}]
+    set ports [expr {[dict exists $from_zero $clock] ? [dict keys [dict get $from_zero $clock]] : {}}]
     lappend references $clock [expr {[llength $pins] ? [join $pins { }] : "none"}]
+    if {!$::clock_tree_built} continue
+    if {[llength $ports]} {
+        puts "FAIL reference/$scene/$clock: [llength $ports] ports count from time 0 ([join [lrange [lsort $ports] 0 2] {, }])"
+        set failed 1
+    } elseif {[llength $pins] != 1} {
+        puts "FAIL reference/$scene/$clock: [llength $pins] reference registers ([join $pins { }])"
+        set failed 1
+    } elseif {[regexp {^u_slice[0-3]/} [lindex $pins 0]]} {
+        puts "FAIL reference/$scene/$clock: [lindex $pins 0] is inside a slice"
+        set failed 1
+    } else {
+        puts "PASS reference/$scene/$clock: [lindex $pins 0]"
+    }
 }
 
 # ----------------------------------------------------------------------------

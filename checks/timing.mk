@@ -2,14 +2,13 @@
 # timing.mk  Flat timing, clock tree, IR total and four-state checks
 # ----------------------------------------------------------------------------
 
-STA          ?= sta
 FLAT_DIR     := $(BUILD)/checks/flat
 SIGNOFF_RUNS ?= $(BUILD)/signoff
 SLICE_REPORT ?= $(SIGNOFF_RUNS)/corr_slice/report.json
 TOP_REPORT   ?= $(SIGNOFF_RUNS)/corr_top/report.json
 OWN_FAULTS_DIR := $(BUILD)/checks/own_faults
 
-FLAT_TOOL = FLAT_DIR=$(FLAT_DIR) $(STA) -no_init -no_splash -threads $(NUM_THREADS) -exit
+FLAT_TOOL = FLAT_DIR=$(FLAT_DIR) $(LAYOUT) -no_init -no_splash -threads $(NUM_THREADS) -exit
 
 .PHONY: flat-export check-flat-timing check-clock-tree check-ir-total check-xcheck check-own-faults
 
@@ -17,7 +16,9 @@ FLAT_TOOL = FLAT_DIR=$(FLAT_DIR) $(STA) -no_init -no_splash -threads $(NUM_THREA
 # Netlists and parasitics of both levels
 # ----------------------------------------------------------------------------
 # Redone on every call, because the newest stage of either level decides
-# what is read.
+# what is read. The export runs in OpenROAD, because the router's estimate
+# of placed wires leaves out the nets behind tie cells, which the flat
+# check then finds without parasitics.
 flat-export:
 	@mkdir -p $(FLAT_DIR)
 	@for level in corr_slice corr_top; do \
@@ -34,11 +35,11 @@ flat-export:
 # side on one thread each.
 FLAT_TIMING_DIR := $(BUILD)/checks/flat_timing
 FLAT_SCENES     := func_slow func_fast shift_slow shift_fast
-FLAT_SCENE_TOOL  = FLAT_DIR=$(FLAT_DIR) $(STA) -no_init -no_splash -threads 1 -exit
+FLAT_SCENE_TOOL  = FLAT_DIR=$(FLAT_DIR) $(LAYOUT) -no_init -no_splash -threads 1 -exit
 
 check-flat-timing: flat-export
 	@mkdir -p $(FLAT_TIMING_DIR)
-	@rm -f $(FLAT_TIMING_DIR)/*.tsv $(FLAT_TIMING_DIR)/*.rpt $(FLAT_TIMING_DIR)/*.log $(FLAT_TIMING_DIR)/*.spef
+	@rm -f $(FLAT_TIMING_DIR)/*.tsv $(FLAT_TIMING_DIR)/*.rpt $(FLAT_TIMING_DIR)/*.log $(FLAT_TIMING_DIR)/*.sdc
 	@status=0; sessions=""; \
 	for scene in $(FLAT_SCENES); do \
 	    MODE=$${scene%_*} CORNER=$${scene#*_} CHECK_DIR=$(FLAT_TIMING_DIR) \
@@ -48,7 +49,8 @@ check-flat-timing: flat-export
 	for session in $$sessions; do wait $$session || status=1; done; \
 	for scene in $(FLAT_SCENES); do \
 	    log=$(FLAT_TIMING_DIR)/$$scene.log; \
-	    grep -E '^(FAIL|PASS (setup|hold|reference|parasitics)|parasitics|nets across|clock tree|flat timing)' $$log; \
+	    grep -E '^(FAIL|PASS (setup|hold|reference|parasitics)|parasitics|clock tree|flat timing)' $$log; \
+	    grep -qE "^flat timing $${scene%_*}/$${scene#*_}: (all passed|FAIL)$$" $$log || tail -n 5 $$log; \
 	    grep -qx "flat timing $${scene%_*}/$${scene#*_}: all passed" $$log || status=1; \
 	done; \
 	FLAT_SCENES="$(FLAT_SCENES)" CHECK_DIR=$(FLAT_TIMING_DIR) tclsh checks/flat_timing.tcl \
@@ -62,7 +64,8 @@ check-clock-tree: flat-export
 	for corner in slow fast; do \
 	    log=$(BUILD)/checks/clock_tree/clock_tree_$$corner.log; \
 	    CORNER=$$corner CHECK_DIR=$(BUILD)/checks/clock_tree $(FLAT_TOOL) checks/clock_tree.tcl > $$log 2>&1; result=$$?; \
-	    grep -vE '^(Warning|Error) [0-9]+:' $$log; \
+	    grep -E '^(FAIL|PASS|scene|parasitics|clock tree|corner +level|(slow|fast) +(u_slice|corr_top))' $$log; \
+	    grep -qE '^clock tree: (all passed|FAIL)$$' $$log || tail -n 5 $$log; \
 	    grep -q '^clock tree: all passed' $$log && [ $$result -eq 0 ] || status=1; \
 	done; \
 	exit $$status
@@ -87,6 +90,8 @@ check-xcheck:
 OWN_FAULTS := \
     bad_own_period.tcl:flat_timing:port_setup/func/slow/u_slice1/blk_in \
     bad_own_spef_missing.tcl:flat_timing:inputs \
+    bad_own_spef_slice.tcl:flat_timing:parasitics/func/slow \
+    bad_own_reference.tcl:flat_timing:reference/func/slow/clk \
     bad_own_scene_record.tsv:flat_summary:scenes \
     bad_own_clock_limit.tcl:clock_tree:insertion/slow \
     bad_own_ir_missing.json:ir_total:ir_drop_pct \
