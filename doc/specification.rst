@@ -686,6 +686,23 @@ The planned slice was about 1.52 by 0.82 mm, sized at 63% from the
 synthesized cell area, which placed at 75.1% once scan and repair had added
 their cells.
 
+The outline was derived again at RTL freeze (section 17) from the cell area
+of run AH, whose RTL and constraints are the frozen ones. The table below
+gives the arithmetic. It yields the same 312 rows, so the slice outline of
+1,525.92 by 1,186.92 um and the subsystem outline of section 9.1 stand.
+
+===========================  ===================  ====================================
+quantity                     figure               derivation
+===========================  ===================  ====================================
+placed cell area             862,765 um2          run AH, after scan swap and repair
+core height                  1,179.36 um          (862,765 / 0.63 + 422,758) / 1,521.12
+                                                  = 1,178.2 um, up to 312 rows
+utilization, placed          62.9%                862,765 / (1,521.12 x 1,179.36
+                                                  - 422,758)
+utilization, routed          66.6%                913,532 um2 after the tree, repair
+                                                  and the ECO of run AH
+===========================  ===================  ====================================
+
 10  Power
 =========
 
@@ -878,7 +895,10 @@ test=field_writes        frequency and rate writes to tracking channels, with co
                          both ends of the offset range, and one slot of every lane stopped and
                          started again
 test=run_count           a change of the run count, with run 0 of every segment checked, and a
-                         disable and clear of running slots that must wait for the write-back
+                         disable and clear of running slots that must wait for the write-back.
+                         It also clears ``ENABLE`` and sets it again within run 35 of segment 4,
+                         which must finish with its write-back, while no later run of that
+                         segment may be made and the replay must start again with segment 5.
 test=backpressure        ``axis_tready`` low across segment boundaries, released just before a
                          segment completes, with ``DROPS`` checked exactly. It is then held low
                          across five replay starts, in which every dump two or more replays
@@ -944,3 +964,15 @@ accumulators takes about five cells, and one lane comes to about 8,300 cells.
 The count stays below the specification's ceiling of 84,000 (1.5 times the
 locked 56,000). The slice outline grows with it (section 9.2), and the top's
 own logic is about a third of its estimate.
+
+17  RTL freeze
+==============
+
+The RTL of both levels is frozen as it stands after the replay's fix for
+``ENABLE`` falling within a run (commit cdb3e69). The last changes before
+the freeze each came from a failing test or a report: the discard of stale
+slice heads during an output stall (review row A4) and the replay's stop
+after a run in which ``ENABLE`` fell (a testbench case against section
+2.3). The slice and subsystem outlines derived from the frozen RTL's cell
+area are those of section 9. Any later change to the RTL needs a reason
+from a report, a review or a failing test, and is recorded with it.

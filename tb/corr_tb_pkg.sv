@@ -418,6 +418,7 @@ package corr_tb_pkg;
         int    expected_index[int];
         int    slot_dumps[int];
         int    slot_good[int];
+        int    runs_made[int];
         localparam real START_LATE_CYCLES = 200.0;
 
         function void fail(string message);
@@ -444,6 +445,7 @@ package corr_tb_pkg;
             data_lo_shadow = 32'd0;
             data_hi_shadow = 32'd0;
             gap_expected   = 1'b0;
+            runs_made.delete();
         endfunction
 
 
@@ -635,8 +637,9 @@ package corr_tb_pkg;
                     fail($sformatf("bench: CTRL written too close to the start of segment %0d", k));
                 if (!value[0])
                     fail($sformatf("bench: ENABLE low at the start of segment %0d", k));
+                // Segments that a cleared ENABLE ended early
                 entry.runs      = value[13:8] + 1;
-                entry.runs_done = entry.runs;
+                entry.runs_done = runs_made.exists(k) ? runs_made[k] : entry.runs;
                 schedule.push_back(entry);
                 previous_min  = entry.start_min_ns;
                 previous_max  = entry.start_max_ns;

@@ -930,9 +930,21 @@ module corr_top_tb;
     // test=run_count: run 0 of every segment, with changes of RUNS
     // ------------------------------------------------------------------------
 
+    // ENABLE is cleared and set again inside run PAUSE_RUN of segment
+    // PAUSE_SEGMENT. PAUSE_RUN_START is the run's first block at the ring,
+    // counted from the segment's completion (replay start 8 cycles later,
+    // then the announce gap and the runs before it).
+    localparam int PAUSE_SEGMENT      = 4;
+    localparam int PAUSE_RUN          = 35;
+    localparam int PAUSE_RUN_START    = 8 + 24 + RUN_CYCLES * PAUSE_RUN;
+    localparam int PAUSE_DELAY_CYCLES = 4;
+    localparam int PAUSE_MARGIN       = 8;
+
     task automatic test_run_count();
         int    runs[$];
         plan_t restart;
+        real   set_by_ns;
+        int    run;
 
         runs = '{0};
         board.plan_runs(runs, 1, 8);
@@ -945,12 +957,39 @@ module corr_top_tb;
             board.plan_channel(i % SLICES, 64 * (i / SLICES) + 2 + 2 * i, board.mixed_type(i), board.random_below(4),
                                board.random_frequency(), 30'(board.random32()), board.random_offset(), 8,
                                board.random_below(BLOCKS));
+
+        // Slots of the paused run and the next one on every lane. Lanes 0 and
+        // 1 dump late in the paused run, lanes 2 and 3 one segment later from
+        // its written-back state. The next run's slots would dump in the
+        // paused segment, and must dump one segment later instead.
+        for (int s = 0; s < SLICES; s++)
+            for (int l = 0; l < LANES; l++) begin
+                board.plan_channel(s, 64 * l + PAUSE_RUN, board.mixed_type(s + l), board.random_below(4),
+                                   board.random_frequency(), 30'(board.random32()), board.random_offset(),
+                                   l < 2 ? PAUSE_SEGMENT + 1 : PAUSE_SEGMENT + 2,
+                                   l < 2 ? BLOCKS - 8 + board.random_below(8) : board.random_below(BLOCKS));
+                board.plan_channel(s, 64 * l + PAUSE_RUN + 1, board.mixed_type(s + l + 1), board.random_below(4),
+                                   board.random_frequency(), 30'(board.random32()), board.random_offset(),
+                                   PAUSE_SEGMENT + 1, board.random_below(BLOCKS));
+            end
         write_plans();
         write_ctrl(board.ctrl_word(1'b1, 53));
         start_samples(8);
 
         wait_after_segment(2, 1500);
         write_ctrl(board.ctrl_word(1'b1, 40));
+
+        // ENABLE pulsed low inside run PAUSE_RUN, which ends the segment
+        wait_after_segment(PAUSE_SEGMENT, PAUSE_RUN_START + PAUSE_DELAY_CYCLES);
+        write_ctrl(board.ctrl_word(1'b0, 40));
+        write_ctrl(board.ctrl_word(1'b1, 40));
+        set_by_ns = board.complete_ns[PAUSE_SEGMENT] + board.cycles_ns(PAUSE_RUN_START + BLOCKS - PAUSE_MARGIN);
+        if (board.ctrl_end_ns[$] > set_by_ns)
+            fail("bench: ENABLE was set again too late in the paused run");
+        board.runs_made[PAUSE_SEGMENT] = PAUSE_RUN + 1;
+        $display("ENABLE cleared at %0.1f ns and set by %0.1f ns, in run %0d until %0.1f ns", board.ctrl_start_ns[$ - 1],
+                 board.ctrl_end_ns[$], PAUSE_RUN, set_by_ns);
+
         wait_after_segment(5, 1500);
         write_ctrl(board.ctrl_word(1'b1, 53));
 
@@ -979,6 +1018,13 @@ module corr_top_tb;
         for (int i = 0; i < SLICES * LANES; i++)
             state_write(i % SLICES, 64 * (i / SLICES) + 2 + 2 * i, KIND_NCO, restart.nco, 1'b1);
         finish_era(8);
+
+        // No later run of the paused segment
+        foreach (board.received[p]) begin
+            run = int'(board.received[p].bits[7:0]) % 64;
+            if (int'(board.received[p].bits[31:16]) == PAUSE_SEGMENT && run > PAUSE_RUN)
+                fail($sformatf("run %0d of segment %0d was made after ENABLE was cleared", run, PAUSE_SEGMENT));
+        end
     endtask
 
     // ------------------------------------------------------------------------
