@@ -96,8 +96,10 @@ if {[info commands read_liberty] eq ""} {
     # ------------------------------------------------------------------------
     # Budgets
     # ------------------------------------------------------------------------
-    # Every [[timing.port]] entry of the slice's sign-off configuration whose
-    # name matches a port of a group binds that group, and the tightest wins.
+    # Every [[timing.port]] entry of the slice's sign-off configuration that
+    # covers the func mode and whose name matches a port of a group binds
+    # that group. An entry that names ports overrides the one for "*", as
+    # sign-off reads them.
     set budget_file [expr {[info exists ::env(BUDGET_FILE)] ? $::env(BUDGET_FILE) : "signoff/corr_slice.toml"}]
     set entries {}
     if {![file exists $budget_file]} {
@@ -115,7 +117,11 @@ if {[info commands read_liberty] eq ""} {
             }
             if {$entry eq "" || $line eq ""} continue
             if {[regexp {^name\s*=\s*"([^"]*)"$} $line -> name]} {
-                dict set entry name $name
+                dict set entry name [list $name]
+            } elseif {[regexp {^name\s*=\s*\[(.*)\]$} $line -> names]} {
+                dict set entry name [regexp -all -inline {[^",\s]+} $names]
+            } elseif {[regexp {^modes\s*=\s*\[(.*)\]$} $line -> modes]} {
+                dict set entry modes [regexp -all -inline {[^",\s]+} $modes]
             } elseif {[regexp {^(input|output)_ns\s*=\s*\[\s*(\S+)\s*,\s*(\S+)\s*\]$} $line -> direction low high]
                       && [timed $low] && [timed $high]} {
                 dict set entry [dict get {input in output out} $direction] [list $low $high]
@@ -128,19 +134,25 @@ if {[info commands read_liberty] eq ""} {
         close $channel
     }
     set budgets {}
+    set named {}
     foreach key [dict keys $all_pins] {
         lassign $key instance group direction
         foreach entry $entries {
             if {![dict exists $entry $direction]} continue
-            set pattern [string map {[ \\[ ] \\]} [dict get $entry name]]
-            if {![llength [lsearch -all -glob [dict keys [dict get $all_pins $key]] $pattern]]} continue
-            lassign [dict get $entry $direction] low high
-            if {[dict exists $budgets $group $direction]} {
-                lassign [dict get $budgets $group $direction] old_low old_high
-                set low  [expr {max($low, $old_low)}]
-                set high [expr {min($high, $old_high)}]
+            if {[dict exists $entry modes] && "func" ni [dict get $entry modes]} continue
+            set matched 0
+            foreach name [dict get $entry name] {
+                set pattern [string map {[ \\[ ] \\]} $name]
+                if {[llength [lsearch -all -glob [dict keys [dict get $all_pins $key]] $pattern]]} {
+                    set matched 1
+                }
             }
-            dict set budgets $group $direction [list $low $high]
+            if {!$matched} continue
+            if {[dict get $entry name] eq "*" && [dict exists $named $group $direction]} continue
+            if {[dict get $entry name] ne "*"} {
+                dict set named $group $direction 1
+            }
+            dict set budgets $group $direction [dict get $entry $direction]
         }
     }
 

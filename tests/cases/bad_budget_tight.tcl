@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# bad_budget_tight.tcl  Block bus input budget cut to 2.0 ns
+# bad_budget_tight.tcl  Block bus input budget cut to 1.5 ns
 # ----------------------------------------------------------------------------
 
-dict set budgets blk in {0.0 2.0}
+dict set budgets blk in {0.0 1.5}
