@@ -100,6 +100,44 @@ if {[info exists eco_register_ports] && $eco_register_ports} {
     puts "eco: [llength $buffered] register ports buffered: [join $buffered { }]"
 }
 
+# ----------------------------------------------------------------------------
+# Clock arrival at hardened blocks
+# ----------------------------------------------------------------------------
+# Every block's registers sit equally deep below its clock pin, so the skew
+# across the blocks follows the arrival at those pins. The routed wires
+# clock the far blocks later than the tree planned, so each early pin gets
+# buffers in front of it until it is within a tolerance of the latest.
+proc block_clock_pins {} {
+    set pins {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] ni $::eco_balance_blocks} continue
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+            if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
+}
+
+if {[info exists eco_balance_blocks]} {
+    set pins [block_clock_pins]
+    set latest [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+    foreach pin $pins {
+        set name [get_full_name $pin]
+        set before [get_property $pin arrival_max_rise]
+        set added 0
+        while {[get_property $pin arrival_max_rise] < $latest - $eco_balance_tolerance && $added < 8} {
+            set buffer [insert_buffer -buffer_cell $eco_balance_buffer -load_pins $name \
+                -buffer_name block_clock -net_name block_clock]
+            [[block] findInst [get_full_name $buffer]] setDoNotTouch 1
+            incr added
+        }
+        puts [format "eco: %s clocked at %.3f ns, %.3f after %d buffers (latest %.3f)" \
+            $name $before [get_property $pin arrival_max_rise] $added $latest]
+    }
+}
+
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $eco_setup_margin

@@ -210,6 +210,13 @@ set eco_slew_margin  20
 set eco_cap_margin   20
 set eco_setup_margin 0.10
 
+# The slices' clock pins are balanced on the extracted wires. In top 23 the
+# right-hand slices were clocked 0.11 ns before the left-hand ones, which
+# took the skew over the four slices' registers to 0.701 ns.
+set eco_balance_blocks    {corr_slice}
+set eco_balance_tolerance 0.02
+set eco_balance_buffer    sg13g2_buf_4
+
 # Repair buffers some ports and not others, and stitching joins each
 # scan_out port straight to a flop, so every port gets a buffer here.
 set eco_buffer_ports 1
