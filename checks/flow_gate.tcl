@@ -199,8 +199,11 @@ if {$routed} {
 # ----------------------------------------------------------------------------
 # Slack
 # ----------------------------------------------------------------------------
-# The figures are those that the stage reported with its own parasitics.
-set summary $results/reports/$stage.summary.rpt
+# The figures are those that the stage reported with its own parasitics. The
+# shift-mode hold stage times shift mode alone, so the functional figures
+# are then those of the ECO stage before it, and its shift hold joins them.
+set timed_stage [expr {$stage eq "10_hold" ? "9_eco" : $stage}]
+set summary $results/reports/$timed_stage.summary.rpt
 if {![file exists $summary]} {
     verdict slack 0 "no stage summary at $summary"
 } else {
@@ -212,12 +215,33 @@ if {![file exists $summary]} {
         regexp {^hold_wns_ns \(func\)\s+(\S+)} $line -> hold
     }
     close $text
+    set shift_hold ""
+    set shift_summary $results/reports/10_hold.summary.rpt
+    if {$stage eq "10_hold"} {
+        if {[file exists $shift_summary]} {
+            set text [open $shift_summary]
+            while {[gets $text line] >= 0} {
+                if {[regexp {^hold_wns_ns_\S+ \(shift\)\s+(\S+)} $line -> figure]} {
+                    set shift_hold [expr {$shift_hold eq "" ? $figure : min($shift_hold, $figure)}]
+                }
+            }
+            close $text
+        }
+        if {$shift_hold eq ""} {
+            verdict slack 0 "no shift hold slack in $shift_summary"
+        }
+    }
     if {$setup eq ""} {
         verdict slack 0 "no functional setup slack in $summary"
-    } else {
+    } elseif {$stage ne "10_hold" || $shift_hold ne ""} {
         set worst [expr {$hold eq "" ? $setup : min($setup, $hold)}]
-        verdict slack [expr {$worst >= 0}] [format "setup %+.3f ns%s at %s" $setup \
-            [expr {$hold eq "" ? ", hold not reported" : [format ", hold %+.3f ns" $hold]}] $stage]
+        set figure [format "setup %+.3f ns%s at %s" $setup \
+            [expr {$hold eq "" ? ", hold not reported" : [format ", hold %+.3f ns" $hold]}] $timed_stage]
+        if {$shift_hold ne ""} {
+            set worst [expr {min($worst, $shift_hold)}]
+            append figure [format ", shift hold %+.3f ns at %s" $shift_hold $stage]
+        }
+        verdict slack [expr {$worst >= 0}] $figure
     }
 }
 
