@@ -138,6 +138,41 @@ if {[info exists eco_balance_blocks]} {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Far clock sinks
+# ----------------------------------------------------------------------------
+# A leaf of the tree can serve registers on the far side of a memory, whose
+# wire runs round it and reaches them with a slow edge. Registers beyond a
+# reach of their leaf driver get a buffer of their own beside them.
+if {[info exists eco_clock_reach]} {
+    set moved 0
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set far {}
+        set sum_x 0
+        set sum_y 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp $register_cells [[$inst getMaster] getName]]} continue
+            lassign [$inst getLocation] x y
+            if {[microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] <= $eco_clock_reach} continue
+            lappend far [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            incr sum_x $x
+            incr sum_y $y
+        }
+        if {![llength $far]} continue
+        set location [list [microns [expr {$sum_x / [llength $far]}]] [microns [expr {$sum_y / [llength $far]}]]]
+        set buffer [insert_buffer -buffer_cell $eco_clock_buffer -load_pins $far -location $location \
+            -buffer_name far_clock -net_name far_clock]
+        [[block] findInst [get_full_name $buffer]] setDoNotTouch 1
+        incr moved [llength $far]
+    }
+    puts "eco: $moved clock pins beyond $eco_clock_reach um of their leaf on buffers of their own"
+}
+
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $eco_setup_margin

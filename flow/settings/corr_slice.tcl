@@ -172,10 +172,18 @@ set droute_iterations  64
 # ECO on the final database
 # ----------------------------------------------------------------------------
 # Repair reads the wires as sign-off extracts them, so only a small setup
-# margin is kept for the nets that it changes and estimates.
-set eco_slew_margin    5
-set eco_cap_margin     5
+# margin is kept for the nets that it changes and estimates. Their routes
+# came out up to 6% longer than estimated (one driver at 317.5 fF against
+# 300 fF in run AL), so slew and load keep 15%.
+set eco_slew_margin    15
+set eco_cap_margin     15
 set eco_setup_margin   0.05
+
+# Registers more than 250 um from their leaf get a buffer beside them. In
+# run AH one leaf above the code memory served nco_wdata in the channel
+# below it, and 12 clock pins had up to 216 ps of slew at the typical corner.
+set eco_clock_reach    250.0
+set eco_clock_buffer   sg13g2_buf_4
 
 # Ports wired straight to a register get a buffer of their own.
 set eco_register_ports 1
