@@ -189,12 +189,11 @@ the top would have let most groups keep 40%, and were not done.
 4  Slack after rebudgeting
 ==========================
 
-The slice was laid out again on the new budgets (run AH), and the subsystem
-on its views (top 22 to top 24). Top 24 also balances the slices' clock
-pins, which had left the right-hand slices clocked 0.11 ns early and the
-skew over the four slices' registers at 0.701 ns against 0.7 ns. It is now
-0.634 ns at slow and 0.239 ns at fast. Both checks read sign-off's
-extraction of each level, scaled to each corner.
+The slice was laid out again on the new budgets (run AH, and run AM, which
+adds a buffer beside registers far from their clock leaf), and the
+subsystem on its views (top 22 to top 25). The checks below were made on
+top 25 with run AM, with sign-off's extraction of the slice and the top's
+own extraction, both scaled to each corner.
 
 Every scene meets setup and hold flat (``make check-flat-timing``, all
 passed). The worst slack of each scene is given below (ns).
@@ -202,54 +201,50 @@ passed). The worst slack of each scene is given below (ns).
 ==========  ==========  ==========
 scene       setup       hold
 ==========  ==========  ==========
-func slow   0.044       0.165
-func fast   1.905       0.025
-shift slow  16.363      0.064
-shift fast  18.555      0.025
+func slow   0.099       0.131
+func fast   1.948       0.016
+shift slow  17.142      0.150
+shift fast  18.838      0.009
 ==========  ==========  ==========
 
-The func/slow setup figure is an output of the top (``axis_tdata[52]``),
+The func/slow setup figure is an output of the top (``axis_tdata[35]``),
 which the flat timer reads up to 0.13 ns more pessimistically than
-sign-off. The worst hold is inside each slice, from ``acc_p_read[39]`` to
-the scan input of ``acc_p_wdata[47]``. The flat slack through the slice
-ports after rebudgeting is given below (ns).
+sign-off. The flat slack through the slice ports after rebudgeting is
+given below (ns).
 
 ==========  ==========  ========  =========  ========  =========
 instance    group       setup in  setup out  hold in   hold out
 ==========  ==========  ========  =========  ========  =========
-u_slice0    ``blk_*``   3.724     none       0.520     none
-u_slice0    ``st_*``    2.541     4.470      0.567     0.335
-u_slice0    ``res_*``   3.200     1.968      0.845     0.287
-u_slice0    ``scan_*``  1.959     0.585      0.768     0.491
-u_slice1    ``blk_*``   3.499     none       0.524     none
-u_slice1    ``st_*``    0.394     3.186      0.927     0.533
-u_slice1    ``res_*``   0.584     0.547      1.891     0.544
-u_slice1    ``scan_*``  0.557     0.383      3.709     0.593
-u_slice2    ``blk_*``   3.717     none       0.513     none
-u_slice2    ``st_*``    2.425     4.413      0.550     0.288
-u_slice2    ``res_*``   1.393     0.789      1.391     0.314
-u_slice2    ``scan_*``  0.629     0.713      3.696     0.478
-u_slice3    ``blk_*``   3.402     none       0.517     none
-u_slice3    ``st_*``    0.291     2.979      0.984     0.555
-u_slice3    ``res_*``   0.703     0.615      1.881     0.535
-u_slice3    ``scan_*``  0.594     0.480      3.698     0.487
+u_slice0    ``blk_*``   3.407     none       0.532     none
+u_slice0    ``st_*``    1.954     4.333      0.607     0.372
+u_slice0    ``res_*``   2.363     1.358      1.099     0.348
+u_slice0    ``scan_*``  1.409     0.367      0.737     0.431
+u_slice1    ``blk_*``   3.353     none       0.540     none
+u_slice1    ``st_*``    0.340     3.189      0.886     0.625
+u_slice1    ``res_*``   0.904     0.924      1.456     0.401
+u_slice1    ``scan_*``  0.556     0.488      3.728     0.573
+u_slice2    ``blk_*``   3.454     none       0.551     none
+u_slice2    ``st_*``    2.039     4.247      0.684     0.361
+u_slice2    ``res_*``   1.555     1.035      1.339     0.348
+u_slice2    ``scan_*``  0.706     0.993      3.732     0.375
+u_slice3    ``blk_*``   3.219     none       0.544     none
+u_slice3    ``st_*``    0.329     2.240      1.025     0.630
+u_slice3    ``res_*``   0.894     0.309      1.483     0.397
+u_slice3    ``scan_*``  0.566     1.339      3.721     0.378
 ==========  ==========  ========  =========  ========  =========
 
-The budget check (``make check-port-budgets``) fails on five figures, by
-12 to 90 ps, listed below (ns). The top changed after the first flat run:
-the balancing delayed the clocks of ``u_slice1`` and ``u_slice3`` by
-0.15 ns, and the subsystem was repaired again around the new slice views.
-The flat slack through every one of these ports is positive, so the layout
-works, but the slice's constraints do not cover these instances exactly.
-The budgets were set once, as planned, and are not set again. The misses
-stand among the open items.
+The budget check (``make check-port-budgets``) fails on two figures, both
+of the result outputs, listed below (ns). ``res_valid`` of ``u_slice3``
+feeds about ten levels of the top's logic before a register, and the top's
+tree was rebuilt around the new slice views after the first flat run. The
+flat slack through both ports is positive, so the layout works, but the
+slice's constraints do not cover these instances exactly. The budgets were
+set once, as planned, and are not set again. On top 24 with run AH the same
+check had found five figures outside, by 12 to 90 ps.
 
 ==========  ==========  =================  =======  ==============
 instance    group       figure             corner   budget
 ==========  ==========  =================  =======  ==============
-u_slice0    res out     -0.141 (early)     fast     -0.10 to 4.50
-u_slice2    res out     -0.148 (early)     fast     -0.10 to 4.50
-u_slice2    st out      -0.217 (early)     fast     -0.20 to 2.58
-u_slice3    res out     4.590 (late)       slow     -0.10 to 4.50
-u_slice3    st in       5.212 (late)       slow     0 to 5.20
+u_slice0    res out     -0.137 (early)     fast     -0.10 to 4.50
+u_slice3    res out     4.958 (late)       slow     -0.10 to 4.50
 ==========  ==========  =================  =======  ==============

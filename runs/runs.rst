@@ -62,6 +62,13 @@ top 21    corr_top    hold       +0.105    0.000     +0.043  --        0     320
 eco AH    corr_slice  eco        +0.016    0.000     +0.025  --        0     913,532
 top 22    corr_top    hold       +0.002    0.000     +0.038  --        0     319,873
 top 23    corr_top    hold       +0.114    0.000     +0.028  --        0     318,190
+top 24    corr_top    hold       +0.087    0.000     +0.028  --        0     318195
+eco AI    corr_slice  eco        -0.055    -0.1      +0.067  --        0     925,560
+eco AJ    corr_slice  eco        -0.039    --        +0.067  --        --    925,560
+eco AK    corr_slice  eco        -0.217    --        +0.064  --        --    950,615
+eco AL    corr_slice  eco        +0.016    0.000     +0.009  --        0     913,619
+eco AM    corr_slice  eco        +0.016    0.000     +0.016  --        0     913,667
+top 25    corr_top    hold       +0.076    0.000     +0.008  --        0     318,768
 ========  ==========  =========  ========  ========  ======  ========  ====  ============
 
 The basin rows are described in the record "Slice placement and the memory
@@ -85,5 +92,7 @@ and top 16 to top 23 in the record "Subsystem scan order, antennas, clock
 slew and shift hold". Runs top 16 to top 18 were steps towards top 19 and
 are described there without a row. A hold row gives setup at the ECO stage
 and hold as the worse of the functional hold at the ECO stage and the shift
-hold after the hold stage. Run AH is the slice's state and top 23 the
-subsystem's.
+hold after the hold stage.
+Runs AI to AM are described in the record "Slice ECO on sign-off's
+extraction, run AG", section 4. Runs AJ and AK were stopped after their
+ECO stage. Run AM is the slice's state and top 25 the subsystem's.

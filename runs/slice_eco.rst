@@ -74,3 +74,45 @@ The flow's figure of run AG is read at sign-off's capacitance and is now
 within 0.07 ns of sign-off, against 0.34 ns for run AD. The worst setup path
 runs from ``g_lane[1].u_lane.signal_type[0]`` into ``chips_1[28]``, the same
 fanout of the signal type into the chip windows that limited run AD.
+
+4  Clock slew, runs AI to AM
+============================
+
+The whole sign-off run of run AH (section 3) failed clock slew at the
+typical corner::
+
+    fail slew/func/typ_1p20V_25C: 215.57 ps (at most 150),
+         u_memory.nco_wdata[6]$_DFF_P_/CLK; 12 of 7515 pins over
+
+The leaf ``clkbuf_leaf_472_clk`` at (178, 348) um, above the ``code``
+memory, also served five ``nco_wdata`` registers in the channel below that
+memory (about 300 um away), and another leaf served seven ``acc_p_read``
+registers across the ``acc_p`` channel. Their wires run round the memories.
+The runs that followed are listed below, each from the same RTL and
+budgets.
+
+======  ===================================================  ================================
+run     change                                               result
+======  ===================================================  ================================
+AI      leaf clusters of at most 60 um, as at the top        slew passes; sign-off setup
+                                                             -0.004 ns at one end of lane 2's
+                                                             accumulate loop
+AJ      AI with a second ECO round on the routed wires       the second round changed nothing
+                                                             ("further steps gained less than
+                                                             they cost"), -0.039 ns in the flow
+AK      AJ with repair allowed 20% of area for 1% of the     -0.217 ns in the flow, 950,615 um2;
+        period                                               stopped
+AL      AH to the fill stage, then the ECO with a buffer     sign-off setup and slew pass; one
+        beside each register more than 250 um from its leaf  repaired net at 317.5 fF against
+        (22 pins)                                            300 fF
+AM      AL with 15% of slew and load in hand in the ECO      sign-off setup +0.079 ns, hold
+                                                             +0.016 ns, clocks and electrical
+                                                             pass
+======  ===================================================  ================================
+
+The runs AJ and AK did not converge and were undone. Run AM is the slice's
+state. Its far registers are clocked about 0.2 ns after their neighbours,
+which takes the skew over the registers of all four slices to 0.825 ns at
+slow in the flat clock check, against the specification's 0.7 ns (0.634 ns
+on run AH). Feeding the new buffers from the level above their leaf would
+keep them in step, and was not tried.
