@@ -62,7 +62,7 @@ top 21    corr_top    hold       +0.105    0.000     +0.043  --        0     320
 eco AH    corr_slice  eco        +0.016    0.000     +0.025  --        0     913,532
 top 22    corr_top    hold       +0.002    0.000     +0.038  --        0     319,873
 top 23    corr_top    hold       +0.114    0.000     +0.028  --        0     318,190
-top 24    corr_top    hold       +0.087    0.000     +0.028  --        0     318195
+top 24    corr_top    hold       +0.087    0.000     +0.028  --        0     318,195
 eco AI    corr_slice  eco        -0.055    -0.1      +0.067  --        0     925,560
 eco AJ    corr_slice  eco        -0.039    --        +0.067  --        --    925,560
 eco AK    corr_slice  eco        -0.217    --        +0.064  --        --    950,615
