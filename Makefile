@@ -138,6 +138,16 @@ $(SLICE)/images/5_groute_basin.png: $(SLICE)/5_groute.odb flow/congestion_image.
 	$(PYTHON_EXE) flow/congestion_image.py "$(shell DESIGN=corr_slice tclsh flow/lef_list.tcl)" \
 	    $(SLICE)/5_groute.def $(SLICE)/reports/5_groute.congestion.rpt $@ "0 0 1530 620"
 
+# Global-route overflow by region of the slice, at placement and at the
+# route stage
+.PHONY: slice-congestion
+slice-congestion: $(SLICE)/5_groute.odb $(SLICE)/7_route.odb flow/congestion_regions.py
+	@for stage in 5_groute 7_route; do \
+	    echo "$$stage"; \
+	    $(PYTHON_EXE) flow/congestion_regions.py "$(shell DESIGN=corr_slice tclsh flow/lef_list.tcl)" \
+	        $(SLICE)/$$stage.def $(SLICE)/reports/$$stage.congestion.rpt || exit 1; \
+	done
+
 # Nets that leave the memory channels, by the registers at their ends
 $(SLICE)/reports/5_groute.channel_nets.rpt: $(SLICE)/5_groute.odb flow/channel_nets.tcl
 	CHANNEL_STAGE=5_groute $(call layout_stage,corr_slice,$(SLICE),constraints/corr_slice.func.sdc,flow/channel_nets.tcl,$(SLICE)/logs/channel_nets.log)

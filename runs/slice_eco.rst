@@ -116,3 +116,28 @@ which takes the skew over the registers of all four slices to 0.825 ns at
 slow in the flat clock check, against the specification's 0.7 ns (0.634 ns
 on run AH). Feeding the new buffers from the level above their leaf would
 keep them in step, and was not tried.
+
+5  Congestion of the routed slice
+=================================
+
+Review row R7 asked for the congestion of the routed slice in the corridor
+between the memory stacks and in the channels between the memories. The
+table below gives the overflow of the slice's global route by region, at
+placement (``5_groute``) and at the route stage after the tree and its
+repair (``7_route``), in the database that runs AH to AM share up to the
+fill stage. It was made with ``make slice-congestion``.
+
+==============  =======================  =======================
+region          placement, gcells and    route stage, gcells and
+                tracks over              tracks over
+==============  =======================  =======================
+corridor        1, 1                     4, 4
+channels        52, 57                   256, 705
+over memories   22, 25                   62, 166
+lane region     1, 1                     0, 0
+==============  =======================  =======================
+
+The corridor stays nearly free. The overflow of the route stage lies in
+the channels, where the tree and the hold cells of the memories' inputs are
+added, and on Metal5 over the memories. Detailed routing absorbed all of it,
+with no violation in any run from AH on.
