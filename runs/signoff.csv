@@ -15,3 +15,19 @@ corr_slice,setup_slack_ns,0.079329
 corr_slice,synth_cells,43979
 corr_slice,timed_endpoints,31504
 corr_slice,wire_length_um,3.30633e+06
+corr_top,bench_realtime_channels,848
+corr_top,bench_workload_end_ns,877717
+corr_top,bench_workload_start_ns,773477
+corr_top,cell_area_um2,318768
+corr_top,core_area_um2,9.54756e+06
+corr_top,die_area_um2,9.58604e+06
+corr_top,excepted_endpoints,6984
+corr_top,exceptions,19
+corr_top,hold_slack_ns,0.011461
+corr_top,max_delays_ns,66.45
+corr_top,period_ns,6.45
+corr_top,power_mw,195.967
+corr_top,setup_slack_ns,0.108869
+corr_top,synth_cells,6944
+corr_top,timed_endpoints,23414
+corr_top,wire_length_um,2.97375e+06
