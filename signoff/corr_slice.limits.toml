@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
+
+# Outline at RTL freeze: 63% utilization outside the SRAMs and halos
+[[goal]]
+figure = "die_area_um2"
+max = 1811145                      # 1,525.92 x 1,186.92 um

@@ -61,3 +61,8 @@ output_ns = [0.0, 3.2]
 [[goal]]
 figure = "bench_realtime_channels"
 min = 848                          # 53 for each lane, 16 lanes
+
+# Outline at RTL freeze: four slices at 63% utilization about the spine
+[[goal]]
+figure = "die_area_um2"
+max = 9586044                      # 3,181.92 x 3,012.66 um
