@@ -22,6 +22,7 @@
     "rtl/corr_replay.sv",
     "rtl/corr_broadcast.sv",
     "rtl/corr_state_write.sv",
+    "rtl/corr_result_port.sv",
     "rtl/corr_result.sv",
     "rtl/corr_apb_bridge.sv",
     "rtl/corr_registers.sv",

@@ -178,6 +178,15 @@ specification. The findings are listed below.
 |     | given as about 14 segments in, where |          | the writer starts segment 14.          |                        |
 |     | it comes 13 segment periods in.      |          |                                        |                        |
 +-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| A8  | After the RTL freeze, the port       | serious  | The budgets stand. The res_valid,      | every testbench run,   |
+|     | budget check on top 25 with slice    |          | res_data and res_drop outputs of each  | coverage and mutants   |
+|     | run AM found that u_slice3 res_valid |          | slice are registered beside its pins   | of the top; the port   |
+|     | needed 4.958 ns of external delay    |          | in the top, and the result path reads  | budget check once the  |
+|     | against the 4.50 ns output budget.   |          | only these copies (specification,      | top is laid out again  |
+|     | In the top, res_valid fed about ten  |          | sections 6 and 17).                    |                        |
+|     | levels of logic from a pin on the    |          |                                        |                        |
+|     | far side of the die.                 |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
 
 3  Points left open
 ===================

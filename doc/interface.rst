@@ -121,6 +121,13 @@ A dump is transferred at a rising edge of ``clk`` at which ``res_valid`` and
 ``res_valid`` and ``res_data`` at the next edge, to the next dump or to
 ``res_valid`` low.
 
+The top registers ``res_valid``, ``res_data`` and ``res_drop`` beside the
+slice's pins, with no logic between pin and register, and decides from these
+copies alone. It raises ``res_ready`` of a slice only while that slice's
+``res_valid`` is high, so every cycle with ``res_ready`` high transfers a
+dump. ``res_ready`` is high for at most one slice in a cycle, and for a given
+slice at most once in any four consecutive cycles.
+
 ``res_drop`` is high for one cycle for every dump that is discarded, so
 several drops give pulses in consecutive cycles. The top counts every cycle
 in which it is high.
@@ -260,6 +267,10 @@ low between the beats of a packet and between packets.
 The drop flag of a slice is set when a dump of that slice is discarded. It is
 copied into the packet and cleared when the top takes the next dump of that
 slice that it sends.
+
+The latency from a slice's ``res_valid`` to beat 0 of the packet, and the
+rate at which the top takes dumps, are given in the Correlator engine
+specification, section 6.
 
 6  APB transfers
 ================

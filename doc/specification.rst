@@ -425,6 +425,13 @@ several lanes dump in one cycle. The slice's ``res_data`` port register is
 the head entry and counts among the 2 x ``LANES``. The lanes never stall. A dump that finds the
 FIFO full is discarded, and ``res_drop`` pulses for one cycle.
 
+The top registers ``res_valid``, ``res_data`` and ``res_drop`` of each slice
+in a result port register (``u_result_port0`` to ``u_result_port3``), which
+is placed beside that slice's result pins with no logic between pin and
+register. The rest of the result path reads only these copies, so it sees the
+slice pins one cycle late. ``res_ready`` is driven from a register of the
+result path.
+
 The top takes dumps from the four slices in round-robin order, in which the
 slice after the one last served has the highest priority (slice 0 first after
 reset). For a dump with sequence q, the age is (current seq - q) mod 4,
@@ -434,15 +441,47 @@ recently. A dump of age
 recorded for q, adds the slice number and sends it as a packet of three beats.
 The packet is laid out in the Correlator engine interface, section 5.
 
-The top holds at most two dumps of its own, one being sent and one taken
-from a slice. While ``axis_tready`` is low, the top still takes and discards
-every dump of age 2 or more at the head of a slice, and the one that it holds.
-A dump can therefore never wait until its sequence comes round again, however
-long the output stalls.
+A grant raises ``res_ready`` of one slice for one cycle, and no grant follows
+another in the next cycle. The grant is made only on a registered view that
+shows a dump not yet transferred, so a slice is granted at most once in four
+cycles, and every grant transfers a dump. The take register captures the
+dump from the result port register in the cycle after the transfer. A grant
+is therefore made only when no other dump is on its way and the take register
+is empty or is emptied in the same cycle. The table below follows one dump
+through the result path with the top idle, counting the edges from the one at
+which the slice raises ``res_valid``.
 
-The top counts every discarded dump of a slice, from ``res_drop`` or from the
-age rule, in that slice's field of ``DROPS``, and sets the drop flag of the
-slice's next packet.
+=====  =====================================================================
+edge   event
+=====  =====================================================================
+0      The slice raises ``res_valid``, with the dump in its port register.
+1      The result port register shows the dump, and the grant is made.
+2      ``res_ready`` rises.
+3      The dump is transferred at the slice pins.
+4      The take register holds the dump. The slice shows its next head, or
+       ``res_valid`` low.
+5      The packet register holds the stamped packet. The result port
+       register shows the slice's next head.
+6      Beat 0 of the packet is on ``axis_tdata``.
+=====  =====================================================================
+
+With ``axis_tready`` high, the top takes a dump every three cycles, the
+length of a packet, while two or more slices hold dumps, and a dump every
+four cycles from a single slice.
+
+Besides the copy in a result port register between a transfer and the take
+register, the top holds at most two dumps of its own, one being sent and one
+in the take register. While ``axis_tready`` is low, the top still takes and
+discards every dump of age 2 or more at the head of a slice, and the one that
+it holds. A dump can therefore never wait until its sequence comes round
+again, however long the output stalls. Such a head is taken by a grant of its
+own, which is made only after three consecutive cycles with ``res_ready`` low
+at every slice, so that the result port register shows the slice's current
+head.
+
+The top counts every discarded dump of a slice, from its registered
+``res_drop`` or from the age rule, in that slice's field of ``DROPS``, and
+sets the drop flag of the slice's next packet.
 
 7  Control and status
 =====================
@@ -595,9 +634,11 @@ upper band   150 um     up to 461 wires
 
 The ring read registers of each SRAM are placed in the four rows along its
 pins, and the spine registers of each slice in a region 60 um deep beside
-that slice's block-bus pins. The upper slices' results cross to the take
-register through the corridor. The sample FIFO, transpose unit, APB bridge
-and register file sit at the left end of the spine, near their pins.
+that slice's block-bus pins. The result port registers of each slice
+(section 6) are placed beside that slice's result pins, and the upper slices'
+results cross from them to the take register through the corridor. The
+sample FIFO, transpose unit, APB bridge and register file sit at the left end
+of the spine, near their pins.
 
 The pins of the subsystem are placed as follows.
 
@@ -766,9 +807,9 @@ corner, all counted from that instance's own reference. The budget adds
 uncertainty), rounded outward to 0.05 ns. The table below lists the budgets
 of the functional mode. The top's own registers are clocked up to 0.9 ns
 after the slices' registers, its state-write data pass a chain of repair
-buffers, ``res_valid`` feeds about ten levels of logic in the top, and the
-scan inputs come from lockup latches that open half a period late. These
-are why four groups need more than 40%.
+buffers, ``res_valid`` then fed about ten levels of logic in the top
+(section 17), and the scan inputs come from lockup latches that open half a
+period late. These are why four groups need more than 40%.
 
 ==================  ===================================  ==================  ==================
 group               ports                                input (ns)          output (ns)
@@ -976,3 +1017,16 @@ after a run in which ``ENABLE`` fell (a testbench case against section
 2.3). The slice and subsystem outlines derived from the frozen RTL's cell
 area are those of section 9. Any later change to the RTL needs a reason
 from a report, a review or a failing test, and is recorded with it.
+
+One change was made to the top's RTL after the freeze. The port budget check
+on top 25 with slice run AM found that ``res_valid`` of ``u_slice3`` needed
+4.958 ns of external delay against the slice's output budget of 4.50 ns
+(section 11). In the top, ``res_valid`` and ``res_data`` fed about ten levels
+of logic from a pin on the far side of the die: the stale-head test, the
+clock-gate enable and multiplexer of the take register, and the drop
+counters. The budgets were kept, and the result port registers of section 6
+were added in the top instead. The slice's RTL is unchanged. The change adds
+one cycle to the result path, so a packet leaves one cycle later and a
+stale-head discard waits one cycle longer, and a single slice is served every
+four cycles instead of three. Top 25 and every figure taken from it predate
+the change.

@@ -9,10 +9,10 @@ module corr_result #(
     input  logic                     rst_n,
     input  logic                     scan_mode,
 
-    input  logic [SLICES-1:0]        res_valid,
+    input  logic [SLICES-1:0]        port_valid,
+    input  logic [SLICES-1:0][159:0] port_data,
+    input  logic [SLICES-1:0]        port_drop,
     output logic [SLICES-1:0]        res_ready,
-    input  logic [SLICES-1:0][159:0] res_data,
-    input  logic [SLICES-1:0]        res_drop,
 
     input  logic [1:0]               seq,
     input  logic [3:0][15:0]         seq_segment,
@@ -25,18 +25,21 @@ module corr_result #(
     output logic                     axis_tlast
 );
 
-    logic [SLICES-1:0] valid_seen;
-    logic [SLICES-1:0] drop_seen;
     logic [SLICES-1:0] ready_seen;
+    logic [SLICES-1:0] ready_older;
     logic [SLICES-1:0] head_stale;
+    logic [SLICES-1:0] head_fresh;
+    logic              quiet;
     logic              discard_found;
     logic [1:0]        discard_slice;
     logic              discard_granted;
+    logic              discard_seen;
     logic [1:0]        priority_slice;
     logic              grant_allowed;
     logic              grant_found;
     logic [1:0]        grant_slice;
 
+    logic [SLICES-1:0] port_taken;
     logic              take_capture;
     logic [159:0]      take_input;
     logic              take_clk;
@@ -66,29 +69,34 @@ module corr_result #(
     // Round-robin grant
     // ------------------------------------------------------------------------
 
+    // The port registers show the slice pins one cycle late. A transfer at
+    // the pins shows there as ready_seen with port_valid, and the slice's
+    // next head two cycles later.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            valid_seen <= '0;
-            drop_seen  <= '0;
-            ready_seen <= '0;
+            ready_seen   <= '0;
+            ready_older  <= '0;
+            discard_seen <= 1'b0;
         end else begin
-            valid_seen <= res_valid;
-            drop_seen  <= res_drop;
-            ready_seen <= res_ready;
+            ready_seen   <= res_ready;
+            ready_older  <= ready_seen;
+            discard_seen <= discard_granted;
         end
     end
 
     // Stale heads
     // A dump that waits in a slice while the output stalls for four segments
     // would come round to age 0 and be stamped four segments late. So a head
-    // of age 2 or more is taken and dropped at once, stall or not. The grant
-    // waits for two quiet cycles, by which the slice shows its next head.
+    // of age 2 or more is taken and dropped at once, stall or not. The discard
+    // waits for three quiet cycles, by which the port registers show the
+    // slice's next head.
     always_comb begin
         for (int slice = 0; slice < SLICES; slice++) begin
-            head_stale[slice] = valid_seen[slice] & res_valid[slice]
-                              & (2'(seq - res_data[slice][159:158]) >= 2'd2);
+            head_stale[slice] = port_valid[slice] & (2'(seq - port_data[slice][159:158]) >= 2'd2);
         end
     end
+
+    assign quiet = res_ready == '0 && ready_seen == '0 && ready_older == '0;
 
     always_comb begin
         discard_found = 1'b0;
@@ -101,11 +109,14 @@ module corr_result #(
         end
     end
 
+    // A slice served two cycles ago still shows the dump already taken.
+    assign head_fresh = port_valid & ~ready_older;
+
     always_comb begin
         grant_found = 1'b0;
         grant_slice = priority_slice;
         for (int offset = SLICES - 1; offset >= 0; offset--) begin
-            if (valid_seen[2'(priority_slice + 2'(offset))]) begin
+            if (head_fresh[2'(priority_slice + 2'(offset))]) begin
                 grant_found = 1'b1;
                 grant_slice = 2'(priority_slice + 2'(offset));
             end
@@ -113,10 +124,12 @@ module corr_result #(
     end
 
     // A grant lasts one cycle and never follows another at once, so a slice
-    // always has a cycle to update its outputs after a dump is taken. Waiting
-    // for an empty take register still gives a dump every three cycles, and
-    // keeps axis_tready out of the grant.
-    assign grant_allowed = res_ready == '0 && !take_valid;
+    // always has a cycle to update its outputs after a dump is taken. The
+    // dump reaches the take register two cycles after its grant, so a grant
+    // waits until nothing else is on its way and the take register is empty
+    // or leaving. That brings axis_tready into the grant, and keeps a dump
+    // every three cycles.
+    assign grant_allowed = res_ready == '0 && ready_seen == '0 && (!take_valid || take_leaving);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -126,7 +139,7 @@ module corr_result #(
         end else begin
             res_ready       <= '0;
             discard_granted <= 1'b0;
-            if (res_ready == '0 && ready_seen == '0 && discard_found) begin
+            if (quiet && discard_found) begin
                 res_ready[discard_slice] <= 1'b1;
                 discard_granted          <= 1'b1;
             end else if (grant_allowed && grant_found) begin
@@ -140,13 +153,16 @@ module corr_result #(
     // Dump taken
     // ------------------------------------------------------------------------
 
-    assign take_capture = |(res_ready & res_valid) & ~discard_granted;
-    assign head_drop    = (res_ready & res_valid) & {SLICES{discard_granted}};
+    // The take register captures from the port registers, one cycle after
+    // the transfer at the slice pins.
+    assign port_taken   = ready_seen & port_valid;
+    assign take_capture = |port_taken & ~discard_seen;
+    assign head_drop    = port_taken & {SLICES{discard_seen}};
 
     always_comb begin
         take_input = '0;
         for (int slice = 0; slice < SLICES; slice++) begin
-            take_input = take_input | (res_data[slice] & {160{res_ready[slice]}});
+            take_input = take_input | (port_data[slice] & {160{ready_seen[slice]}});
         end
     end
 
@@ -173,7 +189,7 @@ module corr_result #(
             if (take_capture) begin
                 take_valid <= 1'b1;
                 for (int slice = 0; slice < SLICES; slice++) begin
-                    if (res_ready[slice]) begin
+                    if (ready_seen[slice]) begin
                         take_slice <= 2'(slice);
                     end
                 end
@@ -226,7 +242,7 @@ module corr_result #(
         logic [1:0] events;
         logic [8:0] sum;
 
-        assign events = {1'b0, drop_seen[slice]} + {1'b0, stale_drop[slice]} + {1'b0, head_drop[slice]};
+        assign events = {1'b0, port_drop[slice]} + {1'b0, stale_drop[slice]} + {1'b0, head_drop[slice]};
         assign sum    = {1'b0, drops_clear ? 8'd0 : drop_count[slice]} + {7'd0, events};
 
         always_ff @(posedge clk or negedge rst_n) begin

@@ -99,6 +99,9 @@ module corr_top (
     logic [SLICES-1:0]        res_ready;
     logic [SLICES-1:0][159:0] res_data;
     logic [SLICES-1:0]        res_drop;
+    logic [SLICES-1:0]        port_valid;
+    logic [SLICES-1:0][159:0] port_data;
+    logic [SLICES-1:0]        port_drop;
     logic [SLICES-1:0][3:0]   chain_in;
     logic [SLICES-1:0][3:0]   chain_out;
 
@@ -313,16 +316,61 @@ module corr_top (
     // Results
     // ------------------------------------------------------------------------
 
+    // Port registers beside each slice's result pins
+    corr_result_port u_result_port0 (
+        .clk        (clk),
+        .rst_n      (core_rst_n),
+        .res_valid  (res_valid[0]),
+        .res_data   (res_data[0]),
+        .res_drop   (res_drop[0]),
+        .port_valid (port_valid[0]),
+        .port_data  (port_data[0]),
+        .port_drop  (port_drop[0])
+    );
+
+    corr_result_port u_result_port1 (
+        .clk        (clk),
+        .rst_n      (core_rst_n),
+        .res_valid  (res_valid[1]),
+        .res_data   (res_data[1]),
+        .res_drop   (res_drop[1]),
+        .port_valid (port_valid[1]),
+        .port_data  (port_data[1]),
+        .port_drop  (port_drop[1])
+    );
+
+    corr_result_port u_result_port2 (
+        .clk        (clk),
+        .rst_n      (core_rst_n),
+        .res_valid  (res_valid[2]),
+        .res_data   (res_data[2]),
+        .res_drop   (res_drop[2]),
+        .port_valid (port_valid[2]),
+        .port_data  (port_data[2]),
+        .port_drop  (port_drop[2])
+    );
+
+    corr_result_port u_result_port3 (
+        .clk        (clk),
+        .rst_n      (core_rst_n),
+        .res_valid  (res_valid[3]),
+        .res_data   (res_data[3]),
+        .res_drop   (res_drop[3]),
+        .port_valid (port_valid[3]),
+        .port_data  (port_data[3]),
+        .port_drop  (port_drop[3])
+    );
+
     corr_result #(
         .SLICES (SLICES)
     ) u_result (
         .clk         (clk),
         .rst_n       (core_rst_n),
         .scan_mode   (scan_mode),
-        .res_valid   (res_valid),
+        .port_valid  (port_valid),
+        .port_data   (port_data),
+        .port_drop   (port_drop),
         .res_ready   (res_ready),
-        .res_data    (res_data),
-        .res_drop    (res_drop),
         .seq         (seq),
         .seq_segment (seq_segment),
         .drops_clear (drops_clear),
