@@ -28,27 +28,21 @@ foreach corner $corners {
     set latest 0.0
     set latest_pin ""
     set ranges {}
-    foreach pin [all_registers -clock_pins -edge_triggered] {
-        set cell [$pin instance]
-        if {[get_property $cell is_macro]} continue
-
-        # The kit's SRAM views do not mark the memories as macros. Their
-        # clocks are early on purpose, and the targets bind the registers.
-        if {[string match RM_IHPSG13_* [get_property [get_property $cell liberty_cell] name]]} continue
-        set late  [get_property $pin arrival_max_rise]
-        set early [get_property $pin arrival_min_rise]
-        if {$late eq "" || $early eq ""} continue
-        set mean [expr {($late + $early) / 2}]
-        set name [get_full_name $pin]
-        set level [expr {[regexp {^(u_slice[0-3])/} $name -> instance] ? $instance : "corr_top"}]
-        if {![dict exists $ranges $level]} {
-            dict set ranges $level [list $mean $mean $late]
-        }
-        lassign [dict get $ranges $level] least most level_latest
-        dict set ranges $level [list [expr {min($least, $mean)}] [expr {max($most, $mean)}] [expr {max($level_latest, $late)}]]
-        if {$late > $latest} {
-            set latest $late
-            set latest_pin $name
+    foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+        dict for {level by_pin} [register_arrivals $clock] {
+            dict for {name times} $by_pin {
+                lassign $times early late
+                set mean [expr {($late + $early) / 2}]
+                if {![dict exists $ranges $level]} {
+                    dict set ranges $level [list $mean $mean $late]
+                }
+                lassign [dict get $ranges $level] least most level_latest
+                dict set ranges $level [list [expr {min($least, $mean)}] [expr {max($most, $mean)}] [expr {max($level_latest, $late)}]]
+                if {$late > $latest} {
+                    set latest $late
+                    set latest_pin $name
+                }
+            }
         }
     }
 

@@ -3,10 +3,17 @@
 # ----------------------------------------------------------------------------
 
 set design  $::env(DESIGN)
-set results build/$design
+set build   $::env(BUILD_DIR)
+set results $build/$design
 set out     $::env(FLAT_DIR)/$design
 source flow/settings/kit.tcl
 source flow/settings/$design.tcl
+
+# The level settings name the slice views under build/, which may not be
+# the build folder in use.
+set block_lefs [lmap file $block_lefs { regsub {^build/} $file $build/ }]
+set block_libs [lmap file $block_libs { regsub {^build/} $file $build/ }]
+
 set_thread_count 4
 file mkdir $out
 file delete -force {*}[glob -nocomplain $out/*]
@@ -29,6 +36,18 @@ if {$layout_def eq ""} {
     exit 1
 }
 set layout_time [file mtime $layout_def]
+
+# The hand-off netlist and parasitics come first, when all of them are there
+# and none is older than the layout.
+set handoff $build/handoff/$design
+set handoff_files [list $handoff/$design.v]
+foreach corner $corners {
+    lappend handoff_files $handoff/${design}_$corner.spef
+}
+set handoff_ready 1
+foreach file $handoff_files {
+    if {![file exists $file] || [file mtime $file] < $layout_time} { set handoff_ready 0 }
+}
 
 # The newest sign-off run of this design that read the layout as it is now
 # is taken, so that a stale run never stands in for a rerouted level.
@@ -70,6 +89,24 @@ foreach corner $corners {
     }
 }
 set flow_ready [expr {[file tail $layout_def] eq "final.def" && [llength $flow_spefs] == 3 * [llength $corners]}]
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+if {$handoff_ready} {
+    file copy $handoff/$design.v $out/netlist.v
+    foreach corner $corners {
+        file copy $handoff/${design}_$corner.spef $out/$corner.spef
+    }
+    set channel [open $out/source.txt w]
+    puts $channel "$design extracted, hand-off $handoff"
+    close $channel
+    puts "$design: hand-off netlist and parasitics of $handoff"
+    exit 0
+}
+if {[file exists $handoff]} {
+    puts "$design: the hand-off views in $handoff are incomplete or older than $layout_def, and are not read"
+}
 
 # ----------------------------------------------------------------------------
 # Sign-off run: netlist and extracted parasitics as they are

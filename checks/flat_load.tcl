@@ -132,21 +132,63 @@ dict for {instance file} [dict get $spefs $corner] {
 }
 
 # ----------------------------------------------------------------------------
+# Register arrivals
+# ----------------------------------------------------------------------------
+# Early and late clock arrival at the clock pin of every register of one
+# clock, by level (corr_top or a slice instance), counted from the clock edge
+# that the register acts on, then early and late of the rising edge alone.
+# A lockup latch therefore counts from the falling edge that opens it.
+# Memories and clock gates are no sinks of the tree and are left out.
+proc register_arrivals {clock} {
+    if {[dict exists $::arrival_cache $clock]} {
+        return [dict get $::arrival_cache $clock]
+    }
+    set found {}
+    foreach {edge kind} {rise edge_triggered fall edge_triggered rise level_sensitive fall level_sensitive} {
+        foreach pin [all_registers -${edge}_clock $clock -$kind -clock_pins] {
+            set cell [get_cells -of_objects $pin]
+            if {[get_property [get_property $cell liberty_cell] name] in $::sram_macros} continue
+            set gate 0
+            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                if {[get_property $output is_clock]} { set gate 1 }
+            }
+            if {$gate} continue
+            set times {}
+            foreach property [list arrival_min_$edge arrival_max_$edge arrival_min_rise arrival_max_rise] {
+                lappend times [get_property $pin $property]
+            }
+            if {0 in [lmap time $times { expr {[string is double -strict $time] && abs($time) < 1e6} }]} continue
+            set name [get_full_name $pin]
+            set level corr_top
+            foreach instance $::instances {
+                if {[string match $instance/* $name]} { set level $instance }
+            }
+            set origins [lrepeat 2 [dict get $::clock_edges $clock $edge]]
+            lappend origins {*}[lrepeat 2 [dict get $::clock_edges $clock rise]]
+            dict set found $level $name [lmap time $times origin $origins { expr {$time - $origin} }]
+        }
+    }
+    dict set ::arrival_cache $clock $found
+    return $found
+}
+set arrival_cache {}
+
+proc mean_arrival {arrivals} {
+    set sum 0.0
+    dict for {name times} $arrivals {
+        lassign $times early late
+        set sum [expr {$sum + ($early + $late) / 2}]
+    }
+    expr {$sum / [dict size $arrivals]}
+}
+
+# ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
 # The top's port budgets count from the mean clock arrival at the top's own
 # registers, as sign-off measures it with the slices as macros. The clock is
 # therefore held off the slices while the SDC is read, and let through again
-# afterwards. The four ring memories still count among the top's registers
-# here, which moves the mean by less than a picosecond.
-#
-# Two differences from sign-off remain in this timer. The SDC helper leaves
-# the scan lockup latches out of the mean, which puts the front-end clock's
-# reference up to 10 ps later at the slow corner. The timer also checks an
-# output against the reference register's early arrival for setup and late
-# arrival for hold, with reconvergence credit, where sign-off takes the late
-# and the early one without credit. The top's outputs then read up to
-# 0.13 ns worse here.
+# afterwards.
 set held_sinks {}
 foreach instance $instances {
     foreach pin [get_pins -quiet -of_objects [get_nets $instance/clk] -filter "direction == input"] {
@@ -160,9 +202,125 @@ if {$::clock_tree_built} {
     }
     set_disable_timing $held_sinks
 }
+
+# Port delays that name a reference register are held back while the SDC is
+# read, and set again below against the register that sign-off would pick.
+# This timer's SDC helper leaves the lockup latches out of its mean and
+# counts the memories in. The timer also times an output against the
+# reference register's early arrival for setup and its late arrival for
+# hold, with reconvergence credit, where sign-off takes the late and the
+# early arrival without credit. Read as written, the top's outputs came out
+# up to 0.13 ns worse than at sign-off.
+set port_delays {}
+foreach command {set_input_delay set_output_delay} {
+    rename $command ::held_$command
+    proc $command {args} [string map [list COMMAND $command] {
+        set at [lsearch -exact $args -reference_pin]
+        if {$at < 0} {
+            lappend ::port_delays [list COMMAND "" $args]
+            return [::held_COMMAND {*}$args]
+        }
+        set pin [lindex $args $at+1]
+        if {[catch {get_full_name $pin} name]} { set name $pin }
+        lappend ::port_delays [list COMMAND $name [lreplace $args $at $at+1]]
+        return
+    }]
+}
 foreach file [dict get $mode_sdcs $mode] {
     read_sdc $file
 }
+foreach command {set_input_delay set_output_delay} {
+    rename $command ""
+    rename ::held_$command $command
+}
 if {$::clock_tree_built} {
     unset_disable_timing $held_sinks
+}
+
+# Clock edges, from the constraints as the timer wrote them
+close [file tempfile written_sdc]
+write_sdc $written_sdc
+set channel [open $written_sdc]
+set written [read $channel]
+close $channel
+file delete $written_sdc
+set clock_edges {}
+foreach line [split $written \n] {
+    if {![regexp {^create_clock .*-name (\S+) .*-period (\S+)} $line -> clock period]} continue
+    set waveform [list 0.0 [expr {$period / 2}]]
+    if {[regexp -- {-waveform \{(\S+) (\S+)\}} $line -> rise fall]} {
+        set waveform [list $rise $fall]
+    }
+    dict set clock_edges [string trim $clock "{}"] [dict create rise [lindex $waveform 0] fall [lindex $waveform 1]]
+}
+
+# ----------------------------------------------------------------------------
+# References of the top
+# ----------------------------------------------------------------------------
+# The reference of a clock is the top's register nearest the mean arrival of
+# all the top's registers of that clock, as sign-off picks it. Each held
+# delay is set again against the clock edge, with that register's late
+# arrival added for -max and its early arrival for -min.
+set references {}
+foreach delay $port_delays {
+    lassign $delay command pin arguments
+    if {$pin eq ""} continue
+    set clock ""
+    set value ""
+    set sides {}
+    set flags {}
+    set objects {}
+    for {set index 0} {$index < [llength $arguments]} {incr index} {
+        set word [lindex $arguments $index]
+        switch -- $word {
+            -clock      { set clock [lindex $arguments [incr index]] }
+            -max - -min { lappend sides $word }
+            -clock_fall - -network_latency_included - -source_latency_included {
+                puts "FAIL inputs: $command with $word against a reference register is not restated"
+                exit 1
+            }
+            default {
+                if {[string match -* $word] && ![string is double -strict $word]} {
+                    lappend flags $word
+                } elseif {$value eq "" && [string is double -strict $word]} {
+                    set value $word
+                } else {
+                    lappend objects $word
+                }
+            }
+        }
+    }
+    if {[catch {get_name $clock} clock_name]} { set clock_name $clock }
+    if {$value eq "" || $clock_name eq "" || [llength $objects] != 1} {
+        puts "FAIL inputs: $command [join $arguments { }] does not read"
+        exit 1
+    }
+
+    if {![dict exists $references $clock_name]} {
+        set arrivals [register_arrivals $clock_name]
+        if {![dict exists $arrivals corr_top]} {
+            puts "FAIL inputs: no register of the top has an arrival of $clock_name"
+            exit 1
+        }
+        set arrivals [dict get $arrivals corr_top]
+        set mean [mean_arrival $arrivals]
+        set ranked {}
+        dict for {name times} $arrivals {
+            lassign $times early late rise_early rise_late
+            lappend ranked [list [expr {abs(($rise_early + $rise_late) / 2 - $mean)}] $name]
+        }
+        set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+        lassign [dict get $arrivals $nearest] early late rise_early rise_late
+        set rise [dict get $clock_edges $clock_name rise]
+        dict set references $clock_name [dict create pin $nearest mean $mean count [dict size $arrivals] \
+            early [expr {$rise_early + $rise}] late [expr {$rise_late + $rise}]]
+        puts [format "reference %s corr_top %s: %.3f ns over %d registers, from %s" \
+            $corner $clock_name $mean [dict size $arrivals] $nearest]
+    }
+
+    foreach side [expr {[llength $sides] ? $sides : {-max -min}}] {
+        set arrival [dict get $references $clock_name [expr {$side eq "-max" ? "late" : "early"}]]
+        set restated [expr {$command eq "set_input_delay" ? $value + $arrival : $value - $arrival}]
+        $command -clock $clock_name $side {*}$flags $restated {*}$objects
+    }
 }

@@ -214,40 +214,37 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
 # Once the tree is built, every port delay must count from one register of
 # the top for its clock. Without one it counts from time 0, and a register
 # inside a slice means that the slices' clock was not held off. The delays
-# are read back from the constraints as the timer wrote them, because not
-# every timer records the register that the SDC helper picked.
-set written_sdc $out/${mode}_$corner.sdc
-write_sdc $written_sdc
-set channel [open $written_sdc]
-set written [string map [list "\\\n" " "] [read $channel]]
-close $channel
+# are judged as the SDC gave them, before they were set again against the
+# reference that sign-off picks.
+write_sdc $out/${mode}_$corner.sdc
 
-set object {(?:\{[^\}]*\}|[^\]\s]+)}
 set reference_pins {}
 set from_zero {}
-set delays 0
-foreach line [split $written \n] {
-    if {![regexp "^set_(?:input|output)_delay .*-clock \\\[get_clocks ($object)\\\]" $line -> clock]} continue
-    incr delays
-    set clock [string trim $clock "{}"]
-    set port ""
-    regexp "\\\[get_ports ($object)\\\]\\s*\$" $line -> port
-    if {[regexp -- "-reference_pin \\\[get_pins ($object)\\\]" $line -> pin]} {
-        dict set reference_pins $clock [string trim $pin "{}"] 1
-    } else {
-        dict set from_zero $clock [string trim $port "{}"] 1
+foreach delay $port_delays {
+    lassign $delay command pin arguments
+    set at [lsearch -exact $arguments -clock]
+    set clock [expr {$at < 0 ? "none" : [lindex $arguments $at+1]}]
+    if {![catch {get_name $clock} name]} { set clock $name }
+    if {$pin ne ""} {
+        dict set reference_pins $clock $pin 1
+        continue
+    }
+    foreach port [lindex $arguments end] {
+        if {[catch {get_full_name $port} name]} { set name $port }
+        dict set from_zero $clock $name 1
     }
 }
-if {!$delays} {
-    puts "FAIL reference/$scene: no port delay in the constraints as written ($written_sdc)"
+if {![llength $port_delays]} {
+    puts "FAIL reference/$scene: no port delay in the constraints"
     set failed 1
 }
 
-set references {}
+set reference_notes {}
 foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     set pins [expr {[dict exists $reference_pins $clock] ? [dict keys [dict get $reference_pins $clock]] : {}}]
     set ports [expr {[dict exists $from_zero $clock] ? [dict keys [dict get $from_zero $clock]] : {}}]
-    lappend references $clock [expr {[llength $pins] ? [join $pins { }] : "none"}]
+    set restated [expr {[dict exists $references $clock] ? [dict get $references $clock pin] : "none"}]
+    lappend reference_notes $clock $restated
     if {!$::clock_tree_built} continue
     if {[llength $ports]} {
         puts "FAIL reference/$scene/$clock: [llength $ports] ports count from time 0 ([join [lrange [lsort $ports] 0 2] {, }])"
@@ -259,7 +256,8 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
         puts "FAIL reference/$scene/$clock: [lindex $pins 0] is inside a slice"
         set failed 1
     } else {
-        puts "PASS reference/$scene/$clock: [lindex $pins 0]"
+        set mean [format %.3f [dict get $references $clock mean]]
+        puts "PASS reference/$scene/$clock: $restated, mean $mean ns over [dict get $references $clock count] registers"
     }
 }
 
@@ -336,7 +334,7 @@ foreach {check delay} $checks {
 set channel [open $out/${mode}_$corner.tsv w]
 puts $channel "# parasitics\t[join $parasitics {, }]"
 puts $channel "# clocks\t[expr {$::clock_tree_built ? {propagated} : {ideal, no clock tree yet}}]"
-foreach {clock pin} $references {
+foreach {clock pin} $reference_notes {
     puts $channel "# reference\t$clock\t$pin"
 }
 foreach row $rows {

@@ -260,36 +260,19 @@ puts $record "# period\t$period"
 # ----------------------------------------------------------------------------
 # References
 # ----------------------------------------------------------------------------
-# The mean clock arrival, midway between early and late, over the rising-edge
-# registers of each instance. Memories and clock gates are no sinks of the
-# tree and are left out, as the slice's own constraints do.
-set registers {}
-foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-    set name [get_full_name $pin]
-    set instance [lindex [split $name /] 0]
-    if {$instance ni $instances} continue
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro]} continue
-    set gate 0
-    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-        if {[get_property $output is_clock]} { set gate 1 }
-    }
-    if {$gate} continue
-    set late  [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
-    if {![timed $late] || ![timed $early]} continue
-    dict lappend registers $instance [expr {($late + $early) / 2}]
-}
+# The mean clock arrival, midway between early and late, over the registers
+# of each instance, as sign-off counts them in the slice alone.
+set arrivals [register_arrivals clk]
 set reference {}
 foreach instance $instances {
-    if {![dict exists $registers $instance]} {
+    if {![dict exists $arrivals $instance]} {
         puts "FAIL reference/$corner/$instance: no clocked register"
         continue
     }
-    set times [dict get $registers $instance]
-    dict set reference $instance [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    puts $record "# reference\t$instance\t[dict get $reference $instance]\t[llength $times]"
-    puts [format "reference %s %s: %.3f ns over %d registers" $corner $instance [dict get $reference $instance] [llength $times]]
+    set registers [dict size [dict get $arrivals $instance]]
+    dict set reference $instance [mean_arrival [dict get $arrivals $instance]]
+    puts $record "# reference\t$instance\t[dict get $reference $instance]\t$registers"
+    puts [format "reference %s %s: %.3f ns over %d registers" $corner $instance [dict get $reference $instance] $registers]
 }
 
 # ----------------------------------------------------------------------------

@@ -15,17 +15,17 @@ FLAT_TOOL = FLAT_DIR=$(FLAT_DIR) $(LAYOUT) -no_init -no_splash -threads $(NUM_TH
 # ----------------------------------------------------------------------------
 # Netlists and parasitics of both levels
 # ----------------------------------------------------------------------------
-# Redone on every call, because the newest stage of either level decides
-# what is read. The export runs in OpenROAD, because the router's estimate
-# of placed wires leaves out the nets behind tie cells, which the flat
-# check then finds without parasitics.
+# Redone on every call, because the hand-off views, the newest sign-off run
+# or the newest stage of either level decide what is read. The export runs
+# in OpenROAD, because the router's estimate of placed wires leaves out the
+# nets behind tie cells, which the flat check then finds without parasitics.
 flat-export:
 	@mkdir -p $(FLAT_DIR)
 	@for level in corr_slice corr_top; do \
-	    DESIGN=$$level FLAT_DIR=$(FLAT_DIR) SIGNOFF_DIR=$(SIGNOFF_RUNS) \
+	    DESIGN=$$level BUILD_DIR=$(BUILD) FLAT_DIR=$(FLAT_DIR) SIGNOFF_DIR=$(SIGNOFF_RUNS) \
 	        $(OPENROAD) -no_init -no_splash -exit checks/flat_export.tcl > $(FLAT_DIR)/$$level.export.log 2>&1 \
 	        || { tail -5 $(FLAT_DIR)/$$level.export.log; exit 1; }; \
-	    tail -n 1 $(FLAT_DIR)/$$level.export.log; \
+	    grep "^$$level: " $(FLAT_DIR)/$$level.export.log; \
 	done
 
 # ----------------------------------------------------------------------------
@@ -92,6 +92,7 @@ OWN_FAULTS := \
     bad_own_spef_missing.tcl:flat_timing:inputs \
     bad_own_spef_slice.tcl:flat_timing:parasitics/func/slow \
     bad_own_reference.tcl:flat_timing:reference/func/slow/clk \
+    bad_own_output_budget.tcl:flat_timing:setup/func/slow \
     bad_own_scene_record.tsv:flat_summary:scenes \
     bad_own_clock_limit.tcl:clock_tree:insertion/slow \
     bad_own_ir_missing.json:ir_total:ir_drop_pct \
