@@ -261,3 +261,4 @@ include tools/scan.mk
 include tools/sim.mk
 include tools/unit.mk
 include tools/eq.mk
+include flow/handoff.mk
