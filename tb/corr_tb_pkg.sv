@@ -18,6 +18,17 @@ package corr_tb_pkg;
     localparam longint CHIP            = 64'd134217728;
     localparam longint PHASE_MASK      = 64'h3fff_ffff;
 
+    // Result port order. Dumps of several blocks may queue for a few cycles
+    // before they enter a slice's FIFO, so the bench orders two dumps only
+    // when their blocks lie ENTRY_SLACK cycles apart. A slice just served is
+    // left out of the round-robin check for TURNAROUND_CYCLES, while its
+    // next head crosses the port registers. FLAG_WINDOW counts the older
+    // dumps that can still leave after a discard: a full FIFO and the two
+    // that the top holds.
+    localparam int     ENTRY_SLACK       = 2 * LANES;
+    localparam int     TURNAROUND_CYCLES = 8;
+    localparam int     FLAG_WINDOW       = 2 * LANES + 2;
+
     localparam int KIND_NCO       = 0;
     localparam int KIND_CODE      = 1;
     localparam int KIND_FREQUENCY = 2;
@@ -53,8 +64,10 @@ package corr_tb_pkg;
         real          time_ns;
     } dump_t;
 
+    // first_ns and time_ns are the times of the first and the last beat
     typedef struct {
         logic [191:0] bits;
+        real          first_ns;
         real          time_ns;
     } packet_t;
 
@@ -426,6 +439,16 @@ package corr_tb_pkg;
             $error("%0t ns: %s", $realtime, message);
         endfunction
 
+        // The first few failures of a check are shown, the rest counted
+        function void fail_some(inout int shown, input string message);
+            if (shown < 10)
+                fail(message);
+            else
+                errors++;
+            shown++;
+        endfunction
+
+
         function real cycles_ns(real cycles);
             return cycles * clk_period_ns;
         endfunction
@@ -738,7 +761,13 @@ package corr_tb_pkg;
             logic [191:0] want;
             int           flagged[SLICES];
             int           shown;
+            int           packet_match[];
 
+            if (corruption != "")
+                corrupt_received();
+            packet_match = new[received.size()];
+            foreach (packet_match[i])
+                packet_match[i] = -1;
             matched = new[expected.size()];
             foreach (matched[i])
                 matched[i] = 1'b0;
@@ -775,6 +804,7 @@ package corr_tb_pkg;
                     continue;
                 end
                 matched[index] = 1'b1;
+                packet_match[p] = index;
                 want = packet_bits(expected[index], 1'b0);
                 if ({bits[191:33], bits[31:0]} != {want[191:33], want[31:0]}) begin
                     if (shown++ < 20)
@@ -809,7 +839,313 @@ package corr_tb_pkg;
                 if (flagged[s] > missing[s] && drops_allowed)
                     fail($sformatf("slice %0d: %0d drop flags for %0d drops", s, flagged[s], missing[s]));
             end
+            check_slice_order(packet_match);
+            check_drop_flags(packet_match, matched, drops_allowed);
+            if (!drops_allowed)
+                check_round_robin(packet_match);
             $display("checked %0d packets against %0d expected dumps", received.size(), expected.size());
+        endfunction
+
+
+        // --------------------------------------------------------------------
+        // Self-test of the packet checks
+        // --------------------------------------------------------------------
+
+        // A named corruption of the packets received, made once, at the first
+        // check that it applies to. The cases are listed in tests/cases. A
+        // stray drop flag is set by the flag check itself, on a packet that
+        // no discard can explain.
+        string corruption = "";
+
+        function dump_t packet_dump(int p);
+            dump_t dump;
+            dump.segment = int'(received[p].bits[31:16]);
+            dump.slice   = int'(received[p].bits[9:8]);
+            dump.slot    = int'(received[p].bits[7:0]);
+            dump.block   = int'(received[p].bits[15:10]);
+            dump.sums    = received[p].bits[191:48];
+            dump.time_ns = received[p].time_ns;
+            return dump;
+        endfunction
+
+        function void swap_bits(int p, int q);
+            logic [191:0] bits;
+            bits             = received[p].bits;
+            received[p].bits = received[q].bits;
+            received[q].bits = bits;
+            $display("bench self-test: %s applied to packets %0d and %0d", corruption, p, q);
+            corruption = "";
+        endfunction
+
+        function void corrupt_received();
+            dump_t a;
+            dump_t b;
+            for (int p = 0; p < received.size() && corruption != ""; p++) begin
+                a = packet_dump(p);
+                case (corruption)
+                    "swap_order":
+                        for (int q = p + 1; q < received.size() && corruption != ""; q++) begin
+                            b = packet_dump(q);
+                            if (b.slice == a.slice) begin
+                                if (surely_older(a, b))
+                                    swap_bits(p, q);
+                                break;
+                            end
+                        end
+                    "swap_slices":
+                        if (p + 1 < received.size()) begin
+                            b = packet_dump(p + 1);
+                            if (a.slice != b.slice && a.segment == b.segment && a.slot == b.slot && a.block == b.block)
+                                swap_bits(p, p + 1);
+                        end
+                    "clear_flags":
+                        if (a.slice == 0 && received[p].bits[32]) begin
+                            for (int q = p; q < received.size(); q++)
+                                if (received[q].bits[9:8] == 2'd0)
+                                    received[q].bits[32] = 1'b0;
+                            $display("bench self-test: drop flags of slice 0 cleared");
+                            corruption = "";
+                        end
+                    default: ;
+                endcase
+            end
+        endfunction
+
+
+        // --------------------------------------------------------------------
+        // Order at the result port
+        // --------------------------------------------------------------------
+
+        // Block of a dump in cycles, counted from run 0 of its segment
+        function longint block_cycle(dump_t dump);
+            return longint'(RUN_CYCLES) * longint'(dump.slot % 64) + longint'(dump.block);
+        endfunction
+
+        // `a` entered its slice's FIFO before `b` of the same slice could
+        function bit surely_older(dump_t a, dump_t b);
+            if (a.segment != b.segment)
+                return a.segment < b.segment;
+            if (block_cycle(a) == block_cycle(b))
+                return a.slot / 64 < b.slot / 64;
+            return block_cycle(a) + ENTRY_SLACK <= block_cycle(b);
+        endfunction
+
+        function bit later_entry(dump_t a, dump_t b);
+            if (a.segment != b.segment)
+                return a.segment > b.segment;
+            if (block_cycle(a) != block_cycle(b))
+                return block_cycle(a) > block_cycle(b);
+            return a.slot / 64 > b.slot / 64;
+        endfunction
+
+        function longint cell_key(int segment, int slice, longint cycle, int lane);
+            return (((longint'(segment) * SLICES + slice) << 16) + cycle) * LANES + lane;
+        endfunction
+
+        // Blocks and lanes of every dump of the era, for the check below
+        bit dump_cells[longint];
+
+        // Expected dump `d` of one slice entered its FIFO no later than `p` of
+        // another slice entered its own. Every slice gets a block in the same
+        // cycle, so dumps of one block and lane enter together where both
+        // slices dumped alike in the cycles before.
+        function bit entered_no_later(int d, int p);
+            dump_t  a;
+            dump_t  b;
+            longint cycle;
+            a     = expected[d];
+            b     = expected[p];
+            cycle = block_cycle(a);
+            if (a.segment != b.segment)
+                return a.segment < b.segment;
+            if (cycle + ENTRY_SLACK <= block_cycle(b))
+                return 1'b1;
+            if (cycle != block_cycle(b) || a.slot / 64 != b.slot / 64)
+                return 1'b0;
+            for (longint c = cycle - ENTRY_SLACK; c <= cycle; c++)
+                for (int l = 0; l < LANES; l++)
+                    if (dump_cells.exists(cell_key(a.segment, a.slice, c, l)) !=
+                        dump_cells.exists(cell_key(b.segment, b.slice, c, l)))
+                        return 1'b0;
+            return 1'b1;
+        endfunction
+
+        // Packets of one slice leave in the order their dumps entered the FIFO
+        function void check_slice_order(int packet_match[]);
+            int youngest[SLICES];
+            int index;
+            int slice;
+            int shown;
+            shown = 0;
+            for (int s = 0; s < SLICES; s++)
+                youngest[s] = -1;
+            foreach (received[p]) begin
+                index = packet_match[p];
+                if (index < 0)
+                    continue;
+                slice = expected[index].slice;
+                if (youngest[slice] >= 0 && surely_older(expected[index], expected[youngest[slice]]))
+                    fail_some(shown, $sformatf("slice %0d: packet of segment %0d slot %0d block %0d left after the younger one of segment %0d slot %0d block %0d",
+                                   slice, expected[index].segment, expected[index].slot, expected[index].block,
+                                   expected[youngest[slice]].segment, expected[youngest[slice]].slot,
+                                   expected[youngest[slice]].block));
+                if (youngest[slice] < 0 || later_entry(expected[index], expected[youngest[slice]]))
+                    youngest[slice] = index;
+            end
+        endfunction
+
+        // A discarded dump sets the flag of the slice's next packet. That is
+        // the first packet taken after the discard, which is no later than the
+        // first younger packet and no earlier than FLAG_WINDOW packets before
+        // the last older one. Each flag needs a discard of its own.
+        function void check_drop_flags(int packet_match[], bit matched[], bit drops_allowed);
+            int    order[$];
+            int    lost[$];
+            int    low[$];
+            int    high[$];
+            bit    used[];
+            int    first_younger;
+            int    last_older;
+            int    choice;
+            bit    found;
+            int    shown;
+            dump_t dump;
+
+            shown = 0;
+            for (int s = 0; s < SLICES; s++) begin
+                order.delete();
+                lost.delete();
+                low.delete();
+                high.delete();
+                foreach (received[p])
+                    if (packet_match[p] >= 0 && expected[packet_match[p]].slice == s)
+                        order.push_back(p);
+
+                // Packets that may carry the flag of each discard
+                foreach (expected[d]) begin
+                    if (matched[d] || expected[d].slice != s)
+                        continue;
+                    first_younger = -1;
+                    last_older    = -1;
+                    foreach (order[i]) begin
+                        dump = expected[packet_match[order[i]]];
+                        if (first_younger < 0 && surely_older(expected[d], dump))
+                            first_younger = i;
+                        if (surely_older(dump, expected[d]))
+                            last_older = i;
+                    end
+                    lost.push_back(d);
+                    high.push_back(first_younger < 0 ? order.size() - 1 : first_younger);
+                    low.push_back(last_older - FLAG_WINDOW + 1 < 0 ? 0 : last_older - FLAG_WINDOW + 1);
+                    if (low[$] > high[$])
+                        low[$] = high[$];
+                    if (drops_allowed && first_younger >= 0) begin
+                        found = 1'b0;
+                        for (int i = low[$]; i <= high[$]; i++)
+                            found |= received[order[i]].bits[32];
+                        if (!found)
+                            fail_some(shown, $sformatf("slice %0d: dump of segment %0d slot %0d block %0d was discarded, but the next packets carry no drop flag",
+                                           s, expected[d].segment, expected[d].slot, expected[d].block));
+                    end
+                end
+
+                if (corruption == "stray_flag")
+                    foreach (order[i]) begin
+                        found = 1'b0;
+                        foreach (lost[k])
+                            found |= low[k] <= i && i <= high[k];
+                        if (!found && corruption != "") begin
+                            received[order[i]].bits[32] = 1'b1;
+                            $display("bench self-test: drop flag set on packet %0d", order[i]);
+                            corruption = "";
+                        end
+                    end
+
+                // Each flag in order takes the unused discard whose window ends first
+                used = new[lost.size()];
+                foreach (used[k])
+                    used[k] = 1'b0;
+                foreach (order[i]) begin
+                    if (!received[order[i]].bits[32])
+                        continue;
+                    choice = -1;
+                    foreach (lost[k])
+                        if (!used[k] && low[k] <= i && i <= high[k] && (choice < 0 || high[k] < high[choice]))
+                            choice = k;
+                    if (choice >= 0) begin
+                        used[choice] = 1'b1;
+                    end else begin
+                        dump = expected[packet_match[order[i]]];
+                        fail_some(shown, $sformatf("slice %0d: packet of segment %0d slot %0d block %0d flags a drop that no discard explains",
+                                       s, dump.segment, dump.slot, dump.block));
+                    end
+                end
+            end
+        endfunction
+
+        // The top serves the slices in round-robin order from the one after
+        // the slice last served, slice 0 first after reset. Packet p of slice
+        // i, after one of slice j, fails when a slice between them held a dump
+        // that had entered no later than p's own and left after it. Discards
+        // are not service, so the check holds only where no dump was lost.
+        function void check_round_robin(int packet_match[]);
+            int last_served;
+            int previous[SLICES];
+            int later[SLICES][$];
+            int next[SLICES];
+            int index;
+            int slice;
+            int other;
+            int waiting;
+            int shown;
+
+            dump_cells.delete();
+            foreach (expected[d])
+                dump_cells[cell_key(expected[d].segment, expected[d].slice, block_cycle(expected[d]),
+                                    expected[d].slot / 64)] = 1'b1;
+            for (int s = 0; s < SLICES; s++) begin
+                previous[s] = -1;
+                next[s]     = 0;
+            end
+            foreach (received[p])
+                if (packet_match[p] >= 0)
+                    later[expected[packet_match[p]].slice].push_back(p);
+
+            shown       = 0;
+            last_served = SLICES - 1;
+            foreach (received[p]) begin
+                index = packet_match[p];
+                if (index < 0)
+                    continue;
+                slice = expected[index].slice;
+                for (int step = 1; step < SLICES; step++) begin
+                    other = (last_served + step) % SLICES;
+                    if (other == slice)
+                        break;
+                    // The top holds two dumps at most, so p was taken after
+                    // packet p - 2 had left.
+                    if (previous[other] >= 0 &&
+                        (p < 2 || received[p - 2].time_ns - received[previous[other]].first_ns <
+                                  cycles_ns(TURNAROUND_CYCLES + 1)))
+                        continue;
+                    while (next[other] < later[other].size() && later[other][next[other]] <= p)
+                        next[other]++;
+                    waiting = -1;
+                    for (int q = next[other]; q < later[other].size() && waiting < 0; q++) begin
+                        if (expected[packet_match[later[other][q]]].segment > expected[index].segment)
+                            break;
+                        if (entered_no_later(packet_match[later[other][q]], index))
+                            waiting = packet_match[later[other][q]];
+                    end
+                    if (waiting >= 0)
+                        fail_some(shown, $sformatf("round robin: slice %0d served after slice %0d while slice %0d waited with a dump as old (segment %0d slot %0d block %0d, served segment %0d slot %0d block %0d)",
+                                       slice, last_served, other, expected[waiting].segment, expected[waiting].slot,
+                                       expected[waiting].block, expected[index].segment, expected[index].slot,
+                                       expected[index].block));
+                end
+                last_served     = slice;
+                previous[slice] = p;
+            end
         endfunction
 
 

@@ -387,6 +387,16 @@ module corr_top_tb;
     logic [31:0]  ready_state   = 32'h1234_5678;
     int           reset_cycles  = 0;
     bit           sink_armed    = 1'b0;
+    real          first_beat_ns = 0.0;
+
+    // Beat patterns. With ready_gap_every N above 0, axis_tready is low in
+    // one cycle of every N instead of at random. ready_beats, when not
+    // negative, is the number of beats still to take before axis_tready is
+    // held low. With output_quiet set, axis_tvalid must stay low.
+    int           ready_gap_every = 0;
+    int           ready_count     = 0;
+    int           ready_beats     = -1;
+    bit           output_quiet    = 1'b0;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -397,6 +407,8 @@ module corr_top_tb;
             reset_cycles++;
         end else if (sink_armed) begin
             reset_cycles = 0;
+            if (output_quiet && axis_tvalid)
+                fail("axis_tvalid high before the engine was set up again");
             if (stall_seen && (!axis_tvalid || axis_tdata != stall_data || axis_tlast != stall_last))
                 fail("axis beat changed before it was taken");
             stall_seen = axis_tvalid && !axis_tready;
@@ -406,10 +418,15 @@ module corr_top_tb;
                 assembly[64 * beat +: 64] = axis_tdata;
                 if (axis_tlast != (beat == 2))
                     fail($sformatf("axis_tlast %0d on beat %0d", axis_tlast, beat));
+                if (ready_beats > 0)
+                    ready_beats--;
+                if (beat == 0)
+                    first_beat_ns = $realtime;
                 if (beat == 2) begin
                     packet_t packet;
-                    packet.bits    = assembly;
-                    packet.time_ns = $realtime;
+                    packet.bits     = assembly;
+                    packet.first_ns = first_beat_ns;
+                    packet.time_ns  = $realtime;
                     board.received.push_back(packet);
                     beat = 0;
                 end else begin
@@ -418,7 +435,18 @@ module corr_top_tb;
             end
         end
         ready_state = mix32(ready_state + 32'h6d2b_79f5);
-        axis_tready <= !ready_hold && (ready_state % 100 < 32'(ready_percent));
+        ready_count++;
+        if (ready_gap_every > 0)
+            axis_tready <= !ready_hold && ready_beats != 0 && (ready_count % ready_gap_every != 0);
+        else
+            axis_tready <= !ready_hold && ready_beats != 0 && (ready_state % 100 < 32'(ready_percent));
+    end
+
+    // Resets are asserted asynchronously, so axis_tvalid falls with rst_n
+    always @(negedge rst_n) begin
+        #0.5;
+        if (sink_armed && axis_tvalid !== 1'b0)
+            fail("axis_tvalid not low 0.5 ns after rst_n fell");
     end
 
     // ------------------------------------------------------------------------
@@ -497,6 +525,10 @@ module corr_top_tb;
     // ------------------------------------------------------------------------
     // Test helpers
     // ------------------------------------------------------------------------
+
+    // First block of run 0 at the ring, counted from the segment's completion:
+    // the replay starts about 8 cycles later, then the 24-cycle announce gap.
+    localparam int RUN_START_CYCLES = 32;
 
     task automatic wait_after_segment(int segment, real cycles);
         wait_segments(segment + 1);
@@ -698,6 +730,97 @@ module corr_top_tb;
         write_ctrl(board.ctrl_word(1'b1, 53));
         start_samples(3);
         finish_era(3, 4500);
+
+        reset_in_stall();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // rst_n alone behind a stalled output, with a packet in flight
+    // ------------------------------------------------------------------------
+
+    // Runs 8 and 9 of segment 3 dump on every lane while axis_tready is low,
+    // so the result FIFOs fill and the top holds two dumps. One beat
+    // is then taken and the core reset follows. axis_tready is high from
+    // the middle of the reset on, so the first cycle after it ends offers a
+    // transfer, and no beat may come until the host has set up again.
+    task automatic reset_in_stall();
+        int          runs[$];
+        int          plan_first;
+        int          missing[SLICES];
+        int          beats_seen;
+        real         cut_ns;
+        real         release_ns;
+        logic [31:0] value;
+        bit          slverr;
+        real         start_ns;
+        real         end_ns;
+
+        plan_first = board.plans.size();
+        runs = '{8, 9};
+        board.plan_runs(runs, 1, 1);
+        write_plans(plan_first);
+        ready_hold = 1'b1;
+        start_samples(-1);
+
+        wait_after_segment(3, RUN_START_CYCLES + RUN_CYCLES * 11);
+        if (board.corruption == "quiet_early")
+            output_quiet = 1'b1;
+        ready_beats = 1;
+        ready_hold  = 1'b0;
+        wait (ready_beats == 0);
+        wait_cycles(20);
+        beats_seen = beat;
+        if (beats_seen != 1)
+            fail($sformatf("bench: %0d beats of the cut packet were taken, not 1", beats_seen));
+        if (!axis_tvalid)
+            fail("axis_tvalid low with dumps waiting behind a stalled output");
+
+        // Reset with the packet in flight
+        #2.3;
+        cut_ns       = $realtime;
+        rst_n        = 1'b0;
+        core_discard = 1'b1;
+        board.build_schedule(board.complete_ns.size() - 1);
+        board.run_model(cut_ns);
+        board.check_packets(1'b1, missing);
+        board.plans.delete();
+        board.clear_era();
+        output_quiet = 1'b1;
+
+        wait_until_ns(cut_ns + 150.0);
+        ready_beats = -1;
+        ready_percent = 100;
+        wait_until_ns(cut_ns + 280.0);
+        fe_drive = 1'b0;
+        repeat (3) @(posedge fe_clk);
+        wait_until_ns(cut_ns + 300.0);
+        @(posedge clk);
+        #1.7;
+        rst_n = 1'b1;
+        release_ns = $realtime;
+        apb_transfer(1'b0, ADDR_DROPS, 32'd0, value, slverr, start_ns, end_ns, 1'b1);
+        if (!slverr && value != 32'd0)
+            fail($sformatf("DROPS 0x%08h in the first read after the core reset", value));
+        wait_until_ns(release_ns + 9 * APB_PERIOD_NS);
+        check_read(ADDR_DROPS, 32'd0);
+        check_read(ADDR_STATUS, 32'd0);
+
+        // Set-up again. The first dumps of the new era fall in one block on
+        // every lane, so slice 0 must be served first.
+        wait_cycles(200);
+        core_discard = 1'b0;
+        plan_group(2, 30, 1, 16'hffff);
+        runs = '{15};
+        board.plan_runs(runs, 1, 2);
+        write_plans();
+        output_quiet = 1'b0;
+        write_ctrl(board.ctrl_word(1'b1, 53));
+        start_samples(2);
+        finish_era(2, 4500);
+        if (board.received.size() == 0)
+            fail("no packet after the reset in a stall");
+        else if (board.received[0].bits[9:8] != 2'd0)
+            fail($sformatf("the first packet after the reset is of slice %0d", board.received[0].bits[9:8]));
     endtask
 
     // ------------------------------------------------------------------------
@@ -1112,6 +1235,7 @@ module corr_top_tb;
         end
 
         check_long_stall();
+        check_stale_heads();
     endtask
 
     // ------------------------------------------------------------------------
@@ -1280,6 +1404,115 @@ module corr_top_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Stale heads in every slice at once
+    // ------------------------------------------------------------------------
+
+    // Every lane dumps in one block of segment 15, and a lane of each slice
+    // in segment 16, while the output stalls until the replay of segment 17
+    // has started. The top then sends only the dump that it was sending.
+    // Each slice's dumps of segment 15 are discarded behind a head that is
+    // one replay younger, and each slice's next packet flags the drop.
+    localparam int STALE_SEGMENT = LONG_STALL_LAST + 2;
+    localparam int STALE_RUN     = 14;
+    localparam int YOUNG_RUN     = 38;
+
+    task automatic check_stale_heads();
+        int          plan_first;
+        int          missing[SLICES];
+        int          stale[SLICES];
+        int          young[SLICES];
+        int          dropped[SLICES];
+        bit          flag_due[SLICES];
+        logic [31:0] drops_stalled;
+        bit          slverr;
+        real         stall_ns;
+        real         release_ns;
+        int          segment;
+        int          slice;
+        int          sent_stale;
+
+        // The replay waits for segment LONG_STALL_LAST + 1, so these slots are
+        // first processed there.
+        write_ok(ADDR_DROPS, 32'd0);
+        check_read(ADDR_DROPS, 32'd0);
+        plan_first = board.plans.size();
+        plan_group(STALE_RUN, 30, 2, 16'hffff);
+        plan_group(YOUNG_RUN, 10, 3, 16'h8421);
+        write_plans(plan_first);
+        start_samples(STALE_SEGMENT + 3);
+
+        wait_after_segment(STALE_SEGMENT, RUN_START_CYCLES + RUN_CYCLES * (STALE_RUN - 4));
+        stall_ns   = $realtime;
+        ready_hold = 1'b1;
+        wait_after_segment(STALE_SEGMENT + 2, 600);
+        apb_read(ADDR_DROPS, drops_stalled, slverr);
+        if (slverr)
+            fail("read of DROPS behind the stall: PSLVERR set");
+        wait_after_segment(STALE_SEGMENT + 2, 900);
+        release_ns = $realtime;
+        ready_hold = 1'b0;
+        wait_cycles(1500);
+
+        board.build_schedule(STALE_SEGMENT + 1);
+        board.run_model(1.0e12);
+        board.check_packets(1'b1, missing);
+
+        for (int s = 0; s < SLICES; s++) begin
+            stale[s]    = 0;
+            young[s]    = 0;
+            dropped[s]  = 0;
+            flag_due[s] = 1'b1;
+        end
+        foreach (board.expected[i])
+            if (board.expected[i].segment == STALE_SEGMENT)
+                stale[board.expected[i].slice]++;
+            else if (board.expected[i].segment == STALE_SEGMENT + 1)
+                young[board.expected[i].slice]++;
+
+        sent_stale = 0;
+        foreach (board.received[p]) begin
+            if (board.received[p].first_ns < stall_ns)
+                continue;
+            segment = int'(board.received[p].bits[31:16]);
+            slice   = int'(board.received[p].bits[9:8]);
+            if (board.received[p].first_ns < release_ns)
+                fail($sformatf("a packet of segment %0d left during the stall", segment));
+            if (segment == STALE_SEGMENT) begin
+                // Only the first packet after the stall may be stale
+                sent_stale++;
+                if (sent_stale != 1 || (p > 0 && board.received[p - 1].first_ns >= stall_ns))
+                    fail($sformatf("packet of slice %0d segment %0d sent after the replay of segment %0d started",
+                                   slice, segment, STALE_SEGMENT + 2));
+                if (board.received[p].bits[32])
+                    fail("the packet being sent in the stall flags a drop");
+                stale[slice]--;
+                continue;
+            end
+            young[slice]--;
+            if (board.received[p].bits[32] != flag_due[slice])
+                fail($sformatf("slice %0d: packet of segment %0d after the stall has drop flag %0d",
+                               slice, segment, board.received[p].bits[32]));
+            flag_due[slice] = 1'b0;
+        end
+        if (sent_stale != 1)
+            fail($sformatf("%0d packets of segment %0d left after the stall, not the one being sent",
+                           sent_stale, STALE_SEGMENT));
+
+        for (int s = 0; s < SLICES; s++) begin
+            dropped[s] = stale[s];
+            if (young[s] != 0)
+                fail($sformatf("slice %0d: %0d dumps of segment %0d were lost", s, young[s], STALE_SEGMENT + 1));
+            if (flag_due[s])
+                fail($sformatf("slice %0d sent nothing after the stall", s));
+            if (drops_stalled[8 * s +: 8] != 8'(dropped[s]))
+                fail($sformatf("slice %0d: DROPS %0d behind the stall, expected %0d", s, drops_stalled[8 * s +: 8],
+                               dropped[s]));
+        end
+        check_drops_register(dropped);
+        $display("stale heads: drops %0d %0d %0d %0d", dropped[0], dropped[1], dropped[2], dropped[3]);
+    endtask
+
+    // ------------------------------------------------------------------------
     // test=dump_burst: epochs in block 63 of one run and block 0 of the next
     // ------------------------------------------------------------------------
 
@@ -1302,11 +1535,79 @@ module corr_top_tb;
                 board.plan_channel(s, 64 * l, board.mixed_type(s + l + 2), board.random_below(4), board.random_frequency(),
                              30'(board.random32()), board.random_offset(), 2, 0, 1'b1);
             end
+
+        // Segments 1 and 2 repeat such bursts while axis_tready has random
+        // and single-cycle gaps. No dump may be lost, because a slice's FIFO
+        // holds all eight dumps of a burst.
+        plan_group(3, 20, 2, 16'hffff);
+        plan_group(6, 33, 2, 16'h3338);
+        plan_group(20, 63, 2, 16'hffff);
+        plan_group(21, 0, 2, 16'hffff);
+        plan_group(28, 10, 2, 16'hffff);
+        plan_group(40, 50, 2, 16'h6f6f);
+        plan_group(4, 63, 3, 16'hffff);
+        plan_group(5, 0, 3, 16'hffff);
+        plan_group(14, 40, 3, 16'hf410);
+        plan_group(25, 63, 3, 16'hffff);
+        plan_group(26, 0, 3, 16'hffff);
         write_plans();
         write_ctrl(board.ctrl_word(1'b1, 53));
         start_samples(3);
+
+        // Gap patterns by run
+        wait_after_segment(1, RUN_START_CYCLES + RUN_CYCLES * 2);
+        ready_percent = 50;
+        wait_after_segment(1, RUN_START_CYCLES + RUN_CYCLES * 26);
+        ready_gap_every = 2;
+        wait_after_segment(1, RUN_START_CYCLES + RUN_CYCLES * 36);
+        ready_gap_every = 3;
+        wait_after_segment(2, RUN_START_CYCLES + RUN_CYCLES * 2);
+        ready_gap_every = 4;
+        wait_after_segment(2, RUN_START_CYCLES + RUN_CYCLES * 12);
+        ready_gap_every = 0;
+        ready_percent   = 30;
+        wait_after_segment(2, RUN_START_CYCLES + RUN_CYCLES * 40);
+        ready_percent = 100;
         finish_era(3, 4500);
+        check_gap_packets(1);
     endtask
+
+    // Every packet of the gapped segments was checked, none of them flags a
+    // drop, and the gaps met packets in flight.
+    task automatic check_gap_packets(int first_segment);
+        int count;
+        int flagged;
+        int stretched;
+        count     = 0;
+        flagged   = 0;
+        stretched = 0;
+        foreach (board.received[p])
+            if (int'(board.received[p].bits[31:16]) >= first_segment) begin
+                count++;
+                if (board.received[p].bits[32])
+                    flagged++;
+                if (board.received[p].time_ns - board.received[p].first_ns > board.cycles_ns(2.5))
+                    stretched++;
+            end
+        if (count < 150)
+            fail($sformatf("bench: only %0d packets in the gapped segments", count));
+        if (flagged != 0)
+            fail($sformatf("%0d packets of the gapped segments flag a drop", flagged));
+        if (stretched == 0)
+            fail("bench: no gap fell inside a packet");
+        $display("gapped segments: %0d packets, %0d of them stretched by a gap", count, stretched);
+    endtask
+
+    // One epoch block on the lanes in `lanes`, bit LANES * s + l for lane l
+    // of slice s, in the `run_count`-th run of each slot
+    function automatic void plan_group(int run, int block, int run_count, logic [15:0] lanes);
+        for (int s = 0; s < SLICES; s++)
+            for (int l = 0; l < LANES; l++)
+                if (lanes[LANES * s + l])
+                    board.plan_channel(s, 64 * l + run, board.mixed_type(s + l + run), board.random_below(4),
+                                       board.random_frequency(), 30'(board.random32()), board.random_offset(),
+                                       run_count, block, 1'b1);
+    endfunction
 
     // ------------------------------------------------------------------------
     // test=short_segments: one and two runs for each segment
@@ -1631,6 +1932,7 @@ module corr_top_tb;
     initial begin
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("corrupt=%s", board.corruption));
         board.random_state = 32'(seed) * 32'h2545_f491;
         board.build_sequences();
         $display("test %s seed %0d", test_name, seed);
