@@ -59,6 +59,11 @@ sim-bench: $(VERILATOR_BIN)
 	done; \
 	exit $$status
 
+# Corrupted packets that the result-path checks must catch
+.PHONY: sim-bad-cases
+sim-bad-cases: $(VERILATOR_BIN)
+	tb/bad_result_port.sh $(VERILATOR_BIN) $(SIM_DIR)/bad_result_port
+
 # ------------------------------------------------------------------------------
 # Poppy, four-state
 # ------------------------------------------------------------------------------
