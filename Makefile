@@ -72,7 +72,7 @@ $(call stage_inputs,$(1),5_groute,$(BUILD)/$(1)/4_place.odb flow/5_groute.tcl fl
 $(BUILD)/$(1)/5_groute.odb: $(BUILD)/$(1)/5_groute.inputs
 	$$(call layout_stage,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,flow/5_groute.tcl,$(BUILD)/$(1)/logs/5_groute.log)
 
-$(call stage_inputs,$(1),6_cts,$(BUILD)/$(1)/5_groute.odb flow/6_cts.tcl flow/slice_diodes.tcl flow/repair_chains.tcl flow/scan_tree.tcl flow/memory_cells.tcl flow/reports.tcl $(call COMMON_INPUTS,$(1)) $(2))
+$(call stage_inputs,$(1),6_cts,$(BUILD)/$(1)/5_groute.odb flow/6_cts.tcl flow/block_clocks.tcl flow/slice_diodes.tcl flow/repair_chains.tcl flow/scan_tree.tcl flow/memory_cells.tcl flow/reports.tcl $(call COMMON_INPUTS,$(1)) $(2))
 $(BUILD)/$(1)/6_cts.odb: $(BUILD)/$(1)/6_cts.inputs
 	$$(call layout_stage,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,flow/6_cts.tcl,$(BUILD)/$(1)/logs/6_cts.log)
 
@@ -84,7 +84,7 @@ $(call stage_inputs,$(1),8_final,$(BUILD)/$(1)/7_route.odb flow/8_final.tcl flow
 $(BUILD)/$(1)/8_final.odb: $(BUILD)/$(1)/8_final.inputs
 	$$(call layout_stage,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,flow/8_final.tcl,$(BUILD)/$(1)/logs/8_final.log)
 
-$(call stage_inputs,$(1),9_eco,$(BUILD)/$(1)/8_final.odb flow/9_eco.tcl flow/slice_diodes.tcl flow/scan_tree.tcl flow/memory_cells.tcl flow/reports.tcl $(call COMMON_INPUTS,$(1)) $(2))
+$(call stage_inputs,$(1),9_eco,$(BUILD)/$(1)/8_final.odb flow/9_eco.tcl flow/block_clocks.tcl flow/slice_diodes.tcl flow/scan_tree.tcl flow/memory_cells.tcl flow/reports.tcl $(call COMMON_INPUTS,$(1)) $(2))
 $(BUILD)/$(1)/9_eco.odb: $(BUILD)/$(1)/9_eco.inputs
 	$$(call layout_stage,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,flow/9_eco.tcl,$(BUILD)/$(1)/logs/9_eco.log)
 
@@ -110,7 +110,7 @@ $(BUILD)/$(1)/images/%.png: $(BUILD)/$(1)/%.odb flow/image.tcl
 endef
 
 $(eval $(call level_flow,corr_slice,))
-$(eval $(call level_flow,corr_top,$(SLICE)/views/corr_slice.lef $(SLICE)/views/corr_slice_slow.lib $(SLICE)/views/corr_slice_fast.lib))
+$(eval $(call level_flow,corr_top,$(SLICE)/views/corr_slice.lef $(SLICE)/views/corr_slice_slow.lib $(SLICE)/views/corr_slice_fast.lib $(SLICE)/views/corr_slice_clock_slow.txt))
 
 # ----------------------------------------------------------------------------
 # Slice views for the subsystem
@@ -119,12 +119,16 @@ $(eval $(call level_flow,corr_top,$(SLICE)/views/corr_slice.lef $(SLICE)/views/c
 # filled slice, each in a session of its own.
 VIEW_STAGE  ?= $(FINAL_STAGE_corr_slice)
 SLICE_VIEWS := $(SLICE)/views/corr_slice.lef $(SLICE)/views/corr_slice.v \
-               $(foreach corner,slow typ fast,$(SLICE)/views/corr_slice_$(corner).lib)
-$(eval $(call stage_inputs,corr_slice,views,$(SLICE)/$(VIEW_STAGE).odb flow/abstract.tcl flow/timing_view.tcl $(call COMMON_INPUTS,corr_slice)))
+               $(foreach corner,slow typ fast,$(SLICE)/views/corr_slice_$(corner).lib) \
+               $(foreach corner,slow fast,$(SLICE)/views/corr_slice_clock_$(corner).txt)
+$(eval $(call stage_inputs,corr_slice,views,$(SLICE)/$(VIEW_STAGE).odb flow/abstract.tcl flow/timing_view.tcl flow/clock_latency.tcl $(call COMMON_INPUTS,corr_slice)))
 $(SLICE_VIEWS) &: $(SLICE)/views.inputs
 	VIEW_STAGE=$(VIEW_STAGE) $(call layout_stage,corr_slice,$(SLICE),constraints/corr_slice.func.sdc,flow/abstract.tcl,$(SLICE)/logs/abstract.log)
 	for corner in slow typ fast; do \
 	    VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$$corner $(call layout_stage,corr_slice,$(SLICE),constraints/corr_slice.func.sdc,flow/timing_view.tcl,$(SLICE)/logs/timing_view_$$corner.log) || exit 1; \
+	done
+	for corner in slow fast; do \
+	    VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$$corner $(call layout_stage,corr_slice,$(SLICE),constraints/corr_slice.func.sdc,flow/clock_latency.tcl,$(SLICE)/logs/clock_latency_$$corner.log) || exit 1; \
 	done
 
 # Congestion map of the slice's global route, whole and over the memory basin
@@ -229,17 +233,23 @@ signoff-early: $(SLICE)/4_place.def $(TOP)/4_place.def
 # Both levels to GDS, the sign-off command on each, then the project's own
 # checks. Every step runs even when one before it fails, and the target
 # fails if any did.
-OWN_CHECKS := check-floorplan-slice check-floorplan-top scan-shift-slice scan-shift-top \
-              check-clock-tree check-flat-timing check-port-budgets check-ir-total \
-              check-xcheck check-antenna-strict check-own-faults check-port-budget-faults \
-              check-antenna-faults
+# The whole runs record their figures in runs/signoff.csv, and the hand-off
+# views are written from the signed-off layouts before the own checks, whose
+# flat timing reads them.
+OWN_CHECKS := check-floorplan-slice check-floorplan-top check-flow-slice check-flow-top \
+              scan-shift-slice scan-shift-top check-clock-tree check-flat-timing \
+              check-port-budgets check-ir-total check-xcheck check-antenna-strict \
+              check-own-faults check-port-budget-faults check-antenna-faults handoff-faults \
+              sim-bad-cases
+SIGNOFF_RECORD ?= --record
 
 .PHONY: signoff
 signoff: slice-gds slice-views top-gds
 	@status=0; \
 	for level in corr_slice corr_top; do \
-	    $(SIGNOFF) run signoff/$$level.toml --out $(SIGNOFF_RUNS)/$$level -j $(SIGNOFF_JOBS) || status=1; \
+	    $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_RUNS)/$$level -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
+	$(MAKE) --no-print-directory handoff || { echo "signoff: handoff failed"; status=1; }; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \

@@ -9,6 +9,7 @@ open_stage $results/5_groute.odb
 source flow/scan_tree.tcl
 source flow/memory_cells.tcl
 source flow/repair_chains.tcl
+source flow/block_clocks.tcl
 file mkdir $results/reports
 
 # ----------------------------------------------------------------------------
@@ -114,20 +115,6 @@ report_tree 6_cts.memory_clock
 # between domains are timed for hold there. Each clock after the first in
 # cts_matched_clocks gets buffers at its pin until its registers are clocked
 # cts_latency_offset after those of the first, at the slow corner.
-proc register_latency {clock} {
-    set total 0.0
-    set count 0
-    foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
-        set inst [[block] findInst [get_full_name [get_cells -of_objects $pin]]]
-        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-        set late [get_property $pin arrival_max_rise]
-        if {$late eq ""} continue
-        set total [expr {$total + $late}]
-        incr count
-    }
-    return [expr {$count ? $total / $count : 0.0}]
-}
-
 if {[info exists cts_matched_clocks]} {
     set reference [register_latency [lindex $cts_matched_clocks 0]]
     foreach clock [lrange $cts_matched_clocks 1 end] {
@@ -142,6 +129,19 @@ if {[info exists cts_matched_clocks]} {
         puts [format "cts: %s %.3f ns after %d buffers at its pin, %s %.3f ns" $clock \
             [register_latency $clock] $added [lindex $cts_matched_clocks 0] $reference]
     }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Clock arrival at hardened blocks
+# ----------------------------------------------------------------------------
+# Each block's registers are clocked a stated offset before the mean of
+# this level's own, so that the block's port budgets hold on both sides of
+# every pin.
+if {[info exists clock_blocks]} {
+    balance_block_clocks $block_clock_buffer $block_clock_tolerance $block_clock_limit \
+        $block_clock_offset cts
     detailed_placement
     estimate_parasitics -placement
 }

@@ -9,6 +9,7 @@ set ::clock_tree_built 1
 open_stage $results/8_final.odb
 source flow/scan_tree.tcl
 source flow/memory_cells.tcl
+source flow/block_clocks.tcl
 file mkdir $results/reports
 
 # ----------------------------------------------------------------------------
@@ -103,39 +104,11 @@ if {[info exists eco_register_ports] && $eco_register_ports} {
 # ----------------------------------------------------------------------------
 # Clock arrival at hardened blocks
 # ----------------------------------------------------------------------------
-# Every block's registers sit equally deep below its clock pin, so the skew
-# across the blocks follows the arrival at those pins. The routed wires
-# clock the far blocks later than the tree planned, so each early pin gets
-# buffers in front of it until it is within a tolerance of the latest.
-proc block_clock_pins {} {
-    set pins {}
-    foreach inst [[block] getInsts] {
-        if {[[$inst getMaster] getName] ni $::eco_balance_blocks} continue
-        foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-            if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
-                lappend pins $pin
-            }
-        }
-    }
-    return $pins
-}
-
-if {[info exists eco_balance_blocks]} {
-    set pins [block_clock_pins]
-    set latest [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
-    foreach pin $pins {
-        set name [get_full_name $pin]
-        set before [get_property $pin arrival_max_rise]
-        set added 0
-        while {[get_property $pin arrival_max_rise] < $latest - $eco_balance_tolerance && $added < 8} {
-            set buffer [insert_buffer -buffer_cell $eco_balance_buffer -load_pins $name \
-                -buffer_name block_clock -net_name block_clock]
-            [[block] findInst [get_full_name $buffer]] setDoNotTouch 1
-            incr added
-        }
-        puts [format "eco: %s clocked at %.3f ns, %.3f after %d buffers (latest %.3f)" \
-            $name $before [get_property $pin arrival_max_rise] $added $latest]
-    }
+# The routed wires clock the far blocks later than the tree planned, so the
+# blocks' clock pins are balanced again on them.
+if {[info exists clock_blocks]} {
+    balance_block_clocks $block_clock_buffer $block_clock_tolerance $block_clock_limit \
+        $block_clock_offset eco
 }
 
 # ----------------------------------------------------------------------------
@@ -143,7 +116,10 @@ if {[info exists eco_balance_blocks]} {
 # ----------------------------------------------------------------------------
 # A leaf of the tree can serve registers on the far side of a memory, whose
 # wire runs round it and reaches them with a slow edge. Registers beyond a
-# reach of their leaf driver get a buffer of their own beside them.
+# reach of their leaf driver get a buffer of their own beside them, fed from
+# the leaf's own input, so that they stay one tree level deep like their
+# neighbours. Fed from the leaf, they were clocked about 0.2 ns late (run
+# AM), which took the skew over the four slices to 0.825 ns.
 if {[info exists eco_clock_reach]} {
     set moved 0
     foreach net [[block] getNets] {
@@ -167,7 +143,12 @@ if {[info exists eco_clock_reach]} {
         set location [list [microns [expr {$sum_x / [llength $far]}]] [microns [expr {$sum_y / [llength $far]}]]]
         set buffer [insert_buffer -buffer_cell $eco_clock_buffer -load_pins $far -location $location \
             -buffer_name far_clock -net_name far_clock]
-        [[block] findInst [get_full_name $buffer]] setDoNotTouch 1
+        set buffer_inst [[block] findInst [get_full_name $buffer]]
+        set feed [[[$driver getInst] findITerm A] getNet]
+        set buffer_input [$buffer_inst findITerm A]
+        $buffer_input disconnect
+        $buffer_input connect $feed
+        $buffer_inst setDoNotTouch 1
         incr moved [llength $far]
     }
     puts "eco: $moved clock pins beyond $eco_clock_reach um of their leaf on buffers of their own"
@@ -178,7 +159,12 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin 0.0
+
+# A chain link put back on its launching cell can break the load limit, so
+# the limits are repaired once more. In top 27 u_slice1's scan_out[1] was
+# left driving 2,378 um of wire to its lockup latch (479 fF against 300).
 restore_chain_links
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 while {[hold_memory_cells]} {}
 if {[info exists diode_blocks]} {
     source flow/slice_diodes.tcl

@@ -56,11 +56,11 @@ dict for {name place} $slice_places {
 }
 
 # Block-bus pins of a placed slice, as {x0 x1 y} of its pin edge
-proc bus_span {inst} {
+proc bus_span {inst {pattern blk_*}} {
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
-        if {![string match blk_* [[$iterm getMTerm] getName]]} continue
+        if {![string match $pattern [[$iterm getMTerm] getName]]} continue
         set box [$iterm getBBox]
         lappend xs [microns [$box xMin]] [microns [$box xMax]]
         lappend ys [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -179,6 +179,43 @@ foreach name [lsort [dict keys $slice_insts]] {
     }
     puts [format "spine: %d registers and %d lockup latches of %s held in %.1f-%.1f x %.1f-%.1f um" \
         $members $lockups $name $x0 $x1 $y0 $y1]
+    incr slice_index
+}
+
+# ----------------------------------------------------------------------------
+# Result port registers
+# ----------------------------------------------------------------------------
+# Each slice's results are registered in a region along its result pins, as
+# wide as those pins and result_depth into the spine.
+set slice_index 0
+foreach name [lsort [dict keys $slice_insts]] {
+    set inst [dict get $slice_insts $name]
+    lassign [bus_span $inst res_*] x0 x1 edge_y
+    if {$edge_y < $centre_y} {
+        set y0 [expr {$edge_y + 2 * $row_height}]
+        set y1 [expr {$y0 + $result_depth}]
+    } else {
+        set y1 [expr {$edge_y - 2 * $row_height}]
+        set y0 [expr {$y1 - $result_depth}]
+    }
+    set region [odb::dbRegion_create [block] "result_$slice_index"]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    set group [odb::dbGroup_create $region "result_$slice_index"]
+
+    set pattern [format $result_pattern $slice_index]
+    set members 0
+    foreach cell [[block] getInsts] {
+        if {[string match $pattern [string map {\\ {}} [$cell getName]]]} {
+            $group addInst $cell
+            incr members
+        }
+    }
+    if {!$members} {
+        error "result: no register of $name matches $pattern"
+    }
+    puts [format "result: %d registers of %s held in %.1f-%.1f x %.1f-%.1f um" \
+        $members $name $x0 $x1 $y0 $y1]
     incr slice_index
 }
 

@@ -56,6 +56,10 @@ set read_strip_depth 15.12
 set spine_pattern    {u_broadcast.g_spine\[%d\].*}
 set spine_depth      60.0
 
+# Each slice's result port registers are held beside its result pins.
+set result_pattern   {u_result_port%d.*}
+set result_depth     60.0
+
 # The RTL's lockup latch into each slice stands beside the slice's scan
 # inputs. Placed midway between two slices, it drove 0.21 pF of wire on a
 # half-cycle path and missed setup by 0.084 ns at sign-off.
@@ -175,6 +179,21 @@ set cts_ndr         root_only
 # memories (160 ps of clock slew at the typical corner in top 15).
 set cts_leaf_diameter 60.0
 
+# The slices' registers are clocked block_clock_offset before the mean of
+# the top's own at slow, from buffers in front of each slice's clock pin.
+# The tree alone clocked the top's registers about 0.7 ns after the slices'
+# (top 25), which the slices' port budgets had to carry on every port.
+# Clocked at the top's mean, the slices took the block bus back 0.045 ns
+# early at fast, and u_slice1's scan_out left 4.867 ns against its 4.70
+# (top 26), while the inputs' late budgets had 0.5 ns or more in hand. The
+# ECO balances the pins again on the extracted wires, because in top 23 the
+# right-hand slices were clocked 0.11 ns before the left-hand ones.
+set clock_blocks          {corr_slice}
+set block_clock_buffer    sg13g2_buf_4
+set block_clock_tolerance 0.02
+set block_clock_limit     24
+set block_clock_offset    0.30
+
 # The front-end and APB trees are delayed to 50 ps after the core clock's
 # register latency, since shift mode times hold between the three domains.
 # Matched exactly, the derates left the synchronizers' inputs from fe_clk
@@ -210,12 +229,6 @@ set eco_slew_margin  20
 set eco_cap_margin   20
 set eco_setup_margin 0.10
 
-# The slices' clock pins are balanced on the extracted wires. In top 23 the
-# right-hand slices were clocked 0.11 ns before the left-hand ones, which
-# took the skew over the four slices' registers to 0.701 ns.
-set eco_balance_blocks    {corr_slice}
-set eco_balance_tolerance 0.02
-set eco_balance_buffer    sg13g2_buf_4
 
 # Repair buffers some ports and not others, and stitching joins each
 # scan_out port straight to a flop, so every port gets a buffer here.

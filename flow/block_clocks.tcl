@@ -1,0 +1,71 @@
+# ----------------------------------------------------------------------------
+# block_clocks.tcl  Clock arrival at hardened blocks
+# ----------------------------------------------------------------------------
+
+# Mean late arrival at a clock's registers of this level, blocks left out
+proc register_latency {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
+        set inst [[block] findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        set late [get_property $pin arrival_max_rise]
+        if {$late eq ""} continue
+        set total [expr {$total + $late}]
+        incr count
+    }
+    return [expr {$count ? $total / $count : 0.0}]
+}
+
+proc block_clock_pins {} {
+    set pins {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] ni $::clock_blocks} continue
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+            if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
+}
+
+# The block's own mean register latency at the slow corner, which its views
+# step writes beside its slow Liberty view
+proc block_latency {} {
+    set lib [lindex $::block_libs 0]
+    set name [regsub {_slow\.lib$} $lib "_clock_slow.txt"]
+    set channel [open $name]
+    set words [split [string trim [read $channel]]]
+    close $channel
+    if {[lindex $words 0] ne "clk" || ![string is double -strict [lindex $words 1]]} {
+        error "block latency: $name does not hold the mean latency of clk"
+    }
+    return [lindex $words 1]
+}
+
+# Each block clock pin gets buffers in front of it until it is within the
+# tolerance of the latest pin, and of the arrival that clocks the block's
+# registers the offset before the mean of this level's own.
+proc balance_block_clocks {buffer tolerance limit offset prefix} {
+    set pins [block_clock_pins]
+    set latest [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+    set level_mean [register_latency clk]
+    set inside [block_latency]
+    set goal [expr {max($latest, $level_mean - $inside - $offset)}]
+    puts [format "%s: registers of this level at %.3f ns, blocks %.3f ns below their pin, latest pin %.3f ns, goal %.3f ns" \
+        $prefix $level_mean $inside $latest $goal]
+    foreach pin $pins {
+        set name [get_full_name $pin]
+        set before [get_property $pin arrival_max_rise]
+        set added 0
+        while {[get_property $pin arrival_max_rise] < $goal - $tolerance && $added < $limit} {
+            set inserted [insert_buffer -buffer_cell $buffer -load_pins $name \
+                -buffer_name block_clock -net_name block_clock]
+            [[block] findInst [get_full_name $inserted]] setDoNotTouch 1
+            incr added
+        }
+        puts [format "%s: %s clocked at %.3f ns, %.3f after %d buffers" \
+            $prefix $name $before [get_property $pin arrival_max_rise] $added]
+    }
+}
