@@ -646,7 +646,7 @@ The pins of the subsystem are placed as follows.
 pins                 place
 ===================  =================================================================
 ``clk``              left edge, at the lower-left corner
-``rst_n``            left edge, beside ``clk``
+``rst_n``            bottom edge, beside the scan pins
 ``fe_*``             left edge, at the spine
 ``apb_*``            bottom edge, below the left corridor
 ``axis_*``           bottom edge, below the left corridor
@@ -657,10 +657,17 @@ The left corridor carries the bottom-edge signals and the clock trunk up to
 the spine.
 
 The tree of ``clk`` is built from the corner pin with a skew bound of
-0.20 ns. Each slice's clock pin is a sink with the insertion delay that the
-slice's timing views give, so the slices' pins are reached about 2 ns before
-the top's own registers, which have their own branch in the spine. The ring
-SRAMs are clocked two tree levels ahead of their read registers, which
+0.20 ns. The tree alone clocked the top's own registers about 0.7 ns after
+the slices' registers at slow, which every slice port budget had to carry.
+The slices' registers are therefore clocked 0.30 ns before the mean of the
+top's own registers at slow, within one buffer of the tree (about 0.13 ns).
+Each slice's views give the mean latency of its registers below its clock
+pin, and buffers are added in front of each slice's clock pin, after the
+tree is built and again on the routed wires, until that pin reaches the
+mean of the top's registers less the slice's latency and the 0.30 ns. The
+offset keeps the block bus's hold at fast and the scan outputs' setup at
+slow inside their budgets, which the inputs' late budgets can spare. The
+ring SRAMs are clocked two tree levels ahead of their read registers, which
 widens their read path at the cost of setup into their inputs. In shift
 mode the three clock pins carry one waveform, so the trees of ``fe_clk`` and
 ``apb_pclk`` are delayed by buffers at their pins to 50 ps after the
@@ -674,9 +681,9 @@ measured latencies.
 The slice is drawn as it is placed in the lower row, with its pin edge at the
 north, and is 1,525.92 by 1,186.92 um. All signal pins are on the north edge
 on Metal2 and Metal4, grouped by interface. The block bus lies across the
-middle, with the clock pin at the centre of the edge, the result port at the
-west end and the state-write port at the east end. ``rst_n`` and the scan
-pins sit between the block bus and the state-write port.
+middle, with the clock pin at the centre of the edge, the state-write port at
+the west end and the result port at the east end. ``rst_n`` and the scan
+pins sit between the two halves of the block bus, beside the clock pin.
 
 The SRAMs block Metal1 to Metal4 over their whole area, and Metal5 runs
 horizontally, so no wire can cross a strip northwards. The five strips
@@ -805,11 +812,13 @@ of the four instances at the slow corner, and the earliest at the fast
 corner, all counted from that instance's own reference. The budget adds
 0.20 ns late (the setup uncertainty) and 0.10 ns early (twice the hold
 uncertainty), rounded outward to 0.05 ns. The table below lists the budgets
-of the functional mode. The top's own registers are clocked up to 0.9 ns
-after the slices' registers, its state-write data pass a chain of repair
-buffers, ``res_valid`` then fed about ten levels of logic in the top
+of the functional mode. The top's own registers were then clocked up to
+0.9 ns after the slices' registers, its state-write data pass a chain of
+repair buffers, ``res_valid`` then fed about ten levels of logic in the top
 (section 17), and the scan inputs come from lockup latches that open half a
-period late. These are why four groups need more than 40%.
+period late. These are why four groups need more than 40%. The budgets were
+not set again. The clock relation of section 9.1 and the result port
+registers of section 6 were added to meet them in every instance.
 
 ==================  ===================================  ==================  ==================
 group               ports                                input (ns)          output (ns)
