@@ -141,7 +141,7 @@ if {[info exists cts_matched_clocks]} {
 # every pin.
 if {[info exists clock_blocks]} {
     balance_block_clocks $block_clock_buffer $block_clock_tolerance $block_clock_limit \
-        $block_clock_offset cts
+        $block_clock_offset cts $block_clock_trim
     detailed_placement
     estimate_parasitics -placement
 }

@@ -108,7 +108,7 @@ if {[info exists eco_register_ports] && $eco_register_ports} {
 # blocks' clock pins are balanced again on them.
 if {[info exists clock_blocks]} {
     balance_block_clocks $block_clock_buffer $block_clock_tolerance $block_clock_limit \
-        $block_clock_offset eco
+        $block_clock_offset eco $block_clock_trim
 }
 
 # ----------------------------------------------------------------------------

@@ -45,9 +45,13 @@ proc block_latency {} {
 }
 
 # Each block clock pin gets buffers in front of it until it is within the
-# tolerance of the latest pin, and of the arrival that clocks the block's
-# registers the offset before the mean of this level's own.
-proc balance_block_clocks {buffer tolerance limit offset prefix} {
+# tolerance of the arrival that clocks the block's registers the offset
+# before the mean of this level's own, and of the latest pin. One buffer
+# adds about 0.13 ns at slow, so the pins then lie up to a buffer apart.
+# The buffers in front of a pin that lies further below the latest are then
+# made weaker, one at a time from the pin back, with each of trim_cells in
+# turn, as long as the pin stays within the tolerance of the latest.
+proc balance_block_clocks {buffer tolerance limit offset prefix {trim_cells {}}} {
     set pins [block_clock_pins]
     set latest [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
     set level_mean [register_latency clk]
@@ -67,5 +71,35 @@ proc balance_block_clocks {buffer tolerance limit offset prefix} {
         }
         puts [format "%s: %s clocked at %.3f ns, %.3f after %d buffers" \
             $prefix $name $before [get_property $pin arrival_max_rise] $added]
+    }
+
+    set latest [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+    foreach pin $pins {
+        set name [get_full_name $pin]
+        set chain {}
+        set net [[[block] findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]]
+        set net [$net getNet]
+        while {1} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match block_clock* [[$driver getInst] getName]]} break
+            lappend chain [$driver getInst]
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        foreach inst $chain {
+            if {[get_property $pin arrival_max_rise] >= $latest - $tolerance} break
+            $inst setDoNotTouch 0
+            foreach cell $trim_cells {
+                if {[get_property $pin arrival_max_rise] >= $latest - $tolerance} break
+                set kept [[$inst getMaster] getName]
+                replace_cell [$inst getName] $cell
+                if {[get_property $pin arrival_max_rise] > $latest + $tolerance} {
+                    replace_cell [$inst getName] $kept
+                    break
+                }
+            }
+            $inst setDoNotTouch 1
+        }
+        puts [format "%s: %s trimmed to %.3f ns, latest %.3f" \
+            $prefix $name [get_property $pin arrival_max_rise] $latest]
     }
 }

@@ -194,6 +194,12 @@ set block_clock_tolerance 0.02
 set block_clock_limit     24
 set block_clock_offset    0.30
 
+# A buffer adds about 0.13 ns, so the four pins lay up to 0.09 ns apart in
+# top 28, and the skew over the four slices read 0.707 ns on sign-off's
+# extraction. An added buffer too added 0.13 ns (top 29), so the pins'
+# buffers are made weaker instead, to trim each pin towards the latest.
+set block_clock_trim      {sg13g2_buf_2 sg13g2_buf_1}
+
 # The front-end and APB trees are delayed to 50 ps after the core clock's
 # register latency, since shift mode times hold between the three domains.
 # Matched exactly, the derates left the synchronizers' inputs from fe_clk
