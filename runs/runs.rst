@@ -69,6 +69,14 @@ eco AK    corr_slice  eco        -0.217    --        +0.064  --        --    950
 eco AL    corr_slice  eco        +0.016    0.000     +0.009  --        0     913,619
 eco AM    corr_slice  eco        +0.016    0.000     +0.016  --        0     913,667
 top 25    corr_top    hold       +0.076    0.000     +0.008  --        0     318,768
+eco AN    corr_slice  eco        -0.057    -0.102    +0.067  --        0     925,758
+eco AO    corr_slice  eco        -0.327    -1.687    -0.041  --        0     926,188
+eco AP    corr_slice  eco        -0.001    -0.001    +0.067  --        0     930,802
+eco AQ    corr_slice  eco        +0.016    0.000     +0.052  --        0     913,681
+top 26    corr_top    hold       -0.000    0.000     +0.026  --        0     362,484
+top 27    corr_top    hold       -0.000    0.000     +0.021  --        0     367,269
+top 28    corr_top    hold       -0.000    0.000     +0.020  --        0     367,274
+top 30    corr_top    hold       -0.000    0.000     +0.034  --        0     360,946
 ========  ==========  =========  ========  ========  ======  ========  ====  ============
 
 The basin rows are described in the record "Slice placement and the memory
@@ -95,4 +103,8 @@ and hold as the worse of the functional hold at the ECO stage and the shift
 hold after the hold stage.
 Runs AI to AM are described in the record "Slice ECO on sign-off's
 extraction, run AG", section 4. Runs AJ and AK were stopped after their
-ECO stage. Run AM is the slice's state and top 25 the subsystem's.
+ECO stage. Runs AN to AQ and top 26 to top 30 are described in the record
+"Skew across the slices and the top's clock relation". Runs AN to AP were
+undone, and top 29 equals top 28. From top 26 on the subsystem's setup
+figure is 0, because the lockup latches after the slices' scan outputs
+borrow time. Run AQ is the slice's state and top 30 the subsystem's.
