@@ -156,7 +156,13 @@ if {[info exists eco_clock_reach]} {
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+if {[info exists eco_lockup_cells]} {
+    set_max_time_borrow 0 [get_cells $eco_lockup_cells]
+}
 repair_timing -setup -setup_margin $eco_setup_margin
+if {[info exists eco_lockup_cells]} {
+    set_max_time_borrow $eco_lockup_borrow [get_cells $eco_lockup_cells]
+}
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin 0.0
 

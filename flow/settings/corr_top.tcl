@@ -235,6 +235,14 @@ set eco_slew_margin  20
 set eco_cap_margin   20
 set eco_setup_margin 0.10
 
+# The setup repair times the lockup latches after the slices' scan outputs
+# without time borrowing, and gives them back the half period after it. In
+# top 30 u_slice1's scan_out[0] ran through one sg13g2_buf_2 and 2,120 um of
+# wire into its latch, which borrowed the time, so repair left it alone and
+# the slice's output budget was missed by 0.125 ns (4.825 against 4.70).
+set eco_lockup_cells  {g_lockup*}
+set eco_lockup_borrow 3.225
+
 
 # Repair buffers some ports and not others, and stitching joins each
 # scan_out port straight to a flop, so every port gets a buffer here.
