@@ -181,7 +181,7 @@ specification. The findings are listed below.
 | A8  | After the RTL freeze, the port       | serious  | The budgets stand. The res_valid,      | every testbench run,   |
 |     | budget check on top 25 with slice    |          | res_data and res_drop outputs of each  | coverage and mutants   |
 |     | run AM found that u_slice3 res_valid |          | slice are registered beside its pins   | of the top; the port   |
-|     | needed 4.958 ns of external delay    |          | in the top, and the result path reads  | budget check on top 30 |
+|     | needed 4.958 ns of external delay    |          | in the top, and the result path reads  | budget check on top 31 |
 |     | against the 4.50 ns output budget.   |          | only these copies (specification,      | (res_valid 0.5 to      |
 |     | In the top, res_valid fed about ten  |          | sections 6 and 17).                    | 0.7 ns)                |
 |     | levels of logic from a pin on the    |          |                                        |                        |
@@ -189,7 +189,7 @@ specification. The findings are listed below.
 +-----+--------------------------------------+----------+----------------------------------------+------------------------+
 | A9  | On top 25 with slice run AM the      | serious  | Each slice's views give the mean       | port budget check,     |
 |     | top's registers were clocked about   |          | latency of its registers, and buffers  | flat clock check and   |
-|     | 0.7 ns after the slices' at slow,    |          | in front of each slice clock pin clock | flat timing on top 30  |
+|     | 0.7 ns after the slices' at slow,    |          | in front of each slice clock pin clock | flat timing on top 31  |
 |     | which every port budget had to       |          | the slices 0.30 ns before the mean of  | with run AQ (runs/,    |
 |     | carry, and the skew over the four    |          | the top's registers at slow, trimmed   | "Skew across the       |
 |     | slices was 0.825 ns. Clocked at the  |          | together. The slice's far registers'   | slices and the top's   |

@@ -922,7 +922,12 @@ A bit-exact reference model of the data flow, lane and result path is
 written from this specification before the RTL. The self-checking testbench
 of ``corr_top`` is written from this specification and the interface by
 another author than the RTL's. It compares every packet with its own model of
-this specification and tests the slices where they stand. Its runs are listed below.
+this specification and tests the slices where they stand. On every packet of
+every run it also checks that each slice's dumps leave in the order in which
+they entered its FIFO, that the slices are served in the round-robin order of
+section 6 wherever no dump may be dropped, and that every discard flags the
+slice's next packet and every flag follows a discard. Its runs are listed
+below.
 
 =======================  ========================================================================
 run                      case
@@ -935,7 +940,10 @@ test=workload            all 848 real-time slots enabled, samples at 40.92 Msps.
                          correct with no overrun or drop, which must be at least 848, and gives
                          the activity for power.
 test=reset_core          ``rst_n`` alone in mid-traffic, and APB and AXI4-Stream transfers in
-                         the first cycle after it ends
+                         the first cycle after it ends. A second core reset falls with the
+                         slices' result FIFOs full and a packet cut after its first beat.
+                         ``axis_tvalid`` must stay low until the engine is set up again, and
+                         slice 0 is then served first.
 test=reset_fe            ``fe_rst_n`` alone in mid-traffic, also with ``fe_clk`` stopped, and
                          a sample in the first cycle after it ends. A slowed ``clk`` overflows
                          the sample FIFO, which must set ``SAMPLE_GAP``.
@@ -952,8 +960,13 @@ test=run_count           a change of the run count, with run 0 of every segment 
 test=backpressure        ``axis_tready`` low across segment boundaries, released just before a
                          segment completes, with ``DROPS`` checked exactly. It is then held low
                          across five replay starts, in which every dump two or more replays
-                         old must be discarded and counted while the output stalls.
-test=dump_burst          epochs in block 63 of one run and block 0 of the next on every lane
+                         old must be discarded and counted while the output stalls. A last
+                         stall lasts until the heads of all four slices are two segments
+                         old, and ``DROPS`` must be exact during and after it.
+test=dump_burst          epochs in block 63 of one run and block 0 of the next on every lane,
+                         then bursts from several slices in one cycle while ``axis_tready``
+                         has random gaps and gaps every second, third or fourth cycle. No
+                         dump may be dropped.
 test=short_segments      one and two runs for each segment, with gaps in ``fe_valid``
 test=overrun             64 runs for each segment, with and without back-pressure, and
                          ``ENABLE`` cleared in the run that the writer's block 0 of a later
@@ -965,7 +978,11 @@ test=vectors             the reference model's scenario of eight channels over f
 =======================  ========================================================================
 
 The sign-off command runs these on the RTL and the netlists, measures line
-and branch coverage and grades the testbench with mutants.
+and branch coverage and grades the testbench with mutants. Five
+corrupted-packet cases (``tests/cases/bad_result_port.txt``, run by
+``make sim-bad-cases``) show that the order, round-robin and drop-flag
+checks and the quiet output after a core reset each fail when the packets
+are wrong.
 
 The project's own checks cover what the sign-off command does not measure.
 

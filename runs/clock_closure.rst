@@ -10,7 +10,7 @@ Run AM and top 25 left two clock faults. The skew over the registers of all
 four slices was 0.806 ns at slow against the specification's 0.7 ns, and
 the top's own registers were clocked about 0.7 ns after the slices' at slow,
 which every slice port budget had to carry. This record covers the slice
-runs AN to AQ and the subsystem runs top 26 to top 28 that closed both.
+runs AN to AQ and the subsystem runs top 26 to top 31 that closed both.
 
 1  Skew inside the slice
 ========================
@@ -140,19 +140,29 @@ one figure remains outside::
 
     FAIL budget/slow/u_slice1/scan_out: scan_out[0] at 4.825 ns, outside [-0.20, 4.70] ns
 
-That path runs from ``u_slice1``'s scan output over about 2.4 mm to the
-lockup latch beside ``u_slice2``'s scan inputs, which opens on the falling
-edge, and on through the open latch into ``u_slice2``. The latch borrows the
-time, so the top's repair sees positive slack and does not speed the link
-up. Clocking ``u_slice1`` earlier alone would take the skew past 0.7 ns.
-The figure stands in ``signoff/pending``.
+That path runs from ``u_slice1``'s scan output through one
+``sg13g2_buf_2`` and 2,120 um of wire to the lockup latch beside
+``u_slice2``'s scan inputs, which opens on the falling edge, and on through
+the open latch into ``u_slice2``. The latch borrowed the time, so the top's
+setup repair saw positive slack and left the link alone. Clocking
+``u_slice1`` earlier alone would have taken the skew past 0.7 ns. Top 31
+keeps top 30 up to the fill stage and lets the ECO's setup repair time the
+lockup latches without borrowing, giving them back the half period after
+it. The repair then found 21 ends below its margin, and upsized 16 cells,
+the buffer on that link among them (now ``sg13g2_buf_4``). On sign-off's
+extraction every port budget is met, ``u_slice1``'s scan output at
+4.582 ns against 4.70, and sign-off's timing group gives setup +0.102 ns,
+where the borrowing latches had left it at 0, and hold +0.038 ns::
+
+    port budgets: all passed
+    figures: period_ns=6.45 setup_slack_ns=0.10163 hold_slack_ns=0.037629 timed_endpoints=27284
 
 3  Figures before and after
 ===========================
 
 The table below gives the figures of the flat clock check (``make
 check-clock-tree``), before on run AM with top 25 and after on run AQ with
-top 30, both read with sign-off's extraction of both levels. Each
+top 31, both read with sign-off's extraction of both levels. Each
 register's figure is the mean of its early and late arrival from the corner
 pin. The spread inside one slice is that of ``u_slice0``, and the other
 slices lie within 1 ps of it.
@@ -161,15 +171,15 @@ slices lie within 1 ps of it.
 figure                            before, slow  after, slow   before, fast  after, fast
 ================================  ============  ============  ============  ============
 spread inside one slice           0.785         0.591         0.297         0.256
-skew over the four slices         0.807         0.656         0.348         0.321
-slices' earliest registers apart  0.022         0.066         0.051         0.065
-insertion, latest register        3.660         3.600         1.510         1.553
-top's registers, least to most    2.817-3.485   2.621-3.264   1.212-1.438   1.122-1.388
+skew over the four slices         0.806         0.656         0.348         0.321
+slices' earliest registers apart  0.022         0.065         0.051         0.065
+insertion, latest register        3.660         3.605         1.510         1.554
+top's registers, least to most    2.817-3.485   2.626-3.268   1.212-1.438   1.122-1.389
 ================================  ============  ============  ============  ============
 
-In top 30 the mean of the top's registers is 3.116 ns at slow and 1.326 ns
-at fast (flat timing check), and the four slices' means lie at 2.862 to
-2.927 ns and 1.222 to 1.286 ns, so the slices are clocked 0.19 to 0.25 ns
+In top 31 the mean of the top's registers is 3.120 ns at slow and 1.327 ns
+at fast (flat timing check), and the four slices' means lie at 2.866 to
+2.931 ns and 1.223 to 1.288 ns, so the slices are clocked 0.19 to 0.25 ns
 before the top at slow and 0.04 to 0.10 ns before it at fast. The flow
 balances on its own extraction, whose clock nets read heavier than
 sign-off's, so the 0.30 ns of the setting appears a little smaller here.
@@ -177,9 +187,8 @@ sign-off's, so the 0.30 ns of the setting appears a little smaller here.
 4  Not run or left open
 =======================
 
-Runs AN to AQ and top 26 to top 30 were judged by the flow, the own checks
-and sign-off's timing group. The whole sign-off of run AQ and top 30 is in
-the record "Release 1.0". The setup slack of the top at sign-off is 0 from
-top 27 on, because the lockup latches after the slices' scan outputs borrow
-time. The remaining port budget figure above is listed in
-``signoff/pending``.
+Runs AN to AQ and top 26 to top 31 were judged by the flow, the own checks
+and sign-off's timing group. The whole sign-off of run AQ and top 31, built
+again from a clean checkout, is in the record "Release 1.0". The setup
+slack of the top at sign-off was 0 in top 27 to top 30, because the lockup
+latches after the slices' scan outputs borrowed time.

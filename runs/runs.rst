@@ -77,6 +77,7 @@ top 26    corr_top    hold       -0.000    0.000     +0.026  --        0     362
 top 27    corr_top    hold       -0.000    0.000     +0.021  --        0     367,269
 top 28    corr_top    hold       -0.000    0.000     +0.020  --        0     367,274
 top 30    corr_top    hold       -0.000    0.000     +0.034  --        0     360,946
+top 31    corr_top    hold       +0.087    0.000     +0.033  --        0     360,946
 ========  ==========  =========  ========  ========  ======  ========  ====  ============
 
 The basin rows are described in the record "Slice placement and the memory
@@ -103,8 +104,10 @@ and hold as the worse of the functional hold at the ECO stage and the shift
 hold after the hold stage.
 Runs AI to AM are described in the record "Slice ECO on sign-off's
 extraction, run AG", section 4. Runs AJ and AK were stopped after their
-ECO stage. Runs AN to AQ and top 26 to top 30 are described in the record
+ECO stage. Runs AN to AQ and top 26 to top 31 are described in the record
 "Skew across the slices and the top's clock relation". Runs AN to AP were
-undone, and top 29 equals top 28. From top 26 on the subsystem's setup
+undone, and top 29 equals top 28. In top 26 to top 30 the subsystem's setup
 figure is 0, because the lockup latches after the slices' scan outputs
-borrow time. Run AQ is the slice's state and top 30 the subsystem's.
+borrowed time. The slice's timing views of run AQ are written as the record
+"Test pins in the slice's timing views" describes. Run AQ is the slice's
+state and top 31 the subsystem's.
