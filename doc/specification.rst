@@ -673,7 +673,27 @@ mode the three clock pins carry one waveform, so the trees of ``fe_clk`` and
 ``apb_pclk`` are delayed by buffers at their pins to 50 ps after the
 register latency of ``clk``, and the paths between the domains meet hold.
 The run record "Subsystem clock tree, route and final database" gives the
-measured latencies.
+measured latencies of the tree.
+
+The table below gives the clock figures of release 1.0 (slice run AQ in
+subsystem run top 31), from the flat clock check on sign-off's extraction
+of both levels. Each register's figure is the mean of its early and late
+arrival from the corner pin.
+
+====================================  ===========  ===========
+figure                                slow         fast
+====================================  ===========  ===========
+insertion, latest register            3.605 ns     1.554 ns
+skew over the four slices             0.656 ns     0.321 ns
+spread inside one slice               0.591 ns     0.256 ns
+mean of the top's ``clk`` registers   3.120 ns     1.327 ns
+means of the four slices' registers   2.866 to     1.223 to
+                                      2.931 ns     1.288 ns
+====================================  ===========  ===========
+
+The slices are therefore clocked 0.19 to 0.25 ns before the top at slow,
+where the flow's own extraction, whose clock nets read heavier, gives the
+0.30 ns of the setting.
 
 9.2  Slice
 ----------
@@ -836,6 +856,12 @@ test pins           ``scan_en``, ``scan_mode``           0 to 2.58           non
 In shift mode (40 ns) every budget is 40% of the period with minimum 0,
 except the scan inputs (0 to 24.0 ns, half the period and the late top
 clock) and the early output budgets, which are those of the functional mode.
+
+In release 1.0 (slice run AQ in subsystem run top 31) every figure of every
+instance lies inside these budgets on sign-off's extraction of both levels.
+The least margin is 24 ps, on the early figure of ``u_slice2``'s result
+outputs at fast (-0.076 ns against -0.10 ns). The record "Slice port
+budgets" gives each instance's figures before and after the closure.
 
 12  Sizes
 =========
