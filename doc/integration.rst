@@ -9,184 +9,669 @@ Correlator engine integration notes
 1  Design
 =========
 
-The correlator engine is delivered as one hard subsystem, ``corr_top``, of
-about 3.18 by 3.01 mm in IHP SG13G2. It contains four placed instances of the
-hardened slice ``corr_slice`` and 24 SRAMs of the kit. The chip supplies three
-asynchronous clocks and their resets, the front-end samples, an APB host and
-an AXI4-Stream receiver, and it connects the subsystem's power on TopMetal2.
-Ports and registers are given in the Correlator engine interface, and the
-function, floorplan and budgets in the Correlator engine specification.
+The correlator engine is delivered as one hard macro, the subsystem
+``corr_top``, in IHP SG13G2 at 155 MHz. It contains four placed instances of
+the hardened slice ``corr_slice``, four ring SRAMs and the five SRAMs of each
+slice. The chip supplies three asynchronous clocks with their resets, the
+front-end samples, an APB host and an AXI4-Stream receiver, and joins the
+supply straps of the subsystem on TopMetal2. The function is given in the
+Correlator engine specification, and the ports, registers and transfers in the
+Correlator engine interface.
 
-2  Hand-off views
-=================
+The figures below are those of release 1.0 (slice run AQ, top 31). Both
+levels were rebuilt to GDS by ``make signoff`` from a clean checkout of
+commit 713b707, and the whole sign-off run of each level ended in SIGNOFF
+PASS, with 29 groups of checks passed for the slice and 30 for the
+subsystem. DRC found no violation, and LVS and the antenna check passed, at
+both levels. The same run then wrote the hand-off views and ran the project's
+own checks on them (section 10). Each table or sentence names the check that
+measured its figures. Top 31 differs from top 30 only in its ECO stage
+(section 6.4), and its outline, macros, pins and supply straps are those of
+top 30.
 
-The Makefile builds the views below from the routed databases of both
-levels.
+2  Outline and pins
+===================
 
-=============  ============================  ==================================================
-view           levels                        contents
-=============  ============================  ==================================================
-GDS            ``corr_top``, ``corr_slice``  the subsystem with its four slices merged, and the
-                                             slice alone
-abstract LEF   ``corr_slice``                outline, signal pins on Metal2 and Metal4 at the
-                                             north edge, obstructions on Metal1 to Metal5, and
-                                             the TopMetal1 straps as the only supply pins
-Liberty        ``corr_slice``                slow (1.08 V, 125 C), typical (1.2 V, 25 C) and
-                                             fast (1.32 V, -40 C), each written in a session
-                                             with that corner alone
-Verilog stub   ``corr_slice``                ports only, for use as a black box
-netlist        ``corr_top``, ``corr_slice``  final netlist of each level
-SPEF           ``corr_top``, ``corr_slice``  slow with maximum RC, typical, fast with minimum
-                                             RC
-SDC            ``corr_top``, ``corr_slice``  one file for each of the modes ``func`` and
-                                             ``shift``
-budget record  ``corr_slice``                port budgets of the slice, and the slack of every
-                                             instance before and after the rebudget
-=============  ============================  ==================================================
-
-The slice's Liberty times the top with the slice as a black box, and so leaves
-out the paths inside it. The subsystem is signed off in flat timing with
-the parasitics of both levels, and the chip should time it from its own
-netlist and SPEF in the same way.
-
-3  Clocks and resets
-====================
-
-The chip must provide the clocks below. They are asynchronous to each other
-in ``func`` mode.
-
-============  ==========  ==========================  =============================================
-clock         frequency   pin                         note
-============  ==========  ==========================  =============================================
-``clk``       155 MHz     left edge, lower-left       the subsystem's clock tree starts here, and
-                          corner                      its insertion is part of the engine's budget
-``fe_clk``    40.92 MHz   left edge, at the spine     the clock on which the front end launches
-                                                      ``fe_valid`` and ``fe_data``
-``apb_pclk``  50 MHz      bottom edge                 the APB clock of the host
-============  ==========  ==========================  =============================================
-
-In ``shift`` mode all three clock pins must be driven by one tester clock at
-25 MHz, in phase, because the scan chains pass between the clock domains.
-
-Each reset is active low and is asserted asynchronously. It must be held low
-for at least 200 ns, and can be released at any time
-and in any order, because every reset is synchronized inside. In ``shift``
-mode the reset pins reach the flops directly, and the tester holds them high
-while it shifts.
-
-4  Software sequences
-=====================
-
-4.1  Reset and start
---------------------
-
-The host brings the engine up as follows.
-
-1. Hold ``rst_n``, ``fe_rst_n`` and ``apb_presetn`` low for at least 200 ns
-   and release them.
-2. Wait at least 8 ``apb_pclk`` cycles after ``rst_n`` rises before the first
-   APB transfer. A transfer in that window may complete with ``apb_pslverr``
-   and no effect, and can then be repeated.
-3. Set up every channel as in section 4.2. The first write to ``ST_CMD``
-   completes only after the slices have cleared their enable bits, which
-   takes 256 ``clk`` cycles or more after reset.
-4. Write ``CTRL`` with ``RUNS_M1`` and ``ENABLE`` set. The first runs start
-   with the first segment completed after this write.
-
-After a core reset every slot is disabled, so the host must set up its
-channels again after every reset of ``rst_n``, but not after a reset of
-``fe_rst_n`` or ``apb_presetn`` alone.
-
-4.2  Channel start
-------------------
-
-A channel is started in a slot that is disabled. Each state write is made by
-writing ``ST_DATA_LO`` and ``ST_DATA_HI`` (not needed for a clear) and then
-``ST_CMD`` with the slice, slot and kind. The transfer of ``ST_CMD``
-completes once the write is applied, with ``apb_pslverr`` set if it was
-refused.
-
-1. Clear the accumulators (kind 5).
-2. Write the code word (kind 1) with the G1 and G2 state, the code phase
-   fraction and the code rate offset.
-3. Write the nco word (kind 0) with the carrier phase and frequency, the
-   stream, the signal type and the enable bit set.
-
-The slot 64l + r is processed by lane l in run r of every segment, so l must
-be below ``LANES`` and r below the number of runs. The engine keeps real time
-with at most 53 runs for each segment. The channel runs from the next run of
-its slot, or from the run that starts while the nco word is written.
-
-4.3  Tracking and stop
-----------------------
-
-A tracking channel is steered with the carrier frequency (kind 2) and the code
-rate offset (kind 3) alone, which leave the running phases and LFSR state
-untouched. Each update takes effect from the next run of the slot, or from
-the run that starts while it is written.
-
-A channel is stopped by writing the enable bit alone (kind 4) with bit 63 of
-the data at 0. A run in progress finishes, and its dump can still arrive. Once
-the stop has completed, the slot accepts whole words and clears again, so a
-new channel can be started in it as in section 4.2.
-
-4.4  Results
+2.1  Outline
 ------------
 
-Each packet gives the slice, slot, segment number and block of an epoch. With
-b = 64 x segment + block, the epoch fell within samples 16b to 16b + 15,
-counted over the completed segments since the core reset (the segment number
-is kept modulo 2^16). A
-packet with its drop flag set follows a lost dump of the same slice, and
-``DROPS`` counts them. ``STATUS.OVERRUN`` shows that the replay skipped
-segments, which the segment numbers of the following dumps show as well.
+The subsystem is delivered in orientation R0 with its origin at the lower-left
+corner. The clock pin is at that corner, and the sample port is on the left
+edge, so the left edge faces the front end. The outline of release 1.0, from
+the subsystem's final DEF, is given below.
 
-5  Power
+====================  =======================================
+item                  value
+====================  =======================================
+die                   3,181.92 x 3,012.66 um (9.59 mm2)
+core                  2.40 um inside across, 3.78 um inside up
+rows                  CoreSite, 0.48 x 3.78 um
+====================  =======================================
+
+The macros inside are placed as listed below (lower-left corners in um,
+release 1.0). The upper slices and the upper ring SRAMs are mirrored about the
+horizontal axis.
+
+================================  =========================  ===========
+instance                          lower-left corner          orientation
+================================  =========================  ===========
+``u_slice0``                      (80.16, 18.90)             R0
+``u_slice1``                      (1,635.84, 18.90)          R0
+``u_slice2``                      (80.16, 1,803.06)          MX
+``u_slice3``                      (1,635.84, 1,803.06)       MX
+``u_ring.g_ram[0]``, ``[1]``      (712.80, 1,399.82),        R0
+                                  (1,617.60, 1,399.82)
+``u_ring.g_ram[2]``, ``[3]``      (712.80, 1,528.60),        MX
+                                  (1,617.60, 1,528.60)
+================================  =========================  ===========
+
+2.2  Signal pins
+----------------
+
+All 181 signal pins lie on the left and bottom edges, and the top and right
+edges carry none. Each pin is a shape on the die edge, 0.20 by 0.72 um on the
+bottom edge and 0.72 by 0.20 um on the left edge, centred on a routing track
+(0.48 um pitch across and 0.42 um pitch up, counted from the origin). The
+table below gives the pins of release 1.0 by group, measured from the
+subsystem's final DEF, with their span along the edge from the lower-left
+corner. Every pin has the same layer, shape and position as in top 30.
+
+=======================================  ======  ======================  ==============  =====
+pins                                     edge    span (um)               layers          count
+=======================================  ======  ======================  ==============  =====
+``clk``                                  left    y = 9.98 to 10.18       Metal3          1
+``fe_*``                                 left    y = 1,320.80 to         Metal3, and     19
+                                                 1,414.24                Metal5 for 3
+``apb_*``                                bottom  x = 15.74 to 37.06      Metal2, Metal4  83
+``axis_*``                               bottom  x = 51.74 to 67.78      Metal2, Metal4  67
+``rst_n``, ``scan_*``                    bottom  x = 75.26 to 77.86      Metal2, Metal4  11
+=======================================  ======  ======================  ==============  =====
+
+The clock pins are ``clk`` at y = 10.08 um and ``fe_clk`` at y = 1,331.40 um
+on the left edge, both on Metal3, and ``apb_pclk`` at x = 19.68 um on the
+bottom edge, on Metal2. ``rst_n`` is at x = 77.76 um and ``apb_presetn`` at
+x = 35.04 um, both on Metal4 on the bottom edge, and ``fe_rst_n`` is at
+y = 1,320.90 um on the left edge, on Metal3. All bottom-edge pins lie below
+the left corridor of 80 um, which carries their wires to the spine.
+
+The layout fixes the edge and span of each group, and the router's pin
+placer sets the order of the pins inside it. A layout that is built again can
+therefore move pins within their group, as it did between top 25 and top 26
+for the sample and APB pins. The chip must take the pin positions from the
+subsystem's abstract of the run that it integrates (section 8).
+
+2.3  Blockages and routing layers
+---------------------------------
+
+The subsystem uses all routing layers inside its outline. Signals are routed
+on Metal2 to TopMetal1, the standard-cell rails are on Metal1, and TopMetal2
+carries only the supply straps of section 3. In release 1.0 the signal
+wiring comes to 3,030 mm, of which 67 mm lies on TopMetal1 and none on
+TopMetal2, as summed from the routed segments of the final DEF and as
+reported by sign-off. The slices block Metal1 to TopMetal1 over their
+outlines, and the SRAMs block Metal1 to Metal4.
+
+The final DEF of release 1.0 holds one soft placement blockage, over the
+corridor between the ring SRAM pairs from (1,501.28, 1,395.82) to
+(1,613.60, 1,651.38) um, and twelve placement regions: four for the ring read registers, four for
+the spine registers and four for the result port registers of the slices.
+They act inside the subsystem only. The DEF holds no routing blockage. The
+subsystem's abstract obstructs every routing layer, Metal1 to TopMetal2, over
+the whole outline, so no chip wire may cross the subsystem. No keep-out
+outside the outline was set or checked.
+
+3  Power
 ========
 
-The subsystem takes its supply on its TopMetal2 grid, which the chip's grid
-must join. TopMetal2 carries nothing else, and the subsystem's signals use
-Metal1 to TopMetal1. The SRAMs' array supply is joined to ``VDD`` inside, so
-the subsystem has one supply net ``VDD`` and one ground net ``VSS``. The
-engine's static IR drop of 3% on each rail counts from its TopMetal2 grid,
-and the chip's drop up to that grid is the chip's own.
+3.1  Supply pins and grid
+-------------------------
 
-6  Pins
-=======
+The subsystem has one supply net, ``VDD``, and one ground net, ``VSS``. The
+SRAMs' array supply is joined to ``VDD`` inside both levels. The supply pins
+are horizontal TopMetal2 straps across the whole core, and the chip's grid
+joins them there. The straps of release 1.0, measured from the final DEF,
+are given below (y is the centre of a strap, counted from the origin).
 
-The pins of the subsystem are on two edges, as the table below shows.
+=======================  ===================================  ===================================
+item                     ``VDD``                              ``VSS``
+=======================  ===================================  ===================================
+layer and direction      TopMetal2, horizontal                TopMetal2, horizontal
+width                    4.00 um                              4.00 um
+pitch                    60.00 um                             60.00 um
+first strap              y = 43.78 um                         y = 13.78 um
+last full strap          y = 2,983.78 um                      y = 2,953.78 um
+full straps              50                                   50
+extent                   x = 2.40 to 3,179.52 um              x = 2.40 to 3,179.52 um
+strap at the top edge    2.00 um wide at y = 3,002.00 um,     2.00 um wide at y = 3,006.00 um,
+                         x = 33.60 to 3,179.52 um             x = 33.60 to 3,179.52 um
+=======================  ===================================  ===================================
 
-===========  =================================================================================
-edge         pins
-===========  =================================================================================
-left         ``clk`` and ``rst_n`` at the lower-left corner, ``fe_*`` at the spine
-bottom       ``apb_*``, ``axis_*`` and ``scan_*``, below the left corridor
-===========  =================================================================================
+The grid is therefore one strap every 30.00 um, alternating ``VSS`` and
+``VDD``, with the first ``VSS`` strap 10.00 um above the core's lower edge.
+The straps end 2.40 um inside the left and right edges, so a chip strap that
+joins one at an edge must lie on the same line and reach at least 2.40 um into
+the outline. Below TopMetal2 the subsystem has TopMetal1 straps of 3.20 um at
+a pitch of 45.60 um for each net in the spine and corridors, and joins the
+slices' TopMetal1 supply pins.
 
-Every input is timed as driven by sg13g2_buf_4 and every output as loaded with
-20 fF. The chip must drive each input at least as strongly and load each
-output with no more. The external delays are 10 ns on
-the sample port and on APB, counted on their own clocks, and 3.2 ns on the
-AXI4-Stream port, all counted from the mean clock arrival at the subsystem's
-registers.
+3.2  IR drop and power
+----------------------
 
-7  Scan
-=======
+The specification's static IR drop of 3% on each rail is shared equally
+between the slice and the grid of the subsystem, 1.5% each, and counts from
+the TopMetal2 straps. No share of it is left for the chip. The drop in the
+chip's grid up to the straps adds to that of the engine and must come out of
+the chip's budget. Sign-off holds every TopMetal2 strap shape at the ideal
+supply (51 shapes on each net), so its figures hold only for a chip grid that
+keeps all straps at the supply.
 
-The subsystem has four scan chains, from ``scan_in[3:0]`` to
-``scan_out[3:0]``. Each chain runs through all four slices and then
-through the top's own flops, with lockup latches between the slices, after
-``u_slice3`` and between clock domains. In ``shift`` mode ``scan_en`` and ``scan_mode`` are high, the
-clock gates are open, the reset synchronizers are bypassed and the SRAMs are
-disabled. The SRAMs' BIST inputs are tied off, so the memories are not tested
-through these ports. In ``func`` mode ``scan_en`` and ``scan_mode`` must be
-held low.
+The supply is timed from 1.08 V at 125 C to 1.32 V at -40 C, with 1.20 V at
+25 C as the typical corner. The whole sign-off runs of release 1.0 give the
+worst static drop of each level and rail below, at the typical corner with
+the activity of the testbench's workload, against the supply of 1.20 V.
 
-8  Figures
-==========
+==========  ======  ==========  ===============  ======
+level       rail    worst drop  share of supply  budget
+==========  ======  ==========  ===============  ======
+slice       VDD     0.497 mV    0.041%           1.5%
+slice       VSS     0.888 mV    0.074%           1.5%
+subsystem   VDD     1.039 mV    0.087%           1.5%
+subsystem   VSS     0.841 mV    0.070%           1.5%
+==========  ======  ==========  ===============  ======
 
-The figures of the layout (area, timing, clock insertion and skew, IR drop
-and cell counts) come from the run table in runs/, and these notes give
-none. Figures that rest on an abstract or a typical-only SRAM model, such as
-the static IR drop near the SRAMs, which uses the macros' abstracts and
-Liberty power, are estimates.
+The IR sum check of release 1.0 adds the worst rail of each level, 0.074%
+and 0.087%, to 0.161% against the specification's 3%. The slice's figures
+count from its TopMetal1 supply pins, each held at the ideal supply.
+
+The same runs give the power of the workload at the typical corner as
+43.06 mW for one slice and 202.11 mW for the whole subsystem. The
+subsystem's figure counts each slice at the 43.06 mW of the slice's own run,
+so 172.22 mW of it is in the four slices. Both the IR drop and the power are
+estimates (section 10).
+
+4  Clocks
+=========
+
+The chip must provide the three clocks below, which are asynchronous to each
+other in ``func`` mode. The table gives the mean clock arrival at the
+registers of the subsystem, against which the port budgets count (section 6),
+and the latest register arrival, both measured from the edge at the clock pin
+(ns).
+
+============  =========  ============  ================  ================
+clock         frequency  pin           mean, slow/fast   latest, slow/fast
+============  =========  ============  ================  ================
+``clk``       155 MHz    left edge     3.119 / 1.327     3.605 / 1.554
+``fe_clk``    40.92 MHz  left edge     3.094 / 1.286     3.288 / 1.370
+``apb_pclk``  50 MHz     bottom edge   3.093 / 1.319     3.277 / 1.396
+============  =========  ============  ================  ================
+
+The mean arrivals are those of the whole sign-off run of release 1.0. The
+latest arrival of ``clk`` is the insertion delay from the corner pin over the
+registers of the subsystem and of all four slices, from the flat clock check
+of release 1.0, against the specification's 5.1 ns. The latest arrivals of
+``fe_clk`` and ``apb_pclk`` were measured on the final database of release
+1.0 in the timer that sign-off uses, with its libraries, constraints and
+extracted parasitics. That timer run gives the same worst setup and hold
+slack as sign-off at both corners (+0.102 and +0.208 ns at slow, +1.827 and
++0.041 ns at fast).
+
+The same flat clock check gives the skew over the registers of all four slices
+as 0.656 ns at slow and 0.321 ns at fast, against the specification's 0.7 ns.
+The slices' registers are clocked 2.777 to 3.433 ns after the ``clk`` pin at
+slow, and the other registers of the subsystem 2.626 to 3.268 ns (means of
+early and late arrival).
+
+The slices are clocked ahead of the top's own registers, as the Correlator
+engine specification, section 9.1, states. Buffers in front of each slice's
+clock pin place the mean of the slice's registers 0.30 ns before the mean of
+the top's registers at slow, within about one buffer (0.13 ns), on the
+layout's own extraction. Read with sign-off's extraction in the flat checks
+of release 1.0, the slices' means lie 0.19 to 0.25 ns before the top's mean
+at slow (2.866 to 2.931 ns against 3.120 ns) and 0.04 to 0.10 ns before it
+at fast (1.223 to 1.288 ns against 1.327 ns). The relation lies inside the
+subsystem and asks nothing of the chip.
+
+The constraints time each clock with 0.20 ns of setup and 0.05 ns of hold
+uncertainty, and each input, clock pins included, as driven by an
+sg13g2_buf_4. In ``shift`` mode all three clock pins must be driven by one
+tester clock at 25 MHz, in phase, because the scan chains pass between the
+clock domains (section 7).
+
+5  Resets
+=========
+
+The subsystem has one reset for each clock domain, each active low, asserted
+asynchronously and released through a two-flop synchronizer in its domain. A
+reset must be held low for at least 200 ns, and the three can be released at
+any time and in any order. The raw ``rst_n`` is buffered to the four slices,
+each with a synchronizer of its own, so the slices may leave reset a cycle
+apart without effect on the function. What a reset of one domain alone does is
+summarized below. The Correlator engine specification, section 8.2, and the
+Correlator engine interface, section 7, give the full behaviour and the
+transfers around each reset.
+
+===============  ============  ==========================================================
+reset            domain        effect of this reset alone
+===============  ============  ==========================================================
+``rst_n``        ``clk``       All core logic resets, slices, ring, replay and result
+                               path included. ``axis_tvalid`` falls and a packet in
+                               progress is cut. The sample FIFO is cleared. Every channel
+                               slot is disabled, so the host must set up its channels
+                               again.
+``fe_rst_n``     ``fe_clk``    The sample FIFO is cleared and the partial segment
+                               discarded. Replay, slices and results go on.
+``apb_presetn``  ``apb_pclk``  The APB side of the bridge resets and a transfer in
+                               progress is abandoned. The registers keep their values.
+===============  ============  ==========================================================
+
+No reset needs timing against a clock at the pin. Inside the subsystem each
+raw reset is bounded from its pin to its synchronizers by one period of its
+domain (6.45 ns for ``rst_n`` and ``fe_rst_n``, 20 ns for ``apb_presetn``),
+with no hold check. In the sign-off run of release 1.0 the worst of these
+paths, from ``rst_n`` to the pin of ``u_slice3``, has +0.374 ns of slack at
+slow. In ``shift`` mode the reset pins reach the flops directly, and the
+tester must hold them high while it shifts.
+
+6  Port timing
+==============
+
+6.1  Budgets and slack
+----------------------
+
+Each input is timed as driven by an sg13g2_buf_4 and each output as loaded
+with 20 fF. The chip must drive each input at least as strongly and load each
+output with no more. The external delays count from the mean clock arrival at
+the subsystem's registers of section 4, not from the clock pin. The table
+below gives the budgets of ``func`` mode and the worst slack of the paths
+through each interface of release 1.0 (ns). The slack was taken from the
+timer run of section 4, and agrees with the timing tables of the sign-off run
+wherever they report the same path. Those tables keep only the worst path
+into each endpoint, and so leave out the worst hold path from
+``axis_tready``, which ends at ``axis_tlast``.
+
+===============  =================================  ==========  ==========  ===========  ==========  ==========
+interface        ports                              clock       delay,      setup slack  hold slack  hold slack
+                                                                max / min   slow         slow        fast
+===============  =================================  ==========  ==========  ===========  ==========  ==========
+samples in       ``fe_valid``, ``fe_data``          fe_clk      10.0 / 0    +11.637      +0.208      +0.041
+APB in           ``apb_psel``, ``apb_penable``,     apb_pclk    10.0 / 0    +7.293       +0.492      +0.132
+                 ``apb_pwrite``, ``apb_paddr``,
+                 ``apb_pwdata``
+APB out          ``apb_prdata``, ``apb_pready``,    apb_pclk    10.0 / 0    +7.830       +0.925      +0.324
+                 ``apb_pslverr``
+AXI4-Stream in   ``axis_tready``                    clk         3.2 / 0     +0.151       +1.209      +0.457
+AXI4-Stream out  ``axis_tdata``, ``axis_tvalid``,   clk         3.2 / 0     +0.102       +0.702      +0.267
+                 ``axis_tlast``
+===============  =================================  ==========  ==========  ===========  ==========  ==========
+
+6.2  Windows at the pins
+------------------------
+
+Because the budgets count from the subsystem's mean register arrival, which
+lies about 3.1 ns after the clock pin at slow and 1.3 ns at fast, the
+registers of the chip at each interface must be clocked at about the same
+insertion, or the difference must be taken out of the budget. The two tables
+below give the same paths as windows at the pins, the inputs first and then
+the outputs, counted from the rising edge at the clock pin of the interface
+(ns). An input must arrive no later than its latest arrival after the
+launching edge, and must not change before its hold time after the capturing
+edge. For an output, the first change is the earliest time at which it can
+change after the launching edge, and the last change the time by which it is
+valid.
+
+===============  ======================  ======================
+interface        latest arrival,         hold time,
+                 slow / fast             slow / fast
+===============  ======================  ======================
+samples in       24.889 / 24.571         2.796 / 1.205
+APB in           20.569 / 20.240         2.478 / 1.129
+AXI4-Stream in   6.641 / 6.479           1.768 / 0.809
+===============  ======================  ======================
+
+===============  ======================  ======================
+interface        first change,           last change,
+                 slow / fast             slow / fast
+===============  ======================  ======================
+APB out          3.931 / 1.629           5.237 / 2.089
+AXI4-Stream out  3.715 / 1.578           6.223 / 2.586
+===============  ======================  ======================
+
+The windows were measured in the timer run of section 4 on the final
+database of release 1.0. The worst output, ``axis_tdata[11]``, arrives at
+6.223 ns at slow, with the +0.102 ns of setup slack that sign-off reports
+for it. This path sets the worst setup slack of the subsystem.
+
+6.3  Behaviour at the ports
+---------------------------
+
+The sample port has no back-pressure. A sample is taken at each rising edge of
+``fe_clk`` with ``fe_valid`` high, and one that finds the sample FIFO full is
+lost (Correlator engine specification, section 2.1). APB transfers have a
+number of wait states that is not fixed, because each crosses into the core
+clock domain and back (Correlator engine interface, section 6).
+
+The AXI4-Stream port sends each dump as a packet of three beats. Its
+handshake and the packet format are given in the Correlator engine interface,
+section 5. The subsystem registers each slice's result outputs in a result
+port register beside the slice's pins (``u_result_port0`` to
+``u_result_port3``), which adds one cycle between a dump and its packet. The
+latency from a slice's dump to beat 0 of its packet, and the rate at which
+the top takes dumps, are given in the Correlator engine specification,
+section 6. Release 1.0 contains these registers.
+
+6.4  Timing of the whole subsystem
+----------------------------------
+
+Sign-off times the subsystem with each slice as its Liberty view, and the
+project's flat timing check times it with the netlists and sign-off's
+extracted parasitics of both levels, read through the hand-off views. The
+table below gives the worst slack of each scene of release 1.0 (ns), from
+the whole sign-off run and from the flat timing check of the same build.
+
+===========  ==============  =============  ===========  ==========
+scene        sign-off setup  sign-off hold  flat setup   flat hold
+===========  ==============  =============  ===========  ==========
+func, slow   +0.102          +0.208         +0.102       +0.124
+func, fast   +1.827          +0.041         +1.833       +0.041
+shift, slow  +16.058         +0.208         +16.058      +0.124
+shift, fast  +18.507         +0.038         +18.507      +0.038
+===========  ==============  =============  ===========  ==========
+
+Each scan chain passes from a slice's scan output through a lockup latch
+that opens on the falling edge of ``clk``. The setup repair in the ECO stage
+of top 31 times these latches without time borrowing, and upsized 16 cells,
+among them the buffer on the link from ``scan_out[0]`` of ``u_slice1`` to
+its lockup latch, which is now an sg13g2_buf_4. In the sign-off run of release 1.0 every path into these
+latches has at least +0.161 ns of setup slack at slow and borrows no time,
+and the worst setup path of the subsystem is the output ``axis_tdata[11]``
+(section 6.2).
+
+On the same build the port budget check finds every port of every instance
+inside the slice's budgets, read with sign-off's extraction of both levels.
+The least margin is 24 ps, on the early figure of the result outputs of
+``u_slice2`` at fast (-0.076 ns against the budget of -0.10 ns). The scan
+outputs of ``u_slice1`` leave 4.582 ns of external delay at slow against
+their budget of 4.70 ns. The budgets themselves are derived in the run
+record "Slice port budgets". The slice alone, in its whole sign-off run of
+release 1.0, has +0.079 ns of setup and +0.051 ns of hold slack.
+
+7  Test and scan
+================
+
+The test pins are ``scan_en``, ``scan_mode``, ``scan_in[3:0]`` and
+``scan_out[3:0]``. In ``func`` mode ``scan_en`` and ``scan_mode`` must be held
+low. In ``shift`` mode both are high and all three clock pins are driven at 25
+MHz (40 ns). ``scan_mode`` then holds the clock gates open, bypasses the reset
+synchronizers and holds the SRAMs disabled. The SRAMs' BIST inputs are tied
+off, so the memories are not tested through these pins. Only the shift is
+constrained, and no test patterns beyond a flush of every chain have been
+generated.
+
+The subsystem has four chains, each from ``scan_in[i]`` to ``scan_out[i]``.
+Each runs through chain i of ``u_slice0``, ``u_slice1``, ``u_slice2`` and
+``u_slice3`` in that order, and then through the flops of the subsystem by
+clock domain, ``fe_clk`` first, then ``apb_pclk`` and last ``clk``, whose last
+flop drives ``scan_out[i]``. Each chain holds six lockup latches
+(sg13g2_dllrq_1, transparent while its clock is low), 24 in all:
+
+* one on ``clk`` after each of the four slices,
+* one on ``fe_clk`` after the ``fe_clk`` flops,
+* one on ``apb_pclk`` after the ``apb_pclk`` flops.
+
+The chains of release 1.0, traced through the final DEFs of both levels,
+are given below.
+
+=====  ============  =================  ====================================  ==============
+chain  shift cycles  flops of each      flops of the subsystem,               lockup latches
+                     slice              ``fe_clk`` / ``apb_pclk`` / ``clk``
+=====  ============  =================  ====================================  ==============
+0      8,509         1,878              37 / 21 / 939                         6
+1      8,514         1,879              37 / 22 / 939                         6
+2      8,514         1,879              37 / 22 / 939                         6
+3      8,514         1,879              37 / 22 / 939                         6
+=====  ============  =================  ====================================  ==============
+
+The scan shift check of release 1.0 shifted a pattern through every chain
+in the simulator, on the netlists of both levels as they were placed, and got
+it back after 8,509 cycles on chain 0 and 8,514 cycles on the others, the
+lengths of the table. The four chains shift in parallel, so a full load
+takes 8,514 cycles, 340.6 us at 25 MHz.
+
+Each scan port has 16 ns each way in ``shift`` mode, 40% of the period,
+counted from the mean register arrival. In the sign-off run of release 1.0
+the scan inputs have +20.527 ns of setup slack at slow and +0.569 ns of hold
+slack at fast, and the scan outputs +19.583 ns and +0.496 ns. In ``func``
+mode the test pins are held or unused and get a tenth of the period.
+
+8  Hand-off views
+=================
+
+8.1  Views
+----------
+
+``make handoff`` writes the views below into ``handoff/`` under the build
+folder (``build/handoff/``), one folder for each level, ``corr_slice/`` and
+``corr_top/``, with ``manifest.tsv`` beside them. The corners are ``slow``
+(1.08 V, 125 C, maximum RC), ``typ`` (1.20 V, 25 C, nominal RC) and ``fast``
+(1.32 V, -40 C, minimum RC), and the modes ``func`` and ``shift``. The table
+below lists the files of each folder.
+
+===========  =========================  ========================  ======================================
+view         ``corr_slice/``            ``corr_top/``             contents
+===========  =========================  ========================  ======================================
+layout       ``corr_slice.gds``         ``corr_top.gds``          The subsystem's holds its four slices
+                                                                  and all SRAMs.
+abstract     ``corr_slice.lef``         ``corr_top.lef``          The slice's has its TopMetal1 straps
+                                                                  as its only supply pins, and the
+                                                                  subsystem's is the one for the chip.
+timing       ``corr_slice_slow.lib``,   ``corr_top_slow.lib``,    one view for each corner
+             ``corr_slice_typ.lib``,    ``corr_top_typ.lib``,
+             ``corr_slice_fast.lib``    ``corr_top_fast.lib``
+stub         ``corr_slice_stub.v``                                Verilog stub of the slice, ports only
+netlist      ``corr_slice.v``           ``corr_top.v``            final netlist without supply pins
+netlist      ``corr_slice.pg.v``        ``corr_top.pg.v``         final netlist with supply pins
+parasitics   ``corr_slice_slow.spef``,  ``corr_top_slow.spef``,   one file for each corner
+             ``corr_slice_typ.spef``,   ``corr_top_typ.spef``,
+             ``corr_slice_fast.spef``   ``corr_top_fast.spef``
+constraints  ``corr_slice.func.sdc``,   ``corr_top.func.sdc``,    one file for each mode
+             ``corr_slice.shift.sdc``   ``corr_top.shift.sdc``
+===========  =========================  ========================  ======================================
+
+The budget record of the slice ports, with the slack of each instance before
+and after the rebudget, is the run record "Slice port budgets".
+
+The slice's Liberty times the subsystem with each slice as a black box and so
+leaves out the paths inside it. It carries no timing checks on ``scan_en``
+and ``scan_mode``, which are constant in each mode and are timed inside the
+slice at its own sign-off. The subsystem's Liberty is its boundary model for
+the chip. The paths inside each level are closed at the sign-off of that
+level, and the flat timing check times the subsystem with the netlists and
+parasitics of both levels (section 6.4).
+
+8.2  Manifest
+-------------
+
+The manifest is a tab-separated table with one row for each file of the
+hand-off, 25 in all. It is written only after every check of section 9 has
+passed. Its columns are listed below.
+
+==================  ===================================================================
+column              contents
+==================  ===================================================================
+``file``            path inside the hand-off folder
+``level``           ``corr_slice`` or ``corr_top``
+``view``            ``gds``, ``lef``, ``liberty``, ``stub``, ``netlist``, ``netlist with
+                    supplies``, ``spef`` or ``sdc``
+``corner_or_mode``  corner of a timing view or parasitics, mode of constraints, else ``-``
+``bytes``           size of the file
+``sha256``          SHA-256 digest of the file
+``commit``          commit of the checkout that wrote the hand-off
+``tree``            ``clean``, or ``modified`` with the number of paths changed in the
+                    working tree
+``stage``           final stage of the level (``9_eco`` for the slice, ``10_hold`` for
+                    the subsystem)
+``run``             last run of the level in the run table, if it reached that stage
+``signoff_run``     sign-off run whose report read the same final DEF, with its verdict
+``made_by``         script or copy that wrote the file
+==================  ===================================================================
+
+The manifest of release 1.0 lists the 25 files of section 8.1, all written
+at commit 713b707 (``713b707b5706a78e770e3769ab1694c295f0019a``) at the
+stages ``9_eco`` and ``10_hold``. Both levels name the sign-off runs of
+section 1 (``build/signoff/corr_slice`` and ``build/signoff/corr_top``, each
+``SIGNOFF PASS``). The hand-off checks found ``corr_top.gds`` and
+``corr_slice.gds`` equal to the final GDS files that sign-off read (SHA-256
+beginning ``2846481f0139`` and ``9ea4161bf078``). Two columns must be read
+with care:
+
+* ``tree`` is ``modified (1 paths)``. The changed path is
+  ``runs/signoff.csv``, to which the whole sign-off runs add their figures
+  before the hand-off is written, and no source file differs from the
+  commit.
+* ``run`` is ``eco AQ`` for the slice and ``top 30`` for the subsystem,
+  because the run table at commit 713b707 ends with top 30. The subsystem's
+  files are those of top 31, whose row was added to the run table after
+  that commit.
+
+8.3  Rebuilding the views
+-------------------------
+
+The views are written from the final databases of both levels. From a clean
+checkout these are rebuilt to GDS by ``make slice-gds slice-views top-gds``,
+and ``make handoff`` then writes the folder of section 8.1 and runs its
+checks. ``make signoff`` rebuilds the same databases, runs sign-off on both
+levels, then ``make handoff``, and then the project's own checks on the
+hand-off views. The checks compare the views with the report of the
+subsystem's whole sign-off run (``TOP_REPORT``, by default that of ``make
+signoff``).
+
+8.4  Slice
+----------
+
+The slice is 1,525.92 by 1,186.92 um. All its signal pins are on its north
+edge on Metal2 and Metal4, as drawn for the lower row, with ``clk`` at x =
+763.20 um on Metal4. Its supply pins are vertical TopMetal1 straps 3.20 um
+wide at a pitch of 45.60 um for each net (33 for ``VDD``, 34 for ``VSS``), and
+its abstract obstructs Metal1 to TopMetal1. These figures come from the final
+DEF and abstract of the slice in release 1.0 (run AQ), whose pins lie where
+those of run AM did. The mean clock latency of the slice's registers below
+its clock pin is 1.571 ns at slow and 0.653 ns at fast (views of release
+1.0).
+
+9  Which checks read which view
+===============================
+
+Sign-off of the subsystem reads the abstract of the slice, its Liberty at the
+slow, typical and fast corners and its GDS, as the sign-off configuration of
+the subsystem (``signoff/corr_top.toml``) names them. The layout flow of the
+subsystem reads the same abstract and the slow Liberty, with the fast Liberty
+from the clock tree on, and merges the slice's GDS into its own. The table
+below gives, for each file of the hand-off, what reads it and how it is made.
+
+=======================================  ==============================================  ==============================================
+file                                     read by                                         made by
+=======================================  ==============================================  ==============================================
+``corr_slice/corr_slice.gds``            the chip, and the hand-off check that it        copy of the slice's final GDS
+                                         equals the GDS that the subsystem's sign-off
+                                         configuration names for the slice
+``corr_top/corr_top.gds``                the chip, and the hand-off check against the    copy of the subsystem's final GDS, which
+                                         files of the subsystem's sign-off run           holds the four slices
+``corr_slice/corr_slice.lef``            the subsystem's flow and sign-off, and the      copy of the slice's abstract
+                                         hand-off checks of the macro and of the views
+                                         that the subsystem was built on
+``corr_top/corr_top.lef``                the chip floorplan, and its own pin check       written from the subsystem's final database
+                                         when it is written
+``corr_slice/corr_slice_<corner>.lib``   the subsystem's flow (slow, fast) and           copies of the slice's views, each corner
+                                         sign-off (all three), and the hand-off          written in a session of its own
+                                         timing check (slow, fast)
+``corr_top/corr_top_<corner>.lib``       the chip, with the subsystem as a black box.    written from the subsystem's final database,
+                                         No check reads them.                            one corner in each session
+``corr_slice/corr_slice_stub.v``         the chip's RTL and simulation                   copy of the slice's stub
+``<level>/<level>.v`` and ``.pg.v``      the chip's netlist and LVS. The flat clock,     written from each final DEF, with the fill
+                                         flat timing and port budget checks read the     cells left out
+                                         ``.v`` of both levels.
+``<level>/<level>_<corner>.spef``        the chip's flat timing, the flat checks (slow,  extracted as sign-off extracts, with the
+                                         fast), and the hand-off timing check, which     kit's rules and cut resistances and wire
+                                         reads the subsystem's                           capacitance times 1.12 at slow and 0.88 at
+                                                                                         fast
+``<level>/<level>.<mode>.sdc``           the chip, and the hand-off timing check, which  the constraints as sign-off reads them,
+                                         reads ``corr_top.func.sdc``                     sign-off's settings first and then the
+                                                                                         mode's constraints unchanged
+``manifest.tsv``                         integration                                     written once every check has passed
+=======================================  ==============================================  ==============================================
+
+The constraints source the sign-off command's SDC procedures from their
+installed file (``/opt/signoff/sdc.tcl``), whose ``at_mean_arrival`` gives
+the reference of every port budget. A chip team must install that file, or
+replace each call by a reference to a register clocked at the mean arrival
+of section 4. The parasitics must be read before the constraints, because
+the reference is found while they are read.
+
+10  Estimates and figures not measured
+======================================
+
+The figures below rest on a model rather than on the layout alone, and are
+estimates for the reasons given.
+
+=============================  ==================================================================
+figure                         reason
+=============================  ==================================================================
+static IR drop, both levels    The SRAMs are represented by their abstracts and Liberty power,
+                               the activity comes from a simulation without cell delays, and
+                               each supply strap is held at the ideal supply.
+power                          Each slice counts with the figure of its own run, and glitch power
+                               is left out, because the activity comes from a simulation without
+                               cell delays.
+SRAM timing at fast            The kit has no SRAM view at -40 C, so the memories are timed with
+                               their -55 C view beside the cells' -40 C view.
+slow and fast parasitics       The kit's extraction rules are nominal only. Sign-off takes the
+                               maximum and minimum RC as the nominal capacitance times 1.12 and
+                               0.88.
+slice port paths at sign-off   Sign-off times the subsystem by the slice's Liberty. The flat
+                               timing check with both levels' parasitics covers these paths.
+subsystem timing views         The layout tool extracts the subsystem for them with sign-off's
+                               rules and cut resistances, which reads the clock nets heavier
+                               than sign-off's own extraction (README of ``tools/``). The model
+                               drops the exceptions that name a pin on the path or an endpoint,
+                               so its arcs can be tighter than the layout's.
+=============================  ==================================================================
+
+After the whole sign-off runs, ``make signoff`` ran the project's own checks
+on release 1.0. Those that had ended when these notes were written all
+passed, and are listed below with the figures that these notes use.
+
+========================  ===============================================  ========
+check                     result                                           section
+========================  ===============================================  ========
+hand-off views            files equal to those that sign-off read, and     8
+                          worst slack equal to sign-off's at both
+                          corners of ``func`` mode, 0.000 ps apart
+floorplan and flow gates  passed at both levels                            2
+scan shift                four chains at each level, 8,509 and 8,514       7
+                          cycles at the subsystem
+flat clock tree           insertion 3.605 / 1.554 ns, skew 0.656 /         4
+                          0.321 ns (slow / fast)
+flat timing               every mode and corner passed                     6.4
+port budgets              every port of every instance inside, least       6.4
+                          margin 24 ps
+IR sum                    0.161% against 3%                                3.2
+four-state simulation     passed                                           5
+strict antenna deck       no gate marker on the slice's GDS                1
+========================  ===============================================  ========
+
+The strict antenna deck on the subsystem's GDS, the fault cases of the own
+checks and of the hand-off, and the testbench's bad cases were still running.
+Their results are given in the run record "Release 1.0".
+
+Sign-off's DRC did not check metal density at either level. It checked the
+SRAMs as black boxes, and the subsystem's run checked each slice as a black
+box that had passed in the slice's own run.
+
+The scan shift check simulates the netlists as placed, before the clock
+tree. The chains of the final databases were traced through their DEFs and
+not shifted (section 7).
+
+The windows of section 6.2 have not been compared with the arcs of the
+subsystem's Liberty. Chip wiring over the subsystem, the chip's IR drop up to
+the TopMetal2 straps and any keep-out outside the outline were not studied.
