@@ -1,5 +1,7 @@
 # ----------------------------------------------------------------------------
-# bad_budget_tight.tcl  Block bus input budget cut to 1.5 ns
+# bad_budget_tight.tcl  Block bus input budget cut to 1.0 ns
 # ----------------------------------------------------------------------------
 
-dict set budgets blk in {0.0 1.5}
+# Every instance's block bus arrives later than 1.0 ns, so the cut fails in
+# each of them, whichever instance the layout makes the latest.
+dict set budgets blk in {0.0 1.0}
