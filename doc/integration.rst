@@ -638,8 +638,8 @@ subsystem timing views         The layout tool extracts the subsystem for them w
 =============================  ==================================================================
 
 After the whole sign-off runs, ``make signoff`` ran the project's own checks
-on release 1.0. Those that had ended when these notes were written all
-passed, and are listed below with the figures that these notes use.
+on release 1.0. They are listed below with the figures that these notes
+use, and all passed.
 
 ========================  ===============================================  ========
 check                     result                                           section
@@ -657,12 +657,14 @@ port budgets              every port of every instance inside, least       6.4
                           margin 24 ps
 IR sum                    0.161% against 3%                                3.2
 four-state simulation     passed                                           5
-strict antenna deck       no gate marker on the slice's GDS                1
+strict antenna deck       no gate marker on either level's GDS             1
 ========================  ===============================================  ========
 
-The strict antenna deck on the subsystem's GDS, the fault cases of the own
-checks and of the hand-off, and the testbench's bad cases were still running.
-Their results are given in the run record "Release 1.0".
+The fault cases of the own checks, of the hand-off and of the testbench
+were caught, but for one case of the port budget check, whose expected
+instance the release layouts had moved. It was corrected in the release
+commit, 814017d, and then caught on the same build (run record "Sign-off
+and hand-off of release 1.0").
 
 Sign-off's DRC did not check metal density at either level. It checked the
 SRAMs as black boxes, and the subsystem's run checked each slice as a black

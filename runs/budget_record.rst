@@ -257,7 +257,7 @@ specification, section 11, and the layouts were changed instead to meet
 them in every instance, in slice runs AN to AQ and subsystem runs top 26 to
 top 31 (record "Skew across the slices and the top's clock relation"). The
 figures below are those of top 31 with run AQ in the working build. The
-record "Release 1.0" gives the same checks on the clean build of the
+record "Sign-off and hand-off of release 1.0" gives the same checks on the clean build of the
 release commit.
 
 5.1  Changes

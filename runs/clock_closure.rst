@@ -189,6 +189,7 @@ sign-off's, so the 0.30 ns of the setting appears a little smaller here.
 
 Runs AN to AQ and top 26 to top 31 were judged by the flow, the own checks
 and sign-off's timing group. The whole sign-off of run AQ and top 31, built
-again from a clean checkout, is in the record "Release 1.0". The setup
+again from a clean checkout, is in the record "Sign-off and hand-off of
+release 1.0". The setup
 slack of the top at sign-off was 0 in top 27 to top 30, because the lockup
 latches after the slices' scan outputs borrowed time.

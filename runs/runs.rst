@@ -110,4 +110,6 @@ undone, and top 29 equals top 28. In top 26 to top 30 the subsystem's setup
 figure is 0, because the lockup latches after the slices' scan outputs
 borrowed time. The slice's timing views of run AQ are written as the record
 "Test pins in the slice's timing views" describes. Run AQ is the slice's
-state and top 31 the subsystem's.
+state and top 31 the subsystem's. Both were built again from a clean
+checkout for release 1.0 (record "Sign-off and hand-off of release 1.0"),
+with the same final DEFs.
