@@ -48,6 +48,24 @@ runs had checked::
     SIGNOFF PASS corr_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS corr_top: 31 passed; not applicable: frozen, rebuilt, faults
 
+The slack of each level in each mode and corner, at the clock period of
+6.45 ns (``shift`` at 40 ns), is given below (ns).
+
+=========  ========  ===============  ==============  ===============  ==============
+mode       corner    slice setup      slice hold      top setup        top hold
+=========  ========  ===============  ==============  ===============  ==============
+``func``   slow      +0.079           +0.125          +0.102           +0.208
+``func``   typical   +0.451           +0.113          +1.235           +0.102
+``func``   fast      +0.665           +0.051          +1.827           +0.041
+``shift``  slow      +14.845          +0.125          +16.058          +0.208
+``shift``  typical   +15.232          +0.113          +17.601          +0.102
+``shift``  fast      +15.437          +0.051          +18.507          +0.038
+=========  ========  ===============  ==============  ===============  ==============
+
+The flat slack through every slice port of every instance is given in the
+record "Slice port budgets", section 5.5, and the clock figures in the
+record "Skew across the slices and the top's clock relation", section 3.
+
 The other figures of the whole runs are given below.
 
 =================================  ==============  ==============
@@ -64,8 +82,15 @@ power from the workload            43.06 mW        202.11 mW
 coverage, lines and branches       100% / 99.06%   98.69% / 97.89%
 mutants, all and control           100% / 100%     96.7% / 95.0%
 real-time channels                 848             848
-cells (logic, all levels)          42,433          176,952
+logic cells of the level           42,433          7,220
+logic cells of all levels          42,433          176,952
+placed cells of the level          52,264          16,105
+outline                            1,525.92 x      3,181.92 x
+                                   1,186.92 um     3,012.66 um
 =================================  ==============  ==============
+
+The subsystem's count of all levels is its own 7,220 cells and four slices
+of 42,433.
 
 Two mutants of the subsystem survive. ``u_result_port2.port_drop is never
 reset`` cannot be seen at the ports, because the register loads the slice's
