@@ -111,8 +111,8 @@ check-flow-faults: $(FLOW_FAULT_DIR)/flow_unplaced_macro.odb
 # ----------------------------------------------------------------------------
 # Shift simulation inputs
 # ----------------------------------------------------------------------------
-# The stitched netlist, the chain lengths counted on it, and cell models
-# generated from the slow Liberty of the kit.
+# The netlists of the final layouts, the chain lengths counted on them, and
+# cell models generated from the slow Liberty of the kit.
 SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SHIFT_MODELS   := $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
                   $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
@@ -123,22 +123,41 @@ $(CHECKS)/cells.v: checks/liberty_models.py flow/settings/kit.tcl
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) checks/liberty_models.py $(CELL_LIBERTY) $@
 
-$(CHECKS)/corr_slice/netlist.v $(CHECKS)/corr_slice/chains.f &: $(SLICE)/4_place.def checks/scan_netlist.tcl checks/scan_trace.tcl
+# Each level's final DEF, written from its FINAL_STAGE database, is named
+# by its absolute path. No rule of the flow matches that name, so make only
+# compares its date and never reruns a stage for the check.
+SHIFT_DEF_corr_slice := $(abspath $(SLICE)/final.def)
+SHIFT_DEF_corr_top   := $(abspath $(TOP)/final.def)
+
+$(SHIFT_DEF_corr_slice) $(SHIFT_DEF_corr_top):
+	@echo "FAIL scan_shift: no final layout ($@)"; false
+
+$(CHECKS)/corr_slice/netlist.v $(CHECKS)/corr_slice/chains.f &: $(SHIFT_DEF_corr_slice) checks/scan_netlist.tcl checks/scan_trace.tcl
 	@mkdir -p $(@D)
-	DESIGN=corr_slice PLACED_DEF=$< SCAN_DIR=$(@D) $(CHECK_TOOL) checks/scan_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	DESIGN=corr_slice LAYOUT_DEF=$< SCAN_DIR=$(@D) $(CHECK_TOOL) checks/scan_netlist.tcl > $(@D)/netlist.log 2>&1 \
 	    || { tail -5 $(@D)/netlist.log; false; }
 
-$(CHECKS)/corr_top/netlist.v $(CHECKS)/corr_top/chains.f &: $(TOP)/4_place.def $(CHECKS)/corr_slice/chains.f checks/scan_netlist.tcl checks/scan_trace.tcl
+$(CHECKS)/corr_top/netlist.v $(CHECKS)/corr_top/chains.f &: $(SHIFT_DEF_corr_top) $(CHECKS)/corr_slice/chains.f checks/scan_netlist.tcl checks/scan_trace.tcl
 	@mkdir -p $(@D)
-	DESIGN=corr_top PLACED_DEF=$< SCAN_DIR=$(@D) BLOCK_LENGTHS=$(CHECKS)/corr_slice/chains.f \
+	DESIGN=corr_top LAYOUT_DEF=$< SCAN_DIR=$(@D) BLOCK_LENGTHS=$(CHECKS)/corr_slice/chains.f \
 	    $(CHECK_TOOL) checks/scan_netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -5 $(@D)/netlist.log; false; }
 
-# A damaged netlist keeps the intact slice's lengths and connections.
-SHIFT_FAULTS := bad_chain_cut bad_chain_enable
+# ----------------------------------------------------------------------------
+# Damaged final slices
+# ----------------------------------------------------------------------------
+# Each case and the chain that must fail on it. The case damages the final
+# slice, and its netlist is simulated against the intact slice's lengths
+# and connections.
+SHIFT_FAULTS := bad_chain_cut:1 bad_chain_enable:2
 
-$(CHECKS)/shift_faults/%/netlist.v: $(CHECKS)/faults/%.def $(CHECKS)/corr_slice/chains.f checks/scan_netlist.tcl
+$(CHECKS)/shift_faults/%/damaged.def: tests/cases/%.tcl checks/damage.tcl checks/scan_trace.tcl $(SHIFT_DEF_corr_slice)
 	@mkdir -p $(@D)
-	DESIGN=corr_slice PLACED_DEF=$< SCAN_DIR=$(@D) NETLIST_ONLY=1 $(CHECK_TOOL) checks/scan_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	@DESIGN=corr_slice PLACED_DEF=$(SHIFT_DEF_corr_slice) FAULT_CASE=$< DAMAGED_DEF=$@ \
+	    $(CHECK_TOOL) checks/damage.tcl > $(@D)/damage.log 2>&1 || { tail -5 $(@D)/damage.log; false; }
+
+$(CHECKS)/shift_faults/%/netlist.v: $(CHECKS)/shift_faults/%/damaged.def $(CHECKS)/corr_slice/chains.f checks/scan_netlist.tcl
+	@mkdir -p $(@D)
+	DESIGN=corr_slice LAYOUT_DEF=$< SCAN_DIR=$(@D) NETLIST_ONLY=1 $(CHECK_TOOL) checks/scan_netlist.tcl > $(@D)/netlist.log 2>&1 \
 	    || { tail -5 $(@D)/netlist.log; false; }
 	cp $(CHECKS)/corr_slice/chains.f $(CHECKS)/corr_slice/dut.svh $(@D)/
 

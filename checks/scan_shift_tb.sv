@@ -106,7 +106,8 @@ module scan_shift_tb;
             if (failed) begin
                 $error("SCAN SHIFT FAIL: %0d of %0d chains", failed, chains);
             end else begin
-                $display("SCAN SHIFT PASS: %0d chains", chains);
+                $display("SCAN SHIFT PASS: %0d chains, %0d shift cycles, %0.1f us simulated",
+                         chains, longest + MARGIN, $realtime / 1000.0);
             end
             $finish;
         end
