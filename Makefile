@@ -240,7 +240,7 @@ OWN_CHECKS := check-floorplan-slice check-floorplan-top check-flow-slice check-f
               scan-shift-slice scan-shift-top check-clock-tree check-flat-timing \
               check-port-budgets check-ir-total check-xcheck check-antenna-strict \
               check-own-faults check-port-budget-faults check-antenna-faults handoff-faults \
-              sim-bad-cases
+              handoff-model-faults scan-shift-faults sim-bad-cases
 SIGNOFF_RECORD ?= --record
 
 .PHONY: signoff

@@ -17,12 +17,32 @@ HANDOFF_INPUTS := \
     $(TOP)/$(FINAL_STAGE_corr_top).odb $(TOP)/$(FINAL_STAGE_corr_top).inputs \
     $(TOP)/final.def $(TOP)/final.gds $(TOP_REPORT)
 
-# The top is timed on the hand-off views as sign-off times it: the same
-# timer, layout, constraints and extraction, so the figures can differ only
-# by the report's rounding to 1e-6 ns. The tolerance is the 1 ps to which
-# the project quotes slack.
+# The subsystem is timed from a copy of the hand-off folder by another
+# timer than sign-off's, with the kit's libraries alone. The cells' Liberty
+# is the revision that sign-off reads, as the flow's platform carries it.
+# The kit's later revision under PDK_ROOT has other tables, which give the
+# subsystem 132 ps less setup slack at slow and 56 ps less hold slack at
+# fast. With sign-off's revision the figures can differ from sign-off's
+# only by the report's rounding to 1e-6 ns, and the tolerance is the 1 ps
+# to which the project quotes slack.
+STA                     ?= sta
+HANDOFF_CELL_LIBS       ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+HANDOFF_MEMORY_LIBS     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 HANDOFF_SLACK_TOLERANCE := 0.001
-HANDOFF_SCENES          := func_slow func_fast
+HANDOFF_SCENES          := func_slow func_fast shift_slow shift_fast
+
+# $(call handoff_sta,COPY,MODE,CORNER,RECORD,LOG), run inside the copy
+handoff_sta = ( cd $(1) && HANDOFF_COPY=$(1) DESIGN=corr_top BLOCKS=corr_slice MODE=$(2) CORNER=$(3) \
+    CELL_LIBS=$(abspath $(HANDOFF_CELL_LIBS)) MEMORY_LIBS=$(abspath $(HANDOFF_MEMORY_LIBS)) TIMING_RECORD=$(4) \
+    $(STA) -no_init -no_splash -exit $(CURDIR)/flow/handoff_timing.tcl ) > $(5) 2>&1
+
+# $(call handoff_manifest,FOLDER,LAYOUTS) lists the folder's views, the run
+# whose final DEF they come from, and the kit's libraries they were timed with
+handoff_manifest = $(PYTHON_EXE) flow/handoff_manifest.py --handoff $(1) --build $(BUILD) --signoff-runs $(SIGNOFF_RUNS) \
+    --layouts $(2) --stage corr_slice=$(FINAL_STAGE_corr_slice) --stage corr_top=$(FINAL_STAGE_corr_top) \
+    $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,--library $(HANDOFF_CELL_LIBS)/sg13g2_stdcell_$(corner).lib) \
+    $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist,\
+        $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,--library $(HANDOFF_MEMORY_LIBS)/$(macro)_$(corner).lib))
 
 .PHONY: handoff handoff-faults
 
@@ -44,9 +64,10 @@ handoff:
 	    cp $(SLICE)/views/corr_slice_$$corner.lib $(HANDOFF)/corr_slice/corr_slice_$$corner.lib || exit 1; \
 	done
 
-# Constraints by mode
-	$(PYTHON_EXE) flow/handoff_sdc.py signoff/corr_slice.toml corr_slice $(HANDOFF)/corr_slice
-	$(PYTHON_EXE) flow/handoff_sdc.py signoff/corr_top.toml corr_top $(HANDOFF)/corr_top \
+# Constraints by mode, as sign-off reads them. They are resolved at each
+# corner once the parasitics are written.
+	$(PYTHON_EXE) flow/handoff_sdc.py modes signoff/corr_slice.toml corr_slice $(HANDOFF_WORK)
+	$(PYTHON_EXE) flow/handoff_sdc.py modes signoff/corr_top.toml corr_top $(HANDOFF_WORK) \
 	    --free $(HANDOFF_WORK)/corr_top.func.free.sdc
 
 # Netlists and parasitics from each final DEF
@@ -61,27 +82,52 @@ handoff:
 # Subsystem abstract and timing views, each corner in a session of its own
 	FINAL_STAGE=$(FINAL_STAGE_corr_top) $(HANDOFF_ENV) $(call layout_stage,corr_top,$(TOP),constraints/corr_top.func.sdc,flow/handoff_abstract.tcl,$(HANDOFF_WORK)/corr_top.abstract.log)
 	for corner in slow typ fast; do \
-	    FINAL_STAGE=$(FINAL_STAGE_corr_top) VIEW_CORNER=$$corner $(HANDOFF_ENV) \
+	    VIEW_CORNER=$$corner $(HANDOFF_ENV) \
 	    $(call layout_stage,corr_top,$(TOP),$(HANDOFF_WORK)/corr_top.func.free.sdc,flow/handoff_liberty.tcl,$(HANDOFF_WORK)/corr_top.liberty_$$corner.log) || exit 1; \
 	done
 
-# Checks against the subsystem's sign-off run. The timer runs in OpenROAD,
-# because the router's timer read an output timed against a reference pin
-# 58 ps lower than sign-off on sign-off's own parasitics (top 25).
+# Constraints resolved at each corner. Sign-off times every corner in a
+# session of its own, and the register nearest the mean clock arrival
+# differs by corner, so each corner gets a file of its own. The timer runs
+# in OpenROAD, whose arrivals sign-off's procedures read.
+	for level in corr_slice corr_top; do \
+	    for source in $(HANDOFF_WORK)/$$level.*.signoff.sdc; do \
+	        mode=$${source#$(HANDOFF_WORK)/$$level.}; mode=$${mode%.signoff.sdc}; \
+	        for corner in slow typ fast; do \
+	            log=$(HANDOFF_WORK)/$$level.$${mode}_$$corner.sdc.log; \
+	            DESIGN=$$level RESULTS=$(BUILD)/$$level MODE=$$mode CORNER=$$corner $(HANDOFF_ENV) \
+	                $(OPENROAD) -threads $(NUM_THREADS) -no_init -no_splash -exit flow/handoff_sdc.tcl > $$log 2>&1 \
+	                || { tail -20 $$log; exit 1; }; \
+	        done; \
+	    done; \
+	done
+
+# Checks against the subsystem's sign-off run. The timing sessions read a
+# fresh copy of the hand-off folder, two at a time.
 	@status=0; \
+	$(PYTHON_EXE) flow/handoff_sdc.py check $(HANDOFF)/*/*.sdc > $(HANDOFF_WORK)/check_sdc.log 2>&1 || status=1; \
+	cat $(HANDOFF_WORK)/check_sdc.log; \
 	$(PYTHON_EXE) flow/handoff_checks.py views --config signoff/corr_top.toml --report $(TOP_REPORT) \
 	    --stage-inputs $(TOP)/$(FINAL_STAGE_corr_top).inputs --build $(BUILD) --handoff $(HANDOFF) \
 	    > $(HANDOFF_WORK)/check_views.log 2>&1 || status=1; \
 	cat $(HANDOFF_WORK)/check_views.log; \
+	$(PYTHON_EXE) flow/handoff_checks.py budgets --signoff-timing $(dir $(TOP_REPORT))timing --handoff $(HANDOFF) \
+	    > $(HANDOFF_WORK)/check_budgets.log 2>&1 || status=1; \
+	cat $(HANDOFF_WORK)/check_budgets.log; \
+	copy=$$(mktemp -d); \
+	cp -r $(HANDOFF)/. $$copy || status=1; \
 	sessions=""; \
-	for scene in $(HANDOFF_SCENES); do \
-	    DESIGN=corr_top RESULTS=$(TOP) MODE=$${scene%_*} CORNER=$${scene#*_} \
-	    TIMING_RECORD=$(HANDOFF_WORK)/timing_$$scene.tsv $(HANDOFF_ENV) \
-	        $(OPENROAD) -threads 1 -no_init -no_splash -exit flow/handoff_timing.tcl \
-	        > $(HANDOFF_WORK)/timing_$$scene.log 2>&1 & \
+	for corner in slow fast; do \
+	    ( result=0; \
+	      for scene in $(HANDOFF_SCENES); do \
+	          [ $${scene#*_} = $$corner ] || continue; \
+	          $(call handoff_sta,$$copy,$${scene%_*},$$corner,$(abspath $(HANDOFF_WORK))/timing_$$scene.tsv,$(HANDOFF_WORK)/timing_$$scene.log) || result=1; \
+	      done; \
+	      exit $$result ) & \
 	    sessions="$$sessions $$!"; \
 	done; \
 	for session in $$sessions; do wait $$session || status=1; done; \
+	rm -rf $$copy; \
 	for scene in $(HANDOFF_SCENES); do \
 	    grep -q "^timing " $(HANDOFF_WORK)/timing_$$scene.log || tail -n 5 $(HANDOFF_WORK)/timing_$$scene.log; \
 	done; \
@@ -90,24 +136,53 @@ handoff:
 	cat $(HANDOFF_WORK)/check_slack.log; \
 	exit $$status
 
+# Subsystem model against flat timing of the netlist with its parasitics
+	@mkdir -p $(MODEL_WORK)
+	$(PYTHON_EXE) flow/handoff_model.py harness --netlist $(HANDOFF)/corr_top/corr_top.v \
+	    --timer-sdc $(call model_sdc,func) --transition $(MODEL_TRANSITION) --out $(MODEL_WORK)
+	@status=0; \
+	for corner in $(MODEL_CORNERS); do \
+	    for view in model netlist; do \
+	        record=$(MODEL_WORK)/arcs_$${view}_$$corner.tsv; rm -f $$record; \
+	        CORNER=$$corner MODEL_VIEW=$$view MODEL_WORK=$(MODEL_WORK) ARC_RECORD=$$record $(HANDOFF_ENV) \
+	        $(call layout_stage,corr_top,$(TOP),$(MODEL_WORK)/harness.sdc,flow/handoff_model.tcl,$(MODEL_WORK)/arcs_$${view}_$$corner.log) || status=1; \
+	    done; \
+	done; \
+	$(PYTHON_EXE) flow/handoff_model.py check --tolerance $(MODEL_TOLERANCE) \
+	    $(foreach mode,func shift,--timer-sdc $(mode)=$(call model_sdc,$(mode))) \
+	    $(foreach corner,$(MODEL_CORNERS),--model $(corner)=$(HANDOFF)/corr_top/corr_top_$(corner).lib \
+	        --arcs $(corner)=$(MODEL_WORK)/arcs_model_$(corner).tsv,$(MODEL_WORK)/arcs_netlist_$(corner).tsv) \
+	    --report $(HANDOFF_WORK)/model_arcs.tsv --exceptions $(HANDOFF)/corr_top/corr_top_model_exceptions.txt \
+	    > $(HANDOFF_WORK)/check_model.log 2>&1 || status=1; \
+	cat $(HANDOFF_WORK)/check_model.log; \
+	exit $$status
+
 # Manifest, once every check has passed
-	$(PYTHON_EXE) flow/handoff_manifest.py --handoff $(HANDOFF) --build $(BUILD) --signoff-runs $(SIGNOFF_RUNS) \
-	    --runs runs/runs.rst --stage corr_slice=$(FINAL_STAGE_corr_slice) --stage corr_top=$(FINAL_STAGE_corr_top)
+	@$(call handoff_manifest,$(HANDOFF),runs/layouts.tsv) > $(HANDOFF_WORK)/manifest.log 2>&1; \
+	status=$$?; cat $(HANDOFF_WORK)/manifest.log; exit $$status
 
 # ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
 # Each case, the check it feeds and the item that must fail on it. A case is
 # caught when that item fails with a line that the intact hand-off does not
-# print. The hand-off must have been built first.
+# print. The hand-off must have been built first. A timing case is sourced
+# in the timing session, and a copy case edits the copy of the hand-off
+# folder that the session reads. Both time the scene that their item names.
+# A budgets case edits a copy of the subsystem's constraints.
 HANDOFF_CASES := \
     bad_handoff_macro.toml:views:macro/gds \
     bad_handoff_built.inputs:views:built/lib/slow \
     bad_handoff_fast_lib.tcl:timing:slack/func/fast/setup \
-    bad_handoff_report.json:slack:figures
+    bad_handoff_slow_reference.tcl:copy:slack/func/fast/hold \
+    bad_handoff_slow_reference.tcl:budgets:budgets/func/fast \
+    bad_handoff_unresolved.sdc:sdc:source \
+    bad_handoff_report.json:slack:figures \
+    bad_handoff_layouts.tsv:manifest:manifest
 
 handoff-faults:
-	@for file in $(HANDOFF_WORK)/check_views.log $(HANDOFF_WORK)/check_slack.log; do \
+	@for file in $(HANDOFF_WORK)/check_sdc.log $(HANDOFF_WORK)/check_views.log $(HANDOFF_WORK)/check_budgets.log \
+	    $(HANDOFF_WORK)/check_slack.log $(HANDOFF_WORK)/manifest.log; do \
 	    [ -f $$file ] || { echo "FAIL inputs: $$file is missing, run make handoff first"; exit 1; }; \
 	done
 	@rm -rf $(HANDOFF_FAULTS)
@@ -115,7 +190,7 @@ handoff-faults:
 	@status=0; \
 	for entry in $(HANDOFF_CASES); do \
 	    file=tests/cases/$${entry%%:*}; rest=$${entry#*:}; check=$${rest%%:*}; item=$${rest#*:}; \
-	    name=$$(basename $${file%.*}); log=$(HANDOFF_FAULTS)/$$name.log; \
+	    name=$$(basename $${file%.*}); log=$(HANDOFF_FAULTS)/$$name.$$check.log; \
 	    if [ $$check = views ]; then \
 	        intact=$(HANDOFF_WORK)/check_views.log; \
 	        config=signoff/corr_top.toml; stage_inputs=$(TOP)/$(FINAL_STAGE_corr_top).inputs; \
@@ -126,13 +201,29 @@ handoff-faults:
 	        intact=$(HANDOFF_WORK)/check_slack.log; \
 	        $(PYTHON_EXE) flow/handoff_checks.py slack --report $$file --tolerance $(HANDOFF_SLACK_TOLERANCE) \
 	            $(foreach scene,$(HANDOFF_SCENES),$(subst _,/,$(scene))=$(HANDOFF_WORK)/timing_$(scene).tsv) > $$log 2>&1; \
+	    elif [ $$check = manifest ]; then \
+	        intact=$(HANDOFF_WORK)/manifest.log; \
+	        copy=$$(mktemp -d); cp -r $(HANDOFF)/. $$copy; \
+	        $(call handoff_manifest,$$copy,$$file) > $$log 2>&1; \
+	        result=$$?; rm -rf $$copy; (exit $$result); \
+	    elif [ $$check = sdc ]; then \
+	        intact=$(HANDOFF_WORK)/check_sdc.log; \
+	        $(PYTHON_EXE) flow/handoff_sdc.py check $$file > $$log 2>&1; \
+	    elif [ $$check = budgets ]; then \
+	        intact=$(HANDOFF_WORK)/check_budgets.log; \
+	        copy=$(HANDOFF_FAULTS)/$$name.constraints; mkdir -p $$copy/corr_top; \
+	        cp $(HANDOFF)/corr_top/*.sdc $$copy/corr_top/ && tclsh $$file $$copy; \
+	        $(PYTHON_EXE) flow/handoff_checks.py budgets --signoff-timing $(dir $(TOP_REPORT))timing --handoff $$copy > $$log 2>&1; \
 	    else \
 	        intact=$(HANDOFF_WORK)/check_slack.log; \
-	        DESIGN=corr_top RESULTS=$(TOP) MODE=func CORNER=fast FAULT_CASE=$$file \
-	        TIMING_RECORD=$(HANDOFF_FAULTS)/$$name.tsv $(HANDOFF_ENV) \
-	            $(OPENROAD) -threads 1 -no_init -no_splash -exit flow/handoff_timing.tcl > $(HANDOFF_FAULTS)/$$name.timing.log 2>&1; \
+	        scene=$${item#slack/}; mode=$${scene%%/*}; corner=$${scene#*/}; corner=$${corner%%/*}; \
+	        copy=$$(mktemp -d); cp -r $(HANDOFF)/. $$copy; \
+	        export FAULT_CASE=; \
+	        if [ $$check = copy ]; then tclsh $$file $$copy; else FAULT_CASE=$(CURDIR)/$$file; fi; \
+	        $(call handoff_sta,$$copy,$$mode,$$corner,$(abspath $(HANDOFF_FAULTS))/$$name.tsv,$(HANDOFF_FAULTS)/$$name.timing.log); \
+	        rm -rf $$copy; \
 	        $(PYTHON_EXE) flow/handoff_checks.py slack --report $(TOP_REPORT) --tolerance $(HANDOFF_SLACK_TOLERANCE) \
-	            func/fast=$(HANDOFF_FAULTS)/$$name.tsv > $$log 2>&1; \
+	            $$mode/$$corner=$(HANDOFF_FAULTS)/$$name.tsv > $$log 2>&1; \
 	    fi; \
 	    result=$$?; \
 	    caught=$$(grep "^FAIL $$item: " $$log | grep -vxF -f $$intact | head -n 1); \
@@ -140,6 +231,60 @@ handoff-faults:
 	        echo "caught $$name: $$caught"; \
 	    else \
 	        echo "MISSED $$name: no new FAIL $$item (exit $$result)"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Subsystem model
+# ----------------------------------------------------------------------------
+# The model is timed as one cell of a harness and the netlist with its
+# parasitics as its own, both with the func mode's clocks, derates and
+# loads and a slew between two of the model's table points at every input.
+# On the views of release 1.0 they agree within 9.2 ps at slow and 7.6 ps at
+# fast (8.0 ps at slow in OpenSTA), and no closer with slews and loads on the
+# table points, so the gap is not the interpolation of the model's tables.
+# The tolerance of 10 ps covers it and stays below the 17 ps by which the
+# router's own extraction moved registers (top 25).
+MODEL_WORK       := $(HANDOFF_WORK)/model
+MODEL_FAULTS     := $(BUILD)/handoff_model_faults
+MODEL_CORNERS    := slow fast
+MODEL_TRANSITION := 0.15
+MODEL_TOLERANCE  := 0.010
+
+# $(call model_sdc,MODE): the mode's hand-off constraints as the timer holds
+# them, resolved at slow, where the exceptions are the same as at every corner
+model_sdc = $(HANDOFF)/corr_top/corr_top.$(1)_slow.sdc
+
+# Each case is sourced while the slow model is written, and is caught when
+# both sessions finish and the check fails with an arc beyond the tolerance
+# that the intact hand-off does not print.
+MODEL_CASES := bad_handoff_model_router_rc.tcl
+
+.PHONY: handoff-model-faults
+
+handoff-model-faults:
+	@for file in $(HANDOFF_WORK)/check_model.log $(MODEL_WORK)/arcs_netlist_slow.tsv; do \
+	    [ -f $$file ] || { echo "FAIL inputs: $$file is missing, run make handoff first"; exit 1; }; \
+	done
+	@rm -rf $(MODEL_FAULTS)
+	@status=0; \
+	for case in $(MODEL_CASES); do \
+	    name=$$(basename $$case .tcl); dir=$(MODEL_FAULTS)/$$name; mkdir -p $$dir; sessions=finished; \
+	    VIEW_CORNER=slow FAULT_CASE=tests/cases/$$case MODEL_LIB=$$dir/corr_top_slow.lib $(HANDOFF_ENV) \
+	    $(call layout_stage,corr_top,$(TOP),$(HANDOFF_WORK)/corr_top.func.free.sdc,flow/handoff_liberty.tcl,$$dir/liberty.log) || sessions=failed; \
+	    CORNER=slow MODEL_VIEW=model MODEL_LIB=$$dir/corr_top_slow.lib MODEL_WORK=$(MODEL_WORK) ARC_RECORD=$$dir/arcs_model_slow.tsv $(HANDOFF_ENV) \
+	    $(call layout_stage,corr_top,$(TOP),$(MODEL_WORK)/harness.sdc,flow/handoff_model.tcl,$$dir/arcs_model_slow.log) || sessions=failed; \
+	    $(PYTHON_EXE) flow/handoff_model.py check --tolerance $(MODEL_TOLERANCE) \
+	        $(foreach mode,func shift,--timer-sdc $(mode)=$(call model_sdc,$(mode))) \
+	        --model slow=$$dir/corr_top_slow.lib --arcs slow=$$dir/arcs_model_slow.tsv,$(MODEL_WORK)/arcs_netlist_slow.tsv \
+	        --report $$dir/model_arcs.tsv --exceptions $$dir/corr_top_model_exceptions.txt > $$dir/check.log 2>&1; \
+	    result=$$?; \
+	    caught=$$(grep "^FAIL arcs/.* on the model and .* flat" $$dir/check.log | grep -vxF -f $(HANDOFF_WORK)/check_model.log | head -n 1); \
+	    if [ $$sessions = finished ] && [ $$result -ne 0 ] && [ -n "$$caught" ]; then \
+	        echo "caught $$name: $$caught"; \
+	    else \
+	        echo "MISSED $$name: no new arc beyond the tolerance (sessions $$sessions, exit $$result)"; status=1; \
 	    fi; \
 	done; \
 	exit $$status

@@ -27,6 +27,11 @@ slack.add_argument("--report", required=True)
 slack.add_argument("--tolerance", required=True, type=float, help="ns")
 slack.add_argument("records", nargs="+", help="MODE/CORNER=RECORD of each timing session")
 
+budgets = commands.add_parser("budgets", help="resolved port budgets against the constraints that sign-off timed")
+budgets.add_argument("--signoff-timing", required=True, help="timing folder of the subsystem's sign-off run")
+budgets.add_argument("--handoff", required=True, help="hand-off folder, or a copy of it")
+budgets.add_argument("--level", default="corr_top")
+
 args = parser.parse_args()
 failures = 0
 
@@ -146,11 +151,50 @@ if args.command == "views":
     sys.exit(1 if failures else 0)
 
 # ----------------------------------------------------------------------------
+# Resolved port budgets
+# ----------------------------------------------------------------------------
+# Sign-off keeps the constraints of each scene as its timer held them, in a
+# folder named after the mode and the corner's full name
+# (func/slow_1p08V_125C). Every port delay of a resolved file, with its
+# reference pin, must stand there as well, and no other.
+def port_delays(path):
+    text = path.read_text()
+    return {" ".join(line.split()) for line in text.splitlines()
+            if re.match(r"set_(input|output)_delay\b", line)}
+
+
+if args.command == "budgets":
+    level = args.level
+    files = sorted(Path(args.handoff, level).glob(f"{level}.*_*.sdc"))
+    if not files:
+        report("budgets", False, f"{args.handoff}/{level} holds no resolved constraints")
+    for path in files:
+        mode, corner = path.name[len(level) + 1:-len(".sdc")].rsplit("_", 1)
+        scene = f"{mode}/{corner}"
+        folders = sorted(Path(args.signoff_timing, mode).glob(f"{corner}_*"))
+        if len(folders) != 1 or not (folders[0] / "effective.sdc").is_file():
+            report(f"budgets/{scene}", False, f"{args.signoff_timing}/{mode} holds no single {corner} scene with its constraints")
+            continue
+        handed, timed = port_delays(path), port_delays(folders[0] / "effective.sdc")
+        if not handed:
+            report(f"budgets/{scene}", False, f"{path.name} holds no port delay")
+        elif handed != timed:
+            apart = sorted(handed - timed) + sorted(timed - handed)
+            report(f"budgets/{scene}", False,
+                   f"{len(handed - timed)} port delays of {path.name} and {len(timed - handed)} of sign-off's differ, first {apart[0]}")
+        else:
+            report(f"budgets/{scene}", True,
+                   f"{len(handed)} port delays of {path.name} equal those that sign-off timed at {folders[0].name}")
+    print(f"handoff budgets: {'all passed' if failures == 0 else 'FAIL'}")
+    sys.exit(1 if failures else 0)
+
+# ----------------------------------------------------------------------------
 # Worst slack
 # ----------------------------------------------------------------------------
 # Each record gives the scene, the worst setup and hold slack and the
-# drivers without parasitics. The report's figure of a scene is named after
-# its mode and the corner's full name (setup_slack_func_slow_1p08V_125C_ns).
+# drivers without parasitics, counting apart those whose net the SPEF
+# holds. The report's figure of a scene is named after its mode and the
+# corner's full name (setup_slack_func_slow_1p08V_125C_ns).
 summary = load_report(args.report)
 figures = summary.get("figures", {}) if summary else {}
 for entry in args.records:
@@ -180,8 +224,8 @@ for entry in args.records:
         report("records", False, f"{path} is the record of {scene}, not of {expected}")
         continue
     report(f"parasitics/{scene}", wired == 0,
-           f"{wired} routed nets without parasitics" if wired else
-           f"every routed net annotated ({fields.get('unannotated', '?')} drivers of nets without wires)")
+           f"{wired} extracted nets without parasitics" if wired else
+           f"every extracted net annotated ({fields.get('unannotated', '?')} drivers of nets that the SPEF does not hold)")
     for check, value in values.items():
         pattern = re.compile(rf"^{check}_slack_{mode}_{corner}(_\w+)?_ns$")
         names = [name for name in figures if pattern.match(name)]

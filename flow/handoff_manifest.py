@@ -13,8 +13,9 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--handoff", required=True)
 parser.add_argument("--build", required=True)
 parser.add_argument("--signoff-runs", required=True)
-parser.add_argument("--runs", required=True, help="run table (runs/runs.rst)")
+parser.add_argument("--layouts", required=True, help="final DEF digest of each recorded run")
 parser.add_argument("--stage", action="append", required=True, help="LEVEL=FINAL_STAGE")
+parser.add_argument("--library", action="append", default=[], help="kit Liberty file that the views were timed with")
 args = parser.parse_args()
 
 handoff = Path(args.handoff)
@@ -35,7 +36,9 @@ for level in stages:
     for corner in corners:
         views[f"{level}/{level}_{corner}.spef"] = ("spef", corner, f"flow/handoff_parasitics.tcl from {final}")
     for mode in modes:
-        views[f"{level}/{level}.{mode}.sdc"] = ("sdc", mode, f"flow/handoff_sdc.py from signoff/{level}.toml")
+        for corner in corners:
+            views[f"{level}/{level}.{mode}_{corner}.sdc"] = (
+                "sdc", f"{mode}/{corner}", f"flow/handoff_sdc.tcl from signoff/{level}.toml and {level}_{corner}.spef")
 
 slice_views = "corr_slice/views"
 views["corr_slice/corr_slice.lef"] = ("lef", "-", f"copy of {slice_views}/corr_slice.lef (flow/abstract.tcl)")
@@ -44,12 +47,17 @@ for corner in corners:
     views[f"corr_slice/corr_slice_{corner}.lib"] = (
         "liberty", corner, f"copy of {slice_views}/corr_slice_{corner}.lib (flow/timing_view.tcl)")
 top_stage = f"corr_top/{stages['corr_top']}.odb"
+final = "corr_top/final.def"
 views["corr_top/corr_top.lef"] = ("lef", "-", f"flow/handoff_abstract.tcl from {top_stage}")
 for corner in corners:
-    views[f"corr_top/corr_top_{corner}.lib"] = ("liberty", corner, f"flow/handoff_liberty.tcl from {top_stage}")
+    views[f"corr_top/corr_top_{corner}.lib"] = (
+        "liberty", corner, f"flow/handoff_liberty.tcl from {final} and corr_top_{corner}.spef")
+views["corr_top/corr_top_model_exceptions.txt"] = (
+    "model exceptions", "-", "flow/handoff_model.py from the subsystem's resolved constraints")
 
 present = {str(path.relative_to(handoff)) for path in handoff.rglob("*") if path.is_file()}
 present.discard("manifest.tsv")
+present.discard("libraries.tsv")
 missing = sorted(set(views) - present)
 extra = sorted(present - set(views))
 if missing or extra:
@@ -76,36 +84,30 @@ changes = subprocess.run(["git", "status", "--porcelain"], capture_output=True, 
 tree = "clean" if not changes.strip() else f"modified ({len(changes.splitlines())} paths)"
 
 
-# The last row of a level in the run table is its state. The table's
-# columns follow the rule under its title line.
-def last_run(level):
-    lines = Path(args.runs).read_text().splitlines()
-    for index, line in enumerate(lines):
-        if line.startswith("=") and index + 1 < len(lines) and lines[index + 1].split()[:2] == ["Record", "Level"]:
-            rule = line
-            break
-    else:
-        return "none (no run table)"
-    spans, start = [], None
-    for position, character in enumerate(rule + " "):
-        if character == "=" and start is None:
-            start = position
-        elif character != "=" and start is not None:
-            spans.append((start, position))
-            start = None
-    found = None
-    for line in lines[index + 3:]:
-        if line.startswith("="):
-            break
-        cells = [line[a:b].strip() for a, b in spans]
-        if len(cells) > 2 and cells[1] == level:
-            found = cells
-    if not found:
-        return "none (not in the run table)"
-    stage_word = stages[level].split("_", 1)[-1]
-    if found[2] != stage_word:
-        return f"none (the last run, {found[0]}, reached {found[2]}, not {stage_word})"
-    return found[0]
+# A layout is known by the digest of its final DEF, which the run record
+# lists for each run that was built to the end. The run is never taken
+# from the table's last row, since the views can come from a later build.
+def recorded_runs():
+    known = {}
+    for line in Path(args.layouts).read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 4 or len(fields[3]) != 64:
+            sys.exit(f"manifest: {args.layouts} has a line that does not read: {line}")
+        run, level, stage, sha = fields
+        known[(level, sha)] = (run, stage)
+    return known
+
+
+def layout_run(level, known):
+    sha = digest(build / level / "final.def")
+    if (level, sha) not in known:
+        return f"none (final.def {sha[:12]} is in no run of {args.layouts})"
+    run, stage = known[(level, sha)]
+    if stage != stages[level]:
+        return f"none ({run} ended at {stage}, the views come from {stages[level]})"
+    return run
 
 
 def signoff_run(level):
@@ -119,7 +121,8 @@ def signoff_run(level):
     return f"{path.parent} (SIGNOFF {summary.get('verdict', '?')})"
 
 
-runs = {level: last_run(level) for level in stages}
+known = recorded_runs()
+runs = {level: layout_run(level, known) for level in stages}
 signoff = {level: signoff_run(level) for level in stages}
 
 # ----------------------------------------------------------------------------
@@ -138,3 +141,24 @@ for name in sorted(views):
 print(f"manifest: {len(rows) - 1} files, commit {commit[:12]} ({tree})")
 for level in stages:
     print(f"manifest: {level} at {stages[level]}, run {runs[level]}, sign-off {signoff[level]}")
+
+# The kit's libraries that the hand-off timing read. Revisions of the kit
+# differ in their tables, so the views' figures hold only with these files.
+library_rows = ["\t".join(["file", "bytes", "sha256"])]
+for name in args.library:
+    path = Path(name)
+    if not path.is_file():
+        print(f"FAIL manifest: library {name} is missing")
+        sys.exit(1)
+    library_rows.append("\t".join([path.name, str(path.stat().st_size), digest(path)]))
+if len(library_rows) == 1:
+    print("FAIL manifest: no library of the hand-off timing is named")
+    sys.exit(1)
+(handoff / "libraries.tsv").write_text("\n".join(library_rows) + "\n")
+print(f"manifest: {len(library_rows) - 1} library files in libraries.tsv")
+
+# A hand-off is made only from a recorded layout.
+unrecorded = [level for level in stages if runs[level].startswith("none")]
+if unrecorded:
+    print(f"FAIL manifest: no recorded run built the layout of {', '.join(unrecorded)}")
+    sys.exit(1)

@@ -1,0 +1,2 @@
+# Breaks the subsystem's model: it is written from the router's own extraction
+extract_corners [file rootname $model]_router.spef
