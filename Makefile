@@ -156,6 +156,13 @@ slice-congestion: $(SLICE)/5_groute.odb $(SLICE)/7_route.odb flow/congestion_reg
 $(SLICE)/reports/5_groute.channel_nets.rpt: $(SLICE)/5_groute.odb flow/channel_nets.tcl
 	CHANNEL_STAGE=5_groute $(call layout_stage,corr_slice,$(SLICE),constraints/corr_slice.func.sdc,flow/channel_nets.tcl,$(SLICE)/logs/channel_nets.log)
 
+# Area of both levels by unit, region and spine cut, as a run record
+AREA_RECORD ?= $(BUILD)/reports/area.rst
+.PHONY: area-report
+area-report: $(SLICE)/4_place.def $(SLICE)/final.def $(TOP)/4_place.def $(TOP)/final.def flow/area_report.py
+	@mkdir -p $(dir $(AREA_RECORD))
+	$(PYTHON_EXE) flow/area_report.py "$(shell DESIGN=corr_top tclsh flow/lef_list.tcl)" $(BUILD) $(AREA_RECORD)
+
 # ----------------------------------------------------------------------------
 # Targets by level and stage
 # ----------------------------------------------------------------------------
@@ -271,4 +278,5 @@ include tools/scan.mk
 include tools/sim.mk
 include tools/unit.mk
 include tools/eq.mk
+include tools/eq_mutants.mk
 include flow/handoff.mk

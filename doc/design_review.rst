@@ -208,3 +208,78 @@ it is stated in the Correlator engine interface, section 7. The Correlator
 engine specification places the lockup latches (section 8.3) and counts the
 SRAMs' array supply in the IR drop (section 10). The arrangement of the lanes
 within the lane region is left to placement.
+
+4  Review of the area derivative plan
+=====================================
+
+The plan of the area derivative for release 1.1 (Area derivative plan,
+sections 3 and 4) was reviewed by a reviewer who had no part in it, given
+the requirements and that plan, with the specification, the RTL and the
+run record "Area of release 1.0" for reference. The review worked by
+reading and arithmetic and ran nothing. Its findings are listed below. The
+plan was corrected as the fix column gives, and the tests and runs named
+are those that the derivative must pass.
+
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| id  | failing case                         | severity | fix or reason for none                 | test or run            |
++=====+======================================+==========+========================================+========================+
+| D1  | The latch rows' saving left out the  | serious  | Dump buffers and request copies stay   | area record of the     |
+|     | staging registers. The dump sums are |          | flip-flops. FIFO rows are written from | derivative's placed    |
+|     | combinational and four lanes can     |          | the dump registers and the buffers     | slice, by function,    |
+|     | dump in one block, so 576 staging    |          | from the SRAM read registers and       | against the plan       |
+|     | flip-flops would cost more than the  |          | forward copies that exist already.     |                        |
+|     | dump buffers' latches save. The      |          | Saving about 72,000 um2, not 105,000.  |                        |
+|     | request copies load every cycle. A   |          |                                        |                        |
+|     | fill and a forward can reach two     |          |                                        |                        |
+|     | lanes in one cycle.                  |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| D2  | A row opened at the edge that        | serious  | Each row opens at its source           | slice timing in both   |
+|     | launches its staging register is     |          | register's own edge and may borrow up  | modes at slow and fast |
+|     | transparent while the data changes,  |          | to the phase, about 2.4 ns, and the    | with the rows' borrow  |
+|     | so every write borrows, and with     |          | flow-through is timed to the readers.  | reported; testbench    |
+|     | borrowing cut every write misses.    |          | The FIFO keeps 1.0's gate enables and  | runs with four lanes   |
+|     | Opened one edge later, the staging   |          | reads the dump registers through a     | dumping in one block   |
+|     | register must hold two cycles, and   |          | registered copy of the drain lane.     | and back pressure      |
+|     | four dumps in consecutive cycles, or |          |                                        |                        |
+|     | a pop the cycle after a push into an |          |                                        |                        |
+|     | empty FIFO, read old data.           |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| D3  | The sign-off command allows a latch  | minor    | Latch rows are listed with their       | sign-off structure     |
+|     | only where it is listed with a       |          | reason, and the ECO's register pattern | check and the early    |
+|     | reason, and the ECO's pattern of     |          | includes the row latches.              | run of the slice       |
+|     | register cells missed the latch      |          |                                        |                        |
+|     | cells.                               |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| D4  | The lane's accumulators are three    | minor    | C3 keeps the lane at three stages, at  | the testbench's        |
+|     | stages from its input, so block 63   |          | most four, with the end-of-run taps    | sustained run at 53    |
+|     | reaches them in cycle 68, lane 0's   |          | and tag depth moved with it.           | runs a segment         |
+|     | write-back. At five stages lane 3's  |          |                                        |                        |
+|     | write-back falls after the next      |          |                                        |                        |
+|     | slot's load and its slot loses a     |          |                                        |                        |
+|     | run of progress.                     |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| D5  | Result collection already sits at    | serious  | C4 is dropped. Fewer result wires      | global route of the    |
+|     | the centre (37,079 of u_result's     |          | across the centre need narrower        | derivative's spine     |
+|     | 41,709 um2 between x 709 and 2,406). |          | transfers, not another place.          | with cuts by interface |
+|     | Any cut between the port registers   |          |                                        |                        |
+|     | of u_slice0 and u_slice1 carries one |          |                                        |                        |
+|     | slice's 163 result wires.            |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| D6  | Every ring bit crosses the die's     | serious  | The spine is estimated at 530 um or    | as D5                  |
+|     | centre once in each band, since both |          | more for C5. A candidate must cut the  |                        |
+|     | columns need it. C5 relieves only    |          | crossings at the centre: the ring bits |                        |
+|     | the ends' cuts, so the spine stays   |          | crossing once for both rows (C7).      |                        |
+|     | at 530 um or more.                   |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| D7  | Four ring SRAMs in one row take      | serious  | C6 counts its widening and keeps the   | floorplan and global   |
+|     | 3,169.92 um with halos. Widened by   |          | TopMetal1 crossings, or is dropped.    | route of a C6 spine    |
+|     | 40 um the core leaves 47 um, about   |          |                                        |                        |
+|     | 197 vertical tracks, for about 500   |          |                                        |                        |
+|     | wires that cross the ring row.       |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| D8  | With D1, D5 and D6 the attempts come | serious  | The plan gives the recomputed outlines | outline of each        |
+|     | to 8.89, 8.72 and about 8.41 mm2.    |          | and says that 8.2 mm2 is expected to   | attempt in runs/       |
+|     | 8.2 mm2 needs a slice of at most     |          | be missed unless the spine crossings   |                        |
+|     | 1,052 um, 128,000 um2 less placed    |          | fall (C7).                             |                        |
+|     | area, against 97,000 at best.        |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
