@@ -432,10 +432,12 @@ chain  shift cycles  flops of each      flops of the subsystem,               lo
 3      8,514         1,879              37 / 22 / 939                         6
 =====  ============  =================  ====================================  ==============
 
-The scan shift check of release 1.0 shifted a pattern through every chain
-in the simulator, on the netlists of both levels as they were placed, and got
-it back after 8,509 cycles on chain 0 and 8,514 cycles on the others, the
-lengths of the table. The four chains shift in parallel, so a full load
+The scan shift check shifts a pattern through every chain in the simulator,
+on the final netlists of both levels, with their clock trees, hold buffers
+and lockup latches, and without cell delays. In release 1.0.1 it got the
+pattern back after 8,509 cycles on chain 0 and 8,514 cycles on the others,
+the lengths of the table, and after 1,878 and 1,879 cycles on the slice's
+own chains. The four chains shift in parallel, so a full load
 takes 8,514 cycles, 340.6 us at 25 MHz.
 
 Each scan port has 16 ns each way in ``shift`` mode, 40% of the period,
@@ -474,9 +476,19 @@ netlist      ``corr_slice.pg.v``        ``corr_top.pg.v``         final netlist 
 parasitics   ``corr_slice_slow.spef``,  ``corr_top_slow.spef``,   one file for each corner
              ``corr_slice_typ.spef``,   ``corr_top_typ.spef``,
              ``corr_slice_fast.spef``   ``corr_top_fast.spef``
-constraints  ``corr_slice.func.sdc``,   ``corr_top.func.sdc``,    one file for each mode
-             ``corr_slice.shift.sdc``   ``corr_top.shift.sdc``
+constraints  ``corr_slice.<mode>_``     ``corr_top.<mode>_``      one file for each mode and corner,
+             ``<corner>.sdc``           ``<corner>.sdc``          in plain SDC
+exceptions                              ``corr_top_model_``       what the subsystem's Liberty cannot
+                                        ``exceptions.txt``        carry (section 8.5)
 ===========  =========================  ========================  ======================================
+
+Beside the two folders, ``manifest.tsv`` lists every file (section 8.2) and
+``libraries.tsv`` the kit's Liberty files that the hand-off timing check
+read, with their digests. The timing of every view holds with those files
+only. The kit's own copy of the cells' Liberty on this machine is a later
+revision (0.1.4) than the copy that the layout flow and sign-off read
+(0.1.3), and with it the subsystem reads 132 ps less setup slack at slow and
+56 ps less hold slack at fast.
 
 The budget record of the slice ports, with the slack of each instance before
 and after the rebudget, is the run record "Slice port budgets".
@@ -493,7 +505,7 @@ parasitics of both levels (section 6.4).
 -------------
 
 The manifest is a tab-separated table with one row for each file of the
-hand-off, 25 in all. It is written only after every check of section 9 has
+hand-off, 34 in all. It is written only after every check of section 9 has
 passed. Its columns are listed below.
 
 ==================  ===================================================================
@@ -503,7 +515,8 @@ column              contents
 ``level``           ``corr_slice`` or ``corr_top``
 ``view``            ``gds``, ``lef``, ``liberty``, ``stub``, ``netlist``, ``netlist with
                     supplies``, ``spef`` or ``sdc``
-``corner_or_mode``  corner of a timing view or parasitics, mode of constraints, else ``-``
+``corner_or_mode``  corner of a timing view or parasitics, mode and corner of
+                    constraints, else ``-``
 ``bytes``           size of the file
 ``sha256``          SHA-256 digest of the file
 ``commit``          commit of the checkout that wrote the hand-off
@@ -511,28 +524,20 @@ column              contents
                     working tree
 ``stage``           final stage of the level (``9_eco`` for the slice, ``10_hold`` for
                     the subsystem)
-``run``             last run of the level in the run table, if it reached that stage
+``run``             run whose final DEF has the digest of the level's final DEF, from
+                    the run record's list of layouts (``runs/layouts.tsv``)
 ``signoff_run``     sign-off run whose report read the same final DEF, with its verdict
 ``made_by``         script or copy that wrote the file
 ==================  ===================================================================
 
-The manifest of release 1.0 lists the 25 files of section 8.1, all written
-at commit 713b707 (``713b707b5706a78e770e3769ab1694c295f0019a``) at the
-stages ``9_eco`` and ``10_hold``. Both levels name the sign-off runs of
-section 1 (``build/signoff/corr_slice`` and ``build/signoff/corr_top``, each
-``SIGNOFF PASS``). The hand-off checks found ``corr_top.gds`` and
-``corr_slice.gds`` equal to the final GDS files that sign-off read (SHA-256
-beginning ``2846481f0139`` and ``9ea4161bf078``). Two columns must be read
-with care:
-
-* ``tree`` is ``modified (1 paths)``. The changed path is
-  ``runs/signoff.csv``, to which the whole sign-off runs add their figures
-  before the hand-off is written, and no source file differs from the
-  commit.
-* ``run`` is ``eco AQ`` for the slice and ``top 30`` for the subsystem,
-  because the run table at commit 713b707 ends with top 30. The subsystem's
-  files are those of top 31, whose row was added to the run table after
-  that commit.
+The manifest of release 1.0.1 lists the 34 files of section 8.1 at the
+stages ``9_eco`` and ``10_hold``, with run AQ for the slice and run top 31
+for the subsystem, each found from its final DEF's digest, and the
+sign-off runs ``build/signoff/corr_slice`` and ``build/signoff/corr_top``,
+each ``SIGNOFF PASS``. It was written from a working tree that held the
+release's changes before their commit, so its ``tree`` column reads
+``modified``. A run that no row of ``runs/layouts.tsv`` names stops the
+manifest, so a hand-off is written only from a recorded layout.
 
 8.3  Rebuilding the views
 -------------------------
@@ -558,6 +563,46 @@ DEF and abstract of the slice in release 1.0 (run AQ), whose pins lie where
 those of run AM did. The mean clock latency of the slice's registers below
 its clock pin is 1.571 ns at slow and 0.653 ns at fast (views of release
 1.0).
+
+8.5  Subsystem timing model
+---------------------------
+
+The subsystem's Liberty views are written from its final DEF and the
+hand-off SPEF of each corner, which is sign-off's extraction, one corner in
+each session and from constraints without port drivers. ``scan_en`` and
+``scan_mode`` are left free, so one view carries the arcs of both modes.
+
+The model check times a small harness twice at slow and at fast: once with
+the model as one cell, and once with the hand-off netlist, its SPEF and the
+slice's views. Both get the same clocks, derates and loads, and a slew of
+0.15 ns at every input. Every input's setup and hold and every output's
+early and late clock-to-output delay must agree within 10 ps, and a port or
+arc present in one and missing in the other fails. On the views of release
+1.0.1 the 363 arcs of each corner agree within 9.2 ps at slow and 7.6 ps at
+fast, the worst being the setup of ``fe_data[0]`` against ``fe_clk``.
+
+The model's clock-to-output arcs are written without the 5% OCV derate,
+which its setup and hold arcs include. The chip must set the same derate on
+the model's instance. The model cannot carry the exceptions below, which
+``corr_top_model_exceptions.txt`` lists with what each does to the arcs.
+
+=====================================  ===================================================
+exception                              effect on the model, and what the chip must do
+=====================================  ===================================================
+``set_max_delay`` from ``rst_n`` and   The model's arcs from the resets are ordinary
+``fe_rst_n`` (6.45 ns) and             synchronous arcs that count the clock latency. The
+``apb_presetn`` (20 ns), 40 ns each    chip must set the bound again, which on the model's
+in ``shift``                           pins is looser by the clock latency (up to 3.96 ns
+                                       at slow).
+``set_false_path -hold`` from the      The model has no hold arcs from them.
+three resets
+``set_case_analysis`` on ``scan_en``   The model carries the arcs of both modes, and the
+and ``scan_mode``                      chip must hold the pins itself.
+max delays and hold false paths        They act only inside the subsystem and change no
+between clocks                         arc.
+port budgets                           They count from reference registers inside the
+                                       subsystem, so the chip sets its own port delays.
+=====================================  ===================================================
 
 9  Which checks read which view
 ===============================
@@ -585,8 +630,9 @@ file                                     read by                                
 ``corr_slice/corr_slice_<corner>.lib``   the subsystem's flow (slow, fast) and           copies of the slice's views, each corner
                                          sign-off (all three), and the hand-off          written in a session of its own
                                          timing check (slow, fast)
-``corr_top/corr_top_<corner>.lib``       the chip, with the subsystem as a black box.    written from the subsystem's final database,
-                                         No check reads them.                            one corner in each session
+``corr_top/corr_top_<corner>.lib``       the chip, with the subsystem as a black box,    written from the subsystem's final DEF and
+                                         and the model check (slow, fast), which         its hand-off SPEF of the corner, one corner
+                                         compares every port arc with flat timing        in each session
 ``corr_slice/corr_slice_stub.v``         the chip's RTL and simulation                   copy of the slice's stub
 ``<level>/<level>.v`` and ``.pg.v``      the chip's netlist and LVS. The flat clock,     written from each final DEF, with the fill
                                          flat timing and port budget checks read the     cells left out
@@ -595,18 +641,31 @@ file                                     read by                                
                                          fast), and the hand-off timing check, which     kit's rules and cut resistances and wire
                                          reads the subsystem's                           capacitance times 1.12 at slow and 0.88 at
                                                                                          fast
-``<level>/<level>.<mode>.sdc``           the chip, and the hand-off timing check, which  the constraints as sign-off reads them,
-                                         reads ``corr_top.func.sdc``                     sign-off's settings first and then the
-                                                                                         mode's constraints unchanged
-``manifest.tsv``                         integration                                     written once every check has passed
+``<level>/<level>.<mode>_<corner>.sdc``  the chip, and the hand-off timing check, which  written by the timer from the constraints as
+                                         reads the subsystem's at slow and fast in both  sign-off reads them, on the level's layout
+                                         modes                                           and SPEF of the corner
+``corr_top/corr_top_model_``             integration                                     written by the model check from the
+``exceptions.txt``                                                                       subsystem's resolved constraints
+``manifest.tsv``, ``libraries.tsv``      integration                                     written once every check has passed
 =======================================  ==============================================  ==============================================
 
-The constraints source the sign-off command's SDC procedures from their
-installed file (``/opt/signoff/sdc.tcl``), whose ``at_mean_arrival`` gives
-the reference of every port budget. A chip team must install that file, or
-replace each call by a reference to a register clocked at the mean arrival
-of section 4. The parasitics must be read before the constraints, because
-the reference is found while they are read.
+The constraints are plain SDC and source no file. Each port budget counts
+from a register clock pin (``-reference_pin``), the register whose clock
+arrival at that corner lies nearest the mean of its clock's registers, as
+sign-off picks it. Each file's header gives the corner, the parasitics that
+the reference was found on, and the mean and reference register of each
+clock. A file therefore serves only with the netlist and SPEF of its own
+corner, and may be read before or after the parasitics.
+
+The hand-off timing check copies the hand-off folder to a new temporary
+folder and times the subsystem from that copy in OpenSTA (``sta``), with the
+kit's Liberty files of ``libraries.tsv`` and nothing else: the subsystem's
+netlist and SPEF, the slice's Liberty of the corner and the resolved
+constraints. It must reproduce the worst setup and hold slack of the
+subsystem's sign-off run within 1 ps in both modes at slow and fast, and
+every port delay of the resolved files must equal the one that sign-off
+timed. The figures of release 1.0.1 are given in the run record "Release
+1.0.1: hand-off repairs".
 
 10  Estimates and figures not measured
 ======================================
@@ -630,11 +689,10 @@ slow and fast parasitics       The kit's extraction rules are nominal only. Sign
                                0.88.
 slice port paths at sign-off   Sign-off times the subsystem by the slice's Liberty. The flat
                                timing check with both levels' parasitics covers these paths.
-subsystem timing views         The layout tool extracts the subsystem for them with sign-off's
-                               rules and cut resistances, which reads the clock nets heavier
-                               than sign-off's own extraction (README of ``tools/``). The model
-                               drops the exceptions that name a pin on the path or an endpoint,
-                               so its arcs can be tighter than the layout's.
+subsystem timing views         Each port arc agrees with flat timing of the hand-off netlist and
+                               SPEF within 10 ps at slow and fast (section 8.5). The typical
+                               view and the clock pins' own arcs are not compared, and the
+                               exceptions of section 8.5 are not in the model.
 =============================  ==================================================================
 
 After the whole sign-off runs, ``make signoff`` ran the project's own checks
