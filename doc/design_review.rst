@@ -283,3 +283,51 @@ are those that the derivative must pass.
 |     | 1,052 um, 128,000 um2 less placed    |          | fall (C7).                             |                        |
 |     | area, against 97,000 at best.        |          |                                        |                        |
 +-----+--------------------------------------+----------+----------------------------------------+------------------------+
+
+5  Review of the derivative's spine floorplan
+=============================================
+
+The spine floorplan of run spine 22 (run record "Subsystem spine height
+study") was reviewed by a reviewer who had no part in it, given the
+requirements, the specification's sections 9.1 and 10, the run record, the
+change to the layout settings and scripts, and the routed database with its
+sign-off report. The findings are listed below. Run spine 23 carries the
+fixes.
+
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| id  | failing case                         | severity | fix or reason for none                 | test or run            |
++=====+======================================+==========+========================================+========================+
+| F1  | With the state-write port beside     | serious  | Each slice's acknowledge and reject    | port budget check and  |
+|     | u_slice2, u_slice1's st_ack ran      |          | are captured beside its own state      | flat timing on spine   |
+|     | through 2.1 mm of wire to its        |          | pins, found by query (run spine 23).   | 23                     |
+|     | capture register, and sign-off's     |          |                                        |                        |
+|     | slack at the pin fell from 2.72 to   |          |                                        |                        |
+|     | 0.55 ns. Sign-off times the slices   |          |                                        |                        |
+|     | by their views, so only the flat     |          |                                        |                        |
+|     | budget check would show that the     |          |                                        |                        |
+|     | output budget of 2.58 ns was missed  |          |                                        |                        |
+|     | by more than 1.1 ns.                 |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| F2  | The change had none of the flat      | serious  | The own checks of make signoff are run | own checks on spine 23 |
+|     | checks: flat timing, port budgets,   |          | on the changed layout before it lands. | (run record)           |
+|     | flat clock tree, IR sum, scan shift. |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| F3  | The specification still described    | minor    | Sections 6, 9.1 and 10 describe the    | document review        |
+|     | release 1.0's spine (an empty 120 um |          | new floorplan, and the ring row is     |                        |
+|     | corridor, bands of 190 and 150 um),  |          | 255.56 um.                             |                        |
+|     | and its ring row read 245.56 um for  |          |                                        |                        |
+|     | 255.56.                              |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| F4  | The beat clock gate of the AXI       | minor    | The gate is held with the AXI          | sign-off clocks,       |
+|     | registers was held in the corridor,  |          | registers.                             | port skew on spine 23  |
+|     | 865 um from them over a memory, and  |          |                                        |                        |
+|     | they were clocked 0.475 ns after the |          |                                        |                        |
+|     | top's mean against sign-off's 0.5 ns |          |                                        |                        |
+|     | port skew limit.                     |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| F5  | A settings comment gave 28 tracks in | minor    | The specification gives about 25. The  | none                   |
+|     | a band's row, where Metal3 and       |          |                                        |                        |
+|     | Metal5 leave about 25 after their    |          | comment is corrected with the next     |                        |
+|     | adjustments.                         |          | change to the settings, since any edit |                        |
+|     |                                      |          | reruns the subsystem's flow.           |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+

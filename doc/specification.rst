@@ -426,9 +426,9 @@ the head entry and counts among the 2 x ``LANES``. The lanes never stall. A dump
 FIFO full is discarded, and ``res_drop`` pulses for one cycle.
 
 The top registers ``res_valid``, ``res_data`` and ``res_drop`` of each slice
-in a result port register (``u_result_port0`` to ``u_result_port3``), which
-is placed beside that slice's result pins with no logic between pin and
-register. The rest of the result path reads only these copies, so it sees the
+in a result port register (``u_result_port0`` to ``u_result_port3``), with
+no logic between pin and register. The registers are placed where section
+9.1 gives. The rest of the result path reads only these copies, so it sees the
 slice pins one cycle late. ``res_ready`` is driven from a register of the
 result path.
 
@@ -598,12 +598,15 @@ direction   parts                                           size
 ==========  ==============================================  ===========
 across      left corridor 80 um, slice 1,525.92 um,          3,181.92 um
             channel 30 um, slice 1,525.92 um, margin 20 um
-up          margin 20 um, slice 1,186.92 um, spine           3,012.66 um
-            595.56 um, slice 1,186.92 um, margin 20 um
-area                                                        9.59 mm2
+up          margin 20 um, slice 1,186.92 um, spine           2,921.94 um
+            508.10 um, slice 1,186.92 um, margin 20 um
+area                                                        9.30 mm2
 ==========  ==============================================  ===========
 
-The planned outline was 3,170 by 2,050 um (6.50 mm2), from a planned slice of
+Release 1.0 had a spine of 595.56 um and an outline of 3,181.92 by
+3,012.66 um (9.59 mm2), which the area derivative cut by the floorplan
+below (run record "Subsystem spine height study"). The planned outline was
+3,170 by 2,050 um (6.50 mm2), from a planned slice of
 1,520 by 820 um and a spine of 370 um. The slice grew with the cell count of
 section 16 and with the area that scan and repair add, and the spine grew to
 carry the block bus, as derived below. The requirement's 6.2 mm2 cannot be
@@ -612,33 +615,52 @@ met with this floorplan. The spine runs the whole width, because the ring's
 
 The four ring SRAMs form two pairs, each an R0 SRAM with its pins facing
 down and an MX SRAM above it with its pins facing up. The pairs are centred
-between the block-bus pins of the two columns, with a 120 um corridor
-between them that holds no cells. Every slice needs every bit of the word,
-so each bit's net joins four spine registers and crosses the spine once
-along a register band and twice between the bands, beside the columns of
-block-bus pins at the ends of the ring. Global route has 25 horizontal
-tracks in each 7.2 um row of a band and almost none over the SRAMs, so the
-spine is sized from the widest cut of each band, as measured in the run
-record "Subsystem spine floorplan".
+between the block-bus pins of the two columns, with a 400 um corridor
+between them. Every slice needs every bit of the word, so each bit's net
+joins four spine registers and crosses the die's centre once in each band.
+Global route has about 25 horizontal tracks in each 7.2 um row of a band,
+so the spine is sized from the widest cut of each band, as measured in the
+run record "Subsystem spine height study".
 
 ===========  =========  ===============================================
 part         height     content
 ===========  =========  ===============================================
-lower band   190 um     up to 622 wires: half of the block bus, the
-                        lower right slice's results, the state writes
-                        and the result path to the bottom pins
-ring         245.56 um  two SRAMs of 118.78 um, 10 um between them and
+lower band   128 um     up to about 370 wires across a cut, 145 to 165
+                        of them ring bits, and the lower slices'
+                        block-bus copies
+ring         255.56 um  two SRAMs of 118.78 um, 10 um between them and
                         4 um halos outside
-upper band   150 um     up to 461 wires
+upper band   124 um     up to about 370 wires, the state-write bus
+                        among them
 ===========  =========  ===============================================
 
-The ring read registers of each SRAM are placed in the four rows along its
-pins, and the spine registers of each slice in a region 60 um deep beside
-that slice's block-bus pins. The result port registers of each slice
-(section 6) are placed beside that slice's result pins, and the upper slices'
-results cross from them to the take register through the corridor. The
-sample FIFO, transpose unit, APB bridge and register file sit at the left end
-of the spine, near their pins.
+The upper row of slices is rounded to whole rows, so the upper band is
+126.74 um as built and the spine 510.30 um. The registers of the spine are
+placed by region as given below, so that the result path and the state
+writes leave the bands that carry the ring's bits.
+
+=================================  ==============================================================
+registers                          place
+=================================  ==============================================================
+ring read registers                the four rows along each SRAM's pins
+spine registers of each slice      a region 60 um deep beside that slice's block-bus pins
+take and packet registers, and     the corridor between the ring pairs
+the selection in front of them
+result port registers of           the corridor
+``u_slice0`` and ``u_slice2``
+result port registers of           at the ring's height beyond its east end, as wide as the
+``u_slice1`` and ``u_slice3``      slice's result pins, so that their results reach the
+                                   corridor over the SRAMs on Metal5
+AXI output register and its        at the ring's height, 30 um west of the ring, so that the
+clock gate                         beats run over the SRAMs and down the left corridor
+state-write port registers         beside the state pins of ``u_slice2``, so that the shared
+                                   bus runs east along the upper band
+acknowledge and reject capture     beside each slice's own state pins
+of each slice
+=================================  ==============================================================
+
+The sample FIFO, transpose unit, APB bridge and register file sit at the
+left end of the spine, near their pins.
 
 The pins of the subsystem are placed as follows.
 
@@ -694,6 +716,10 @@ means of the four slices' registers   2.866 to     1.223 to
 The slices are therefore clocked 0.19 to 0.25 ns before the top at slow,
 where the flow's own extraction, whose clock nets read heavier, gives the
 0.30 ns of the setting.
+On the derivative's spine (run spine 23) the latest register is at
+4.099 ns at slow and 1.724 ns at fast, and the skew over the four slices is
+0.683 ns at slow and 0.310 ns at fast (run record "Subsystem spine height
+study", section 6).
 
 9.2  Slice
 ----------
@@ -781,7 +807,9 @@ only these as supply pins.
 
 The top's grid is on TopMetal2 over the whole outline, joined to the
 TopMetal1 straps of every slice. The spine has its own Metal5 and TopMetal1
-grid below it, which also serves the ring SRAMs. Slice signals use Metal1 to
+grid below it. Its TopMetal1 straps stop at the ring SRAMs, which have
+TopMetal1 straps of their own at a quarter of that density, so that signal
+wires can cross the ring between the spine's bands. Slice signals use Metal1 to
 Metal5 and top signals Metal1 to TopMetal1, so TopMetal2 carries power only.
 
 The SRAMs' ``VDDARRAY!`` pins are joined to ``VDD`` in both levels, so the

@@ -78,6 +78,8 @@ top 27    corr_top    hold       -0.000    0.000     +0.021  --        0     367
 top 28    corr_top    hold       -0.000    0.000     +0.020  --        0     367,274
 top 30    corr_top    hold       -0.000    0.000     +0.034  --        0     360,946
 top 31    corr_top    hold       +0.087    0.000     +0.033  --        0     360,946
+spine 22  corr_top    hold       +0.089    0.000     +0.048  --        0     366,766
+spine 23  corr_top    hold       +0.038    0.000     +0.024  --        0     372,505
 ========  ==========  =========  ========  ========  ======  ========  ====  ============
 
 The basin rows are described in the record "Slice placement and the memory
@@ -112,4 +114,7 @@ borrowed time. The slice's timing views of run AQ are written as the record
 "Test pins in the slice's timing views" describes. Run AQ is the slice's
 state and top 31 the subsystem's. Both were built again from a clean
 checkout for release 1.0 (record "Sign-off and hand-off of release 1.0"),
-with the same final DEFs.
+with the same final DEFs. Runs spine 0 to spine 23 are described in the record
+"Subsystem spine height study", and only spine 22 and spine 23 were built
+to the hold stage. From spine 23 on, run AQ is the slice's state and spine
+23 the subsystem's, in the outline of the area derivative.

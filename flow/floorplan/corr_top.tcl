@@ -69,6 +69,39 @@ proc bus_span {inst {pattern blk_*}} {
     return [list [lindex $xs 0] [lindex $xs end] [lindex $ys 0]]
 }
 
+# Cells whose names match one of the patterns and none of the exceptions
+# join the group. Returns how many joined.
+proc group_cells {group patterns {exceptions {}}} {
+    set count 0
+    foreach cell [[block] getInsts] {
+        set name [string map {\\ {}} [$cell getName]]
+        set wanted 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set wanted 1
+            }
+        }
+        foreach pattern $exceptions {
+            if {[string match $pattern $name]} {
+                set wanted 0
+            }
+        }
+        if {$wanted} {
+            $group addInst $cell
+            incr count
+        }
+    }
+    return $count
+}
+
+# A new inclusive region of one box, and its group
+proc region_group {name x0 y0 x1 y1} {
+    set region [odb::dbRegion_create [block] $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    return [odb::dbGroup_create $region $name]
+}
+
 # ----------------------------------------------------------------------------
 # Ring memories
 # ----------------------------------------------------------------------------
@@ -97,12 +130,13 @@ foreach inst $ring part {0 1 2 3} {
 }
 puts [format "ring: pairs centred at %.2f um, corridor %.2f um" $centre_x $ring_corridor]
 
-# Corridor between the pairs, kept for the wires between the bands
+# Corridor between the pairs
 set corridor_x0 [expr {[microns [[lindex $ring_boxes 0] xMax]] + $macro_halo}]
 set corridor_x1 [expr {[microns [[lindex $ring_boxes 1] xMin]] - $macro_halo}]
 set corridor_y0 [expr {[microns [[lindex $ring_boxes 0] yMin]] - $macro_halo}]
 set corridor_y1 [expr {[microns [[lindex $ring_boxes 2] yMax]] + $macro_halo}]
-create_blockage -soft -region [list $corridor_x0 $corridor_y0 $corridor_x1 $corridor_y1]
+set ring_x0     [expr {[microns [[lindex $ring_boxes 0] xMin]] - $macro_halo}]
+set ring_x1     [expr {[microns [[lindex $ring_boxes 1] xMax]] + $macro_halo}]
 
 # Read registers in a strip along each memory's pin edge. The read access
 # leaves about 0.3 ns for the wire into the register, so every cell that a
@@ -183,41 +217,138 @@ foreach name [lsort [dict keys $slice_insts]] {
 }
 
 # ----------------------------------------------------------------------------
+# Result collection
+# ----------------------------------------------------------------------------
+# The take and packet registers fill the corridor, where the four slices'
+# results meet between the bands.
+set collect [region_group collect $corridor_x0 $corridor_y0 $corridor_x1 $corridor_y1]
+set members [group_cells $collect [list $collect_pattern] $collect_skip]
+
+# The gates in front of the take register, which select a slice's result,
+# and those in front of the AXI output register, which select a beat, join
+# them, so that the results meet there and not in a band.
+set cone {}
+foreach cell [[block] getInsts] {
+    foreach pattern $collect_cone_patterns {
+        if {[string match $pattern [string map {\\ {}} [$cell getName]]]} {
+            lappend cone $cell
+        }
+    }
+}
+while {[llength $cone]} {
+    set cell [lindex $cone end]
+    set cone [lrange $cone 0 end-1]
+    foreach iterm [$cell getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK RESET_B}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach source [$net getITerms] {
+            set gate [$source getInst]
+            if {![$source isOutputSignal] || [$gate getGroup] ne "NULL"} continue
+            if {[[$gate getMaster] isBlock] || [regexp $register_cells [[$gate getMaster] getName]]} continue
+            $collect addInst $gate
+            lappend cone $gate
+            incr members
+        }
+    }
+}
+puts [format "collect: %d cells held in %.1f-%.1f x %.1f-%.1f um" \
+    $members $corridor_x0 $corridor_x1 $corridor_y0 $corridor_y1]
+
+# The AXI output register stands at the ring's height beside its west end,
+# so that the beats run west over the memories and down the left corridor,
+# clear of the lower band.
+set x1 [expr {$ring_x0 - $axis_offset}]
+set x0 [expr {$x1 - $axis_width}]
+set y1 [expr {$corridor_y0 + $result_depth}]
+set members [group_cells [region_group axis $x0 $corridor_y0 $x1 $y1] [list $axis_pattern $axis_gate_pattern]]
+puts [format "axis: %d registers held in %.1f-%.1f x %.1f-%.1f um" $members $x0 $x1 $corridor_y0 $y1]
+
+# ----------------------------------------------------------------------------
 # Result port registers
 # ----------------------------------------------------------------------------
-# Each slice's results are registered in a region along its result pins, as
-# wide as those pins and result_depth into the spine.
+# A slice whose result pins face the ring has its port registers in the
+# corridor, beside the take register. Where the pins lie beyond the ring's
+# end, the registers stand in a region as wide as the pins at the ring's
+# height, in the half nearer the slice, so that the results run to the
+# corridor over the memories on Metal5 and leave both bands.
 set slice_index 0
 foreach name [lsort [dict keys $slice_insts]] {
     set inst [dict get $slice_insts $name]
     lassign [bus_span $inst res_*] x0 x1 edge_y
-    if {$edge_y < $centre_y} {
-        set y0 [expr {$edge_y + 2 * $row_height}]
-        set y1 [expr {$y0 + $result_depth}]
+    if {$x1 > $ring_x0 && $x0 < $ring_x1} {
+        set group $collect
+        lassign [list $corridor_x0 $corridor_x1 $corridor_y0 $corridor_y1] x0 x1 y0 y1
     } else {
-        set y1 [expr {$edge_y - 2 * $row_height}]
-        set y0 [expr {$y1 - $result_depth}]
-    }
-    set region [odb::dbRegion_create [block] "result_$slice_index"]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
-    set group [odb::dbGroup_create $region "result_$slice_index"]
-
-    set pattern [format $result_pattern $slice_index]
-    set members 0
-    foreach cell [[block] getInsts] {
-        if {[string match $pattern [string map {\\ {}} [$cell getName]]]} {
-            $group addInst $cell
-            incr members
+        if {$edge_y < $centre_y} {
+            set y0 $corridor_y0
+            set y1 [expr {$y0 + $result_depth}]
+        } else {
+            set y1 $corridor_y1
+            set y0 [expr {$y1 - $result_depth}]
         }
+        set group [region_group "result_$slice_index" $x0 $y0 $x1 $y1]
     }
+    set members [group_cells $group [list [format $result_pattern $slice_index]]]
     if {!$members} {
-        error "result: no register of $name matches $pattern"
+        error "result: no register of $name matches $result_pattern"
     }
     puts [format "result: %d registers of %s held in %.1f-%.1f x %.1f-%.1f um" \
         $members $name $x0 $x1 $y0 $y1]
     incr slice_index
 }
+
+# ----------------------------------------------------------------------------
+# State-write port
+# ----------------------------------------------------------------------------
+# The port registers are held beside the state pins of one slice, whose band
+# then carries the shared bus towards the other column. The acknowledge and
+# reject of every other slice are captured beside that slice's own pins.
+proc state_box {inst} {
+    global centre_y row_height state_depth
+    lassign [bus_span $inst st_*] x0 x1 edge_y
+    if {$edge_y < $centre_y} {
+        set y0 [expr {$edge_y + 2 * $row_height}]
+        set y1 [expr {$y0 + $state_depth}]
+    } else {
+        set y1 [expr {$edge_y - 2 * $row_height}]
+        set y0 [expr {$y1 - $state_depth}]
+    }
+    return [list $x0 $y0 $x1 $y1]
+}
+
+set return_patterns {}
+set slice_index 0
+foreach name [lsort [dict keys $slice_insts]] {
+    set patterns [list [format $state_ack_pattern $slice_index] [format $state_rej_pattern $slice_index]]
+    lappend return_patterns {*}$patterns
+    if {$name ne $state_slice} {
+        lassign [state_box [dict get $slice_insts $name]] x0 y0 x1 y1
+        set members [group_cells [region_group "state_$slice_index" $x0 $y0 $x1 $y1] $patterns]
+        if {!$members} {
+            error "state: no acknowledge register of $name matches $patterns"
+        }
+        puts [format "state: %d acknowledge registers of %s held in %.1f-%.1f x %.1f-%.1f um" \
+            $members $name $x0 $x1 $y0 $y1]
+    }
+    incr slice_index
+}
+
+set own_index [lsearch [lsort [dict keys $slice_insts]] $state_slice]
+set own_returns [list [format $state_ack_pattern $own_index] [format $state_rej_pattern $own_index]]
+lassign [state_box [dict get $slice_insts $state_slice]] x0 y0 x1 y1
+set exceptions {}
+foreach pattern $return_patterns {
+    if {$pattern ni $own_returns} {
+        lappend exceptions $pattern
+    }
+}
+set members [group_cells [region_group state $x0 $y0 $x1 $y1] [list $state_pattern] $exceptions]
+if {!$members} {
+    error "state: no register matches $state_pattern"
+}
+puts [format "state: %d registers held beside %s in %.1f-%.1f x %.1f-%.1f um" \
+    $members $state_slice $x0 $x1 $y0 $y1]
 
 # ----------------------------------------------------------------------------
 # Pin regions

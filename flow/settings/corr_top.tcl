@@ -35,20 +35,40 @@ set core_margin      {2.40 3.78}
 set macro_halo       4.0
 
 # The spine is two register bands about the ring memories. Global route
-# gives a band 25 tracks in each 7.2 um row of gcells, and almost none over
-# the memories away from their edges. The lower band takes half of the block
-# bus, a slice's results, the state writes and the result path to the bottom
-# pins, up to 622 wires across a cut in run top 8; the upper band up to 461.
-set band_heights     {190.0 150.0}
+# gives a band 28 tracks in each 7.2 um row of gcells after the adjustments.
+# With the results collected in the corridor and the state writes in the
+# upper band, each band carries up to about 370 wires across a cut, 145 to
+# 165 of them the ring's read bits, and fills to 95% at 17 rows (run
+# spine 22).
+set band_heights     {128.0 124.0}
 
 # Ring memories as two pairs, each a lower memory facing down (R0) and an
 # upper one facing up (MX), centred between the block-bus pins of the two
-# columns. The corridor between the pairs is kept free of cells for the
-# wires that cross between the bands, most of them the upper slices'
-# results on their way to the take register (231 wires in run top 7).
+# columns. The corridor between the pairs holds the result collection at
+# about 50% density. At 200 um its mouths overflowed on Metal2 and Metal4
+# (run spine 4).
 set ring_pattern     {*u_ring*}
-set ring_corridor    120.0
+set ring_corridor    400.0
 set ring_gap_y       10.0
+
+# The result collection (take and packet registers, and the selection in
+# front of them) fills the corridor between the pairs, where the four
+# slices' results meet. The AXI output register stands apart, beside the
+# ring's west end. The drop counters are left to follow the register file,
+# which clears them across the die in one cycle.
+set collect_pattern       {u_result.*}
+set collect_skip          {u_result.axis_* u_result.drop_* u_result.u_beat_gate*}
+set collect_cone_patterns {u_result.take_data* u_result.axis_tdata*}
+set axis_pattern          {u_result.axis_*}
+
+# The beat clock gate stands with the AXI registers that it clocks. Held in
+# the corridor, its gated net ran 865 um over a memory, where no buffer can
+# stand, and the AXI registers were clocked 0.475 ns after the top's mean.
+set axis_gate_pattern     {u_result.u_beat_gate*}
+set axis_width            120.0
+
+# The beats come down at the ring's end, so the register keeps clear of it.
+set axis_offset           30.0
 
 # Each memory's read registers are held in a strip along its pins, and each
 # slice's spine registers beside its block-bus pins.
@@ -56,9 +76,25 @@ set read_strip_depth 15.12
 set spine_pattern    {u_broadcast.g_spine\[%d\].*}
 set spine_depth      60.0
 
-# Each slice's result port registers are held beside its result pins.
+# A slice's result port registers are held in the corridor when its result
+# pins face the ring, and otherwise at the ring's height beyond its end, so
+# that its results reach the corridor over the memories on Metal5 and leave
+# both bands (run spine 8).
 set result_pattern   {u_result_port%d.*}
 set result_depth     60.0
+
+# The state-write port registers are held beside the upper-left slice's
+# state pins, so that the shared bus runs to the right-hand column along the
+# upper band, which has no result path or APB wires.
+set state_pattern    {u_state_write.*}
+set state_slice      u_slice2
+set state_depth      40.0
+
+# Each slice's acknowledge and reject are captured beside its own state
+# pins. From the port registers beside u_slice2, u_slice1's st_ack crossed
+# 2.1 mm of wire and took 2.06 ns of its output budget.
+set state_ack_pattern {u_state_write.ack_seen\[%d\]*}
+set state_rej_pattern {u_state_write.rej_seen\[%d\]*}
 
 # The RTL's lockup latch into each slice stands beside the slice's scan
 # inputs. Placed midway between two slices, it drove 0.21 pF of wire on a
@@ -96,6 +132,10 @@ set core_connects {
     {Metal1 TopMetal1}
     {TopMetal1 TopMetal2}
 }
+
+# The core's TopMetal1 straps stop at the ring memories, which have their
+# own at a quarter of that density, so that wires can cross the ring
+# between the bands on TopMetal1.
 set macro_grids {
     slices {
         cells    {corr_slice}
@@ -104,8 +144,11 @@ set macro_grids {
     }
     ring {
         cells    {RM_IHPSG13_1P_.*}
-        straps   {Metal5 {width 2.00 pitch 30.00 offset 4.00}}
-        connects {{Metal4 Metal5} {Metal5 TopMetal1}}
+        straps   {
+            Metal5    {width 2.00 pitch 30.00  offset 4.00}
+            TopMetal1 {width 3.20 pitch 182.40 offset 10.00}
+        }
+        connects {{Metal4 Metal5} {Metal5 TopMetal1} {TopMetal1 TopMetal2}}
     }
 }
 
@@ -156,13 +199,15 @@ set groute_repair     0
 # Capacity held back on each layer; the router plans on what is left.
 # Metal3 holds back 0.20, which took global route from 18 tracks of
 # overflow at the corners of the ring pairs to 4 (top 11), and detailed
-# route stays clean.
+# route stays clean. TopMetal1 has only two tracks in a gcell, and 0.15
+# left it one, so it holds nothing back. That took the overflow of the left
+# corridor from 139 tracks to 7 (run spine 2).
 set layer_adjustments {
     Metal2    0.30
     Metal3    0.20
     Metal4    0.15
     Metal5    0.15
-    TopMetal1 0.15
+    TopMetal1 0.00
 }
 
 # ----------------------------------------------------------------------------
