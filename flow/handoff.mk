@@ -259,7 +259,7 @@ model_sdc = $(HANDOFF)/corr_top/corr_top.$(1)_slow.sdc
 # Each case is sourced while the slow model is written, and is caught when
 # both sessions finish and the check fails with an arc beyond the tolerance
 # that the intact hand-off does not print.
-MODEL_CASES := bad_handoff_model_router_rc.tcl
+MODEL_FAULT_CASES := bad_handoff_model_router_rc.tcl
 
 .PHONY: handoff-model-faults
 
@@ -269,7 +269,7 @@ handoff-model-faults:
 	done
 	@rm -rf $(MODEL_FAULTS)
 	@status=0; \
-	for case in $(MODEL_CASES); do \
+	for case in $(MODEL_FAULT_CASES); do \
 	    name=$$(basename $$case .tcl); dir=$(MODEL_FAULTS)/$$name; mkdir -p $$dir; sessions=finished; \
 	    VIEW_CORNER=slow FAULT_CASE=tests/cases/$$case MODEL_LIB=$$dir/corr_top_slow.lib $(HANDOFF_ENV) \
 	    $(call layout_stage,corr_top,$(TOP),$(HANDOFF_WORK)/corr_top.func.free.sdc,flow/handoff_liberty.tcl,$$dir/liberty.log) || sessions=failed; \
