@@ -151,3 +151,13 @@ not if the slice left reset a cycle apart, as the specification allows.
 Survivor 106 needs relations that hold only while a prefetch is in flight,
 and the checker's induction went no deeper than one cycle. A proof by
 another method (k-induction on the same units) was not tried.
+
+5  Defect found after the release
+=================================
+
+The model check's list of fault cases was named ``MODEL_CASES``, which the
+Makefile also uses for the reference model's cases. The later definition
+won, so ``make model`` compared the reference model's output with the fault
+case and failed, and ``make ci`` with it. The release's hand-off, sign-off
+runs and own checks do not read that list. The name was corrected after the
+release, and ``make ci`` was not run on the release commit.
