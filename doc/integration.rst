@@ -572,14 +572,17 @@ hand-off SPEF of each corner, which is sign-off's extraction, one corner in
 each session and from constraints without port drivers. ``scan_en`` and
 ``scan_mode`` are left free, so one view carries the arcs of both modes.
 
-The model check times a small harness twice at slow and at fast: once with
-the model as one cell, and once with the hand-off netlist, its SPEF and the
-slice's views. Both get the same clocks, derates and loads, and a slew of
-0.15 ns at every input. Every input's setup and hold and every output's
-early and late clock-to-output delay must agree within 10 ps, and a port or
-arc present in one and missing in the other fails. On the views of release
-1.0.1 the 363 arcs of each corner agree within 9.2 ps at slow and 7.6 ps at
-fast, the worst being the setup of ``fe_data[0]`` against ``fe_clk``.
+The model check times a small harness twice at slow and at fast in OpenSTA:
+once with the model as one cell, and once with the hand-off netlist, its
+SPEF and the slice's views. Both get the same clocks, derates and loads, and
+a slew of 0.15 ns at every input. Every input's setup and hold and every
+output's early and late clock-to-output delay must agree within 10 ps, and a
+port or arc present in one and missing in the other fails. On the views of
+spine 23 the 363 arcs of each corner agree within 7.2 ps at slow and 3.1 ps
+at fast, the worst being the late clock-to-output of ``scan_out[3]`` and
+``axis_tdata[41]``. A timer that puts more delay on the wire behind an input
+port driven by a slew alone reads the inputs' setup tighter than the model
+does, by up to 19.9 ps on ``fe_data`` with the layout tool's timer.
 
 The model's clock-to-output arcs are written without the 5% OCV derate,
 which its setup and hold arcs include. The chip must set the same derate on
@@ -663,6 +666,8 @@ kit's Liberty files of ``libraries.tsv`` and nothing else: the subsystem's
 netlist and SPEF, the slice's Liberty of the corner and the resolved
 constraints. It must reproduce the worst setup and hold slack of the
 subsystem's sign-off run within 1 ps in both modes at slow and fast, and
+the worst slack of each path group within 1 ps of the first path of that
+group in sign-off's path report, which gives slack to 0.1 ps, and
 every port delay of the resolved files must equal the one that sign-off
 timed. The figures of release 1.0.1 are given in the run record "Release
 1.0.1: hand-off repairs".

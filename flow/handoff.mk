@@ -145,7 +145,7 @@ handoff:
 	    for view in model netlist; do \
 	        record=$(MODEL_WORK)/arcs_$${view}_$$corner.tsv; rm -f $$record; \
 	        CORNER=$$corner MODEL_VIEW=$$view MODEL_WORK=$(MODEL_WORK) ARC_RECORD=$$record $(HANDOFF_ENV) \
-	        $(call layout_stage,corr_top,$(TOP),$(MODEL_WORK)/harness.sdc,flow/handoff_model.tcl,$(MODEL_WORK)/arcs_$${view}_$$corner.log) || status=1; \
+	        $(call model_sta,$(MODEL_WORK)/arcs_$${view}_$$corner.log) || status=1; \
 	    done; \
 	done; \
 	$(PYTHON_EXE) flow/handoff_model.py check --tolerance $(MODEL_TOLERANCE) \
@@ -241,16 +241,25 @@ handoff-faults:
 # The model is timed as one cell of a harness and the netlist with its
 # parasitics as its own, both with the func mode's clocks, derates and
 # loads and a slew between two of the model's table points at every input.
-# On the views of release 1.0 they agree within 9.2 ps at slow and 7.6 ps at
-# fast (8.0 ps at slow in OpenSTA), and no closer with slews and loads on the
-# table points, so the gap is not the interpolation of the model's tables.
-# The tolerance of 10 ps covers it and stays below the 17 ps by which the
-# router's own extraction moved registers (top 25).
+# Both sessions run in OpenSTA, the timer of the hand-off timing check,
+# which gives sign-off's slack. The router's timer puts up to 26% more delay
+# on a wire from an input port that only a slew drives (fe_data[12] on
+# spine 23: 0.0969 ns against OpenSTA's 0.0770), while the model, written
+# by the router, carries OpenSTA's figure; with the router's timer the flat
+# side read 10 setup arcs of spine 23 up to 19.9 ps tighter. In OpenSTA the
+# arcs of release 1.0 agree within 8.0 ps at slow, and no closer with slews
+# and loads on the table points, so the gap is not the interpolation of the
+# model's tables. The tolerance of 10 ps covers it and stays below the 17 ps
+# by which the router's own extraction moved registers (top 25).
 MODEL_WORK       := $(HANDOFF_WORK)/model
 MODEL_FAULTS     := $(BUILD)/handoff_model_faults
 MODEL_CORNERS    := slow fast
 MODEL_TRANSITION := 0.15
 MODEL_TOLERANCE  := 0.010
+
+# $(call model_sta,LOG) times the harness or netlist of flow/handoff_model.tcl
+model_sta = DESIGN=corr_top SDC=$(MODEL_WORK)/harness.sdc \
+    $(STA) -no_init -no_splash -exit flow/handoff_model.tcl > $(1) 2>&1 || { tail -20 $(1); false; }
 
 # $(call model_sdc,MODE): the mode's hand-off constraints as the timer holds
 # them, resolved at slow, where the exceptions are the same as at every corner
@@ -274,7 +283,7 @@ handoff-model-faults:
 	    VIEW_CORNER=slow FAULT_CASE=tests/cases/$$case MODEL_LIB=$$dir/corr_top_slow.lib $(HANDOFF_ENV) \
 	    $(call layout_stage,corr_top,$(TOP),$(HANDOFF_WORK)/corr_top.func.free.sdc,flow/handoff_liberty.tcl,$$dir/liberty.log) || sessions=failed; \
 	    CORNER=slow MODEL_VIEW=model MODEL_LIB=$$dir/corr_top_slow.lib MODEL_WORK=$(MODEL_WORK) ARC_RECORD=$$dir/arcs_model_slow.tsv $(HANDOFF_ENV) \
-	    $(call layout_stage,corr_top,$(TOP),$(MODEL_WORK)/harness.sdc,flow/handoff_model.tcl,$$dir/arcs_model_slow.log) || sessions=failed; \
+	    $(call model_sta,$$dir/arcs_model_slow.log) || sessions=failed; \
 	    $(PYTHON_EXE) flow/handoff_model.py check --tolerance $(MODEL_TOLERANCE) \
 	        $(foreach mode,func shift,--timer-sdc $(mode)=$(call model_sdc,$(mode))) \
 	        --model slow=$$dir/corr_top_slow.lib --arcs slow=$$dir/arcs_model_slow.tsv,$(MODEL_WORK)/arcs_netlist_slow.tsv \

@@ -195,6 +195,27 @@ if args.command == "budgets":
 # drivers without parasitics, counting apart those whose net the SPEF
 # holds. The report's figure of a scene is named after its mode and the
 # corner's full name (setup_slack_func_slow_1p08V_125C_ns).
+REPORT_ROUNDING = 0.00005
+
+
+def signoff_groups(path):
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError:
+        return None
+    found, group = {}, None
+    for line in lines:
+        heading = re.match(r"^Path Group: (.+)$", line)
+        if heading:
+            group = heading.group(1)
+            continue
+        slack_line = re.match(r"^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)", line)
+        if slack_line and group is not None:
+            found.setdefault(group, float(slack_line.group(1)))
+            group = None
+    return found
+
+
 summary = load_report(args.report)
 figures = summary.get("figures", {}) if summary else {}
 for entry in args.records:
@@ -205,8 +226,15 @@ for entry in args.records:
     except OSError as error:
         report("records", False, f"{path} cannot be read ({error})")
         continue
+    groups = {}
     for number, line in enumerate(lines, 1):
         parts = line.split("\t")
+        if len(parts) == 4 and parts[0] == "group":
+            try:
+                groups[(parts[1], parts[2])] = float(parts[3])
+            except ValueError:
+                report("records", False, f"line {number} of {path} does not read")
+            continue
         if len(parts) != 2:
             report("records", False, f"line {number} of {path} does not read")
             continue
@@ -240,6 +268,27 @@ for entry in args.records:
         report(f"slack/{scene}/{check}", apart <= args.tolerance,
                f"{value:.6f} ns against sign-off's {signed_off:.6f} ns ({names[0]}), "
                f"{apart * 1000:.3f} ps apart, tolerance {args.tolerance * 1000:.3f} ps")
+
+        # Each path group's worst path, against the first path of that group
+        # in sign-off's report, which gives slack to 0.1 ps
+        folders = sorted((Path(args.report).parent / "timing" / mode).glob(f"{corner}_*"))
+        if len(folders) != 1:
+            report(f"slack/{scene}/{check}", False, f"sign-off has {len(folders)} timing folders for {scene}, not one")
+            continue
+        signed_groups = signoff_groups(folders[0] / f"{check}.rpt")
+        if signed_groups is None:
+            report(f"slack/{scene}/{check}", False, f"{folders[0] / f'{check}.rpt'} cannot be read")
+            continue
+        handed_groups = {group: slack for (figure, group), slack in groups.items() if figure == check}
+        for group in sorted(set(signed_groups) | set(handed_groups)):
+            if group not in handed_groups or group not in signed_groups:
+                side = "the hand-off timing" if group not in handed_groups else "sign-off's report"
+                report(f"slack/{scene}/{check}", False, f"path group {group} is missing from {side}")
+                continue
+            apart = abs(handed_groups[group] - signed_groups[group])
+            report(f"slack/{scene}/{check}", apart <= args.tolerance + REPORT_ROUNDING,
+                   f"path group {group}: {handed_groups[group]:.6f} ns against sign-off's {signed_groups[group]:.4f} ns, "
+                   f"{apart * 1000:.3f} ps apart")
 
 print(f"handoff slack: {'all passed' if failures == 0 else 'FAIL'}")
 sys.exit(1 if failures else 0)

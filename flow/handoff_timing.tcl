@@ -110,10 +110,31 @@ set hold  [worst_slack -min]
 report_checks -path_delay max -format full_clock_expanded -digits 6
 report_checks -path_delay min -format full_clock_expanded -digits 6
 
+# Worst slack of each path group, as sign-off's path reports list them
+set groups {}
+foreach {side figure} {max setup min hold} {
+    report_checks -path_delay $side -group_path_count 1 -format full -digits 6 > groups_$side.rpt
+    set channel [open groups_$side.rpt]
+    set text [read $channel]
+    close $channel
+    set group ""
+    foreach line [split $text \n] {
+        if {[regexp {^Path Group: (.+)$} $line -> group]} continue
+        if {$group ne "" && [regexp {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $line -> slack]} {
+            lappend groups [list $figure $group $slack]
+            set group ""
+        }
+    }
+}
+
 set channel [open $::env(TIMING_RECORD) w]
 puts $channel [join [list scene $mode/$corner] \t]
 puts $channel [join [list setup [format %.6f $setup]] \t]
 puts $channel [join [list hold [format %.6f $hold]] \t]
+foreach entry $groups {
+    lassign $entry figure group slack
+    puts $channel [join [list group $figure $group [format %.6f $slack]] \t]
+}
 puts $channel [join [list unannotated $unannotated] \t]
 puts $channel [join [list unannotated_wired $wired] \t]
 close $channel

@@ -250,8 +250,17 @@ the 10 ps tolerance set on release 1.0's layout, all of them ``fe_data`` or
     FAIL arcs/slow: fe_data[12] setup against fe_clk is 26.4108 ns on the model and 26.3910 ns flat (+0.0198)
     FAIL arcs/slow: scan_in[1] setup against clk is 7.2371 ns on the model and 7.2175 ns flat (+0.0197)
 
-``make handoff`` therefore stops before the manifest, and ``handoff-faults``
-cannot run without it. The hand-off timing from a copy met sign-off's slack
-within 1 ps. The cause of the gap was not found; it stands in
-``signoff/pending`` (row ``handoff_model``). The area record was not
+``make handoff`` therefore stopped before the manifest, and ``handoff-faults``
+could not run without it. The hand-off timing from a copy met sign-off's
+slack within 1 ps. The gap lay in the flat side of the check, which ran in
+the layout tool's timer. That timer put 0.0969 ns on the wire from
+``fe_data[12]`` to its first buffer, driven by a slew alone, where OpenSTA
+and the model (written by the layout tool) put 0.0770 ns. With both sides
+timed in OpenSTA, the timer of the hand-off timing check, the arcs agree
+within 7.2 ps at slow and 3.1 ps at fast, and ``make handoff`` and both
+hand-off fault targets pass on spine 23. The slow-reference fault case no
+longer moved the worst hold slack of ``func`` at fast on spine 23, so the
+hand-off timing check now also compares the worst slack of each path group
+with sign-off's path report, and catches it there (``fe_clk`` hold,
+6.05 ps apart). The area record was not
 written again for spine 23, and the typical corner was not compared.
