@@ -122,6 +122,7 @@ if {[info exists clock_blocks]} {
 # AM), which took the skew over the four slices to 0.825 ns.
 if {[info exists eco_clock_reach]} {
     set moved 0
+    set deeper 0
     foreach net [[block] getNets] {
         if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} continue
         set driver [$net getFirstOutput]
@@ -144,14 +145,23 @@ if {[info exists eco_clock_reach]} {
         set buffer [insert_buffer -buffer_cell $eco_clock_buffer -load_pins $far -location $location \
             -buffer_name far_clock -net_name far_clock]
         set buffer_inst [[block] findInst [get_full_name $buffer]]
-        set feed [[[$driver getInst] findITerm A] getNet]
-        set buffer_input [$buffer_inst findITerm A]
-        $buffer_input disconnect
-        $buffer_input connect $feed
-        $buffer_inst setDoNotTouch 1
         incr moved [llength $far]
+
+        # The leaf's input net keeps to the fanout limit. Where it is full,
+        # the buffer stays on the leaf, one level deeper. Four buffers on one
+        # such net took it to 11 loads (slice with latch rows).
+        set feed [[[$driver getInst] findITerm A] getNet]
+        set feed_loads [llength [lsearch -all [lmap iterm [$feed getITerms] { $iterm isInputSignal }] 1]]
+        if {$feed_loads < $cts_leaf_fanout} {
+            set buffer_input [$buffer_inst findITerm A]
+            $buffer_input disconnect
+            $buffer_input connect $feed
+        } else {
+            incr deeper
+        }
+        $buffer_inst setDoNotTouch 1
     }
-    puts "eco: $moved clock pins beyond $eco_clock_reach um of their leaf on buffers of their own"
+    puts "eco: $moved clock pins beyond $eco_clock_reach um of their leaf on buffers of their own, $deeper of these buffers below the leaf"
 }
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin

@@ -95,6 +95,20 @@ proc lockup {chain index data clock} {
     return $net
 }
 
+# The last piece of a chain that ends on a port is walked from its end
+# farther from that port, so that the flop which drives the port stands
+# nearer to it. The port's budget also holds in func mode, and a tail 1,020 um
+# from its pin missed it by 0.25 ns at slow (slice with latch rows).
+proc distance {from to} {
+    expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+set last_domain ""
+foreach domain $scan_domains {
+    if {[dict exists $by_domain $domain]} {
+        set last_domain $domain
+    }
+}
+
 set pieces {}
 foreach domain $scan_domains {
     if {![dict exists $by_domain $domain]} continue
@@ -106,6 +120,13 @@ foreach domain $scan_domains {
         set last  [expr {($chain + 1) * $count / $scan_chains - 1}]
         set piece [lrange $flops $first $last]
         if {![llength $piece]} continue
+        if {[lindex $scan_tail 0] eq "port" && $domain eq $last_domain} {
+            set box [[[block] findBTerm "[lindex $scan_tail 1]\[$chain\]"] getBBox]
+            set pin [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+            if {[distance [location [lindex $piece 0]] $pin] < [distance [location [lindex $piece end]] $pin]} {
+                set piece [lreverse $piece]
+            }
+        }
         set end [expr {[llength $piece] - 1}]
         while {$end >= 0 && [string match $scan_sync_first [[lindex $piece $end] getName]]} {
             incr end -1
