@@ -279,4 +279,5 @@ include tools/sim.mk
 include tools/unit.mk
 include tools/eq.mk
 include tools/eq_mutants.mk
+include tools/eq_units.mk
 include flow/handoff.mk

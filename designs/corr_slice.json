@@ -5,6 +5,7 @@
     "rtl/corr_sync.sv",
     "rtl/corr_reset_sync.sv",
     "rtl/corr_clock_gate.sv",
+    "rtl/corr_latch_row.sv",
     "rtl/corr_sram_256x64.sv",
     "rtl/corr_sram_256x48.sv",
     "rtl/corr_carrier_replica.sv",

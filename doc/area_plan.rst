@@ -153,12 +153,12 @@ and recorded in runs/.
 
 The table below gives what has been measured. The spine floorplan (run
 spine 23, run record "Subsystem spine height study") keeps the RTL and is
-the subsystem's layout from this point. The latch rows of C1 were built and
-placed in a trial of the slice but are not taken: the trial's FIFO and
-prefetch buffers met the locked testbench, but one host write, whose memory
-request falls exactly two cycles before a run starts, takes effect a run
-earlier than in release 1.0, which the Correlator engine interface does not
-yet allow for a write that enables a channel.
+the subsystem's layout from this point. The latch rows of C1 hold the result
+FIFO entries and the prefetch buffers, and are taken as run AR (run record
+"Slice storage in latch rows"). The FIFO has two spare rows (8,700 um2), and
+one host write issued in the cycle before a run starts now takes effect in
+that run, which the Correlator engine interface, section 8, allows (Design
+review record, section 6, rows L2 and L12).
 
 =========================  ===============  ===========  ===================
 step                       slice placed     spine        outline
@@ -166,15 +166,13 @@ step                       slice placed     spine        outline
 =========================  ===============  ===========  ===================
 release 1.0                862,765 um2      597.24 um    9.586 mm2
 spine 22 and 23, measured  862,765 um2      510.30 um    9.297 mm2
-C1 trial, placed slice     797,890 um2      510.30 um    about 8.87 mm2,
-only                                                     derived
+C1, run AR and top 32      795,480 um2      510.30 um    8.864 mm2
 =========================  ===============  ===========  ===================
 
-The spine is now set by the ring's bits, which take 145 to 165 of the about
-370 wires across each band's widest cut. With C1 and C3 at the saving
-measured or estimated, the outline comes to about 8.7 mm2. The target of
-8.2 mm2 therefore needs the ring's bits to cross the centre once (C7) and a
-slice about 60,000 um2 smaller than C1 and C3 make it.
+The spine is set by the ring's bits, which take 145 to 165 of the about
+370 wires across each band's widest cut. The target of 8.2 mm2 therefore
+needs the ring's bits to cross the centre once (C7) and a slice smaller
+than C1 and C3 make it.
 
 6  Verification of the changes
 ==============================

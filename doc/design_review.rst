@@ -326,8 +326,120 @@ fixes.
 |     | port skew limit.                     |          |                                        |                        |
 +-----+--------------------------------------+----------+----------------------------------------+------------------------+
 | F5  | A settings comment gave 28 tracks in | minor    | The specification gives about 25. The  | none                   |
-|     | a band's row, where Metal3 and       |          |                                        |                        |
-|     | Metal5 leave about 25 after their    |          | comment is corrected with the next     |                        |
-|     | adjustments.                         |          | change to the settings, since any edit |                        |
-|     |                                      |          | reruns the subsystem's flow.           |                        |
+|     | a band's row, where Metal3 and       |          | comment was corrected with the next    |                        |
+|     | Metal5 leave about 25 after their    |          | change to the settings, which came     |                        |
+|     | adjustments.                         |          | with the latch-row slice.              |                        |
 +-----+--------------------------------------+----------+----------------------------------------+------------------------+
+
+6  Review of the slice's latch rows
+===================================
+
+The latch rows of the area plan's candidate C1 (specification, section 17,
+and run record "Slice storage in latch rows") were reviewed by a reviewer
+who had no part in them, given the requirements, the specification, the
+Correlator engine interface, the area plan and the change to the RTL. The
+reviewer worked each case cycle by cycle on both versions of the RTL and
+ran the result FIFO and the memory unit in lockstep with those of release
+1.0 in the simulator. The findings are listed below.
+
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| id  | failing case                         | severity | fix or reason for none                 | test or run            |
++=====+======================================+==========+========================================+========================+
+| L1  | A host write to the slot being       | none     | None in the RTL. The specification,    | make unit-lockstep     |
+|     | prefetched, swept from 4 cycles      |          | sections 5.1 and 17, gives the         | (prefetch, counted     |
+|     | before run_start to 1 after, for     |          | outcome.                               | apart as the known     |
+|     | every kind. Only a write whose       |          |                                        | case)                  |
+|     | host_write_go falls in the cycle     |          |                                        |                        |
+|     | before run_start differs from        |          |                                        |                        |
+|     | release 1.0. It now takes effect in  |          |                                        |                        |
+|     | the coming run, for kinds 2 to 4 and |          |                                        |                        |
+|     | for a kind 0 word that enables the   |          |                                        |                        |
+|     | channel.                             |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| L2  | Interface section 8 allowed the      | minor    | The interface row covers state writes  | document review        |
+|     | moved outcome (its rows for a write  |          | of every kind, and the specification,  |                        |
+|     | to a prefetched slot and for a field |          | section 5.1, gives the cut-off in      |                        |
+|     | write near a run's start), and       |          | terms of st_ack and blk_valid at the   |                        |
+|     | release 1.0 was the one outside the  |          | slice pins. The change text is         |                        |
+|     | first row. Neither row gave a        |          | corrected.                             |                        |
+|     | cut-off that a test can check, and   |          |                                        |                        |
+|     | the change text said the opposite    |          |                                        |                        |
+|     | for kind 0.                          |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| L3  | The moved case arises only in the    | none     | Stated in the specification, section   | make unit-lockstep     |
+|     | first run of a segment, or where the |          | 17.                                    |                        |
+|     | lane's slot of the run before is     |          |                                        |                        |
+|     | disabled, because write-backs fill   |          |                                        |                        |
+|     | the cycles before a run start        |          |                                        |                        |
+|     | otherwise.                           |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| L4  | The FIFO full, with a push in the    | none     | None.                                  | make unit-lockstep     |
+|     | cycle before a drain, and push and   |          |                                        | (FIFO) and its         |
+|     | pop in every cycle: no difference    |          |                                        | one-spare-row fault    |
+|     | from release 1.0 in 1.2 million      |          |                                        | case                   |
+|     | cycles. With one spare row the       |          |                                        |                        |
+|     | harness fails at cycle 167.          |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| L5  | A core reset in the high phase of an | none     | None.                                  | testbench run          |
+|     | open row leaves garbage in the row,  |          |                                        | reset_core             |
+|     | which is never read: the pointers,   |          |                                        |                        |
+|     | counts and buffer valid bits clear,  |          |                                        |                        |
+|     | and the next prefetch refills every  |          |                                        |                        |
+|     | group.                               |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| L6  | A write-back meeting a prefetch at   | none     | None.                                  | testbench runs         |
+|     | one run a segment, two run starts 72 |          |                                        | short_segments and     |
+|     | cycles apart, and the restart of the |          |                                        | hold_write, make       |
+|     | prefetch at every run_start: the     |          |                                        | unit-lockstep          |
+|     | buffers end as in release 1.0,       |          |                                        |                        |
+|     | except the case of L1.               |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| L7  | scan_mode holds the rows' clock      | minor    | The specification, section 8.3,        | scan shift check of    |
+|     | gates open, so the rows are          |          | describes the rows in test mode and    | the final netlists     |
+|     | transparent in shift and in capture, |          | what scan does not cover.              |                        |
+|     | and capture reads through them. The  |          |                                        |                        |
+|     | specification said that every reader |          |                                        |                        |
+|     | takes its scan input. The rows'      |          |                                        |                        |
+|     | storage and their gate enables are   |          |                                        |                        |
+|     | not covered by scan, and the loss is |          |                                        |                        |
+|     | not measured.                        |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| L8  | Every write into a row borrows time  | minor    | The slice was routed and signed off in | the slice's whole      |
+|     | (2.548 ns of 3.056 ns at placement,  |          | func and shift at every corner.        | sign-off run           |
+|     | above the about 2.4 ns that row D2   |          |                                        |                        |
+|     | allowed), and the gate enables are   |          |                                        |                        |
+|     | formed a cycle earlier. Nothing was  |          |                                        |                        |
+|     | routed.                              |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| L9  | The locked testbench never reaches   | serious  | The lockstep testbenches of both       | make unit-lockstep;    |
+|     | the cases that the rows are built    |          | stores and their fault cases are       | sign-off mutants on    |
+|     | around, and the lockstep runs were   |          | committed. The testbench cases that    | the changed RTL        |
+|     | kept outside the repository. Mutants |          | are missing (a push into a full FIFO   |                        |
+|     | of the restart and of the spare rows |          | at a pop, host writes around run_start |                        |
+|     | would survive the testbench.         |          | in the first run of a segment) are     |                        |
+|     |                                      |          | listed for the next job, since the     |                        |
+|     |                                      |          | testbench is locked.                   |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| L10 | A row that opens on an edge feeds    | minor    | No exception is set. The routed slice  | the slice's whole      |
+|     | readers that capture on that edge,   |          | is checked for hold at fast in both    | sign-off run           |
+|     | which the function excludes but the  |          | modes and for pulse width.             |                        |
+|     | timer times as zero-cycle hold paths |          |                                        |                        |
+|     | between gated clocks. The latch's    |          |                                        |                        |
+|     | minimum pulse width fails only above |          |                                        |                        |
+|     | about 1.9 ns of clock slew.          |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| L11 | Rows are never read before they are  | minor    | Not fixed. The four-state run has no   | make sim-xcheck        |
+|     | written after power-up. The          |          | assertion on the rows' gate enables,   |                        |
+|     | simulation model of a row leaves it  |          | and this stays listed.                 |                        |
+|     | unchanged when its gate enable is X. |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| L12 | Row D2 describes a FIFO that keeps   | minor    | This row records the FIFO of the       | document review        |
+|     | release 1.0's gate enables behind a  |          | change in place of D2's. The area      |                        |
+|     | registered copy of the drain lane,   |          | plan's C1 row and section 5 are        |                        |
+|     | while the change forms the enables a |          | corrected.                             |                        |
+|     | cycle ahead and adds two spare rows  |          |                                        |                        |
+|     | (8,700 um2). The area plan's C1 row  |          |                                        |                        |
+|     | gave neither the spare rows nor the  |          |                                        |                        |
+|     | moved outcome.                       |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+

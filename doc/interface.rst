@@ -357,10 +357,11 @@ address or resource, or that the order is free.
 | prefetch of a slot still waiting for | The prefetch buffer ends with the written-back value.    |
 | its write-back                       |                                                          |
 +--------------------------------------+----------------------------------------------------------+
-| field write near the start of a      | Takes effect either in that run or in the next, and the  |
-| slot's run                           | order is free. A write applied at least one run away     |
+| state write of any kind near the     | Takes effect either in that run or in the next, and the  |
+| start of a slot's run                | order is free. A write applied at least one run away     |
 |                                      | from the slot's run takes effect from the slot's next    |
-|                                      | run.                                                     |
+|                                      | run. The Correlator engine specification, section 5.1,   |
+|                                      | gives the cycle at the slice pins that divides the two.  |
 +--------------------------------------+----------------------------------------------------------+
 | two APB writes to ``ST_DATA_LO`` or  | The second wins. A state write uses the values held when |
 | to ``ST_DATA_HI``                    | ``ST_CMD`` is written.                                   |

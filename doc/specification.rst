@@ -381,7 +381,10 @@ prefetch of a slot still waiting for its write-back (at one run for each
 segment, for example) thus ends with the written-back value, and a host write
 to a prefetched slot takes effect in the coming run. When a prefetch read is
 in flight at the time of a write, the buffer still ends with the value that
-the memory holds after the write.
+the memory holds after the write. A host write takes effect in the slot's
+coming run when the slice raises ``st_ack`` no later than the second cycle
+after ``blk_valid`` of that run's first block at its pins, and from the
+slot's next run otherwise. In release 1.0 the limit was the first cycle.
 
 Each memory sees two accesses for each lane in a run, one read and one write,
 which are 8 of the 72 cycles at four lanes. Host writes take the free cycles.
@@ -575,8 +578,16 @@ behind a lockup latch on the slice's clock, by clock domain in the order
 lockup latch. The chains are stitched in the layout, and in the RTL
 ``scan_out`` is tied to 0.
 
-Clock gates (sg13g2_slgcp_1), synchronizers, lockup latches (sg13g2_dllrq_1)
-and SRAMs stand behind wrapper modules.
+The slice's latch rows (section 17) are not in the chains. ``scan_mode``
+holds their clock gates open, so every row is transparent while ``clk`` is
+high, in shift and in capture. Capture therefore reads through the rows
+(``res_data`` and the lanes' load registers, for example), and the result is
+set by the state shifted in. The rows' storage and the enables of their
+clock gates are not covered by scan. No ATPG is run, so the coverage lost is
+not measured.
+
+Clock gates (sg13g2_slgcp_1), synchronizers, lockup latches (sg13g2_dllrq_1),
+latch rows (sg13g2_dlhrq_1) and SRAMs stand behind wrapper modules.
 
 9  Floorplan
 ============
@@ -1110,3 +1121,49 @@ one cycle to the result path, so a packet leaves one cycle later and a
 stale-head discard waits one cycle longer, and a single slice is served every
 four cycles instead of three. Top 25 and every figure taken from it predate
 the change.
+
+A second change, to the slice, holds its write-once storage in rows of
+latches. The run record "Area of release 1.0", section 3, found flip-flops to
+be 55% of the slice's placed cell area, because each 49 um2 flip-flop becomes
+a 63.5 um2 scan flip-flop. The result FIFO entries (1,120 flip-flops) and the
+channel-state buffers of the prefetch (1,088) only hold a word from its write
+until it is read. Each of these is now a row of sg13g2_dlhrq_1 latches
+(27.2 um2, not scanned) behind a clock gate of its own (``corr_latch_row``),
+which synthesis maps from the row's ``always_latch``. The slice's placed cell
+area fell from 862,765 to 795,447 um2, and its outline from 1,525.92 x
+1,186.92 um to 1,525.92 x 1,118.88 um at the same 63% utilization (run
+records "Slice storage in latch rows" and "Area derivative").
+
+A row is open while ``clk`` is high in the cycle after its enable, and is
+written from registers that hold the word through that phase, so no staging
+register is added. Both stores write a row in the cycle in which the word
+stands in those registers, one edge before a flip-flop would have taken it.
+No register samples a row on the edge that opens it.
+
+The result FIFO has 2 x ``LANES`` + 1 rows behind the port register, two more
+than the entries it counts, so that the row being written is never the one
+that the port register takes on that edge or the next. Its depth, drop
+behaviour and every cycle at its port are unchanged. The lanes' dump
+registers stay flip-flops, because a lane's dump sums exist only in the cycle
+before the dump edge and no register holds them after it.
+
+The prefetch buffers are read only by the lanes, at the edge after
+``run_start``. No buffer row opens on that edge. Every run start restarts the
+prefetch, also when ``next_run`` is unchanged, so a write that would have
+opened a row on that edge is made again by the prefetch reads that follow.
+One outcome moves. A host write whose ``host_write_go`` falls in the cycle
+before ``run_start`` of the slot's run, so that the slice raises ``st_ack``
+two cycles after ``blk_valid`` of the run's first block at its pins, took
+effect from the next run in release 1.0 and now takes effect in that run
+(section 5.1). Release 1.0's outcome
+for it was outside the Correlator engine interface, section 8, which has the
+coming run use a write to a slot being prefetched. The new one is inside it.
+The case arises only in the first run of a segment, or where the lane's
+slot of the run before is disabled, because write-backs fill the cycles
+before a run start otherwise (Design review record, section 6, row L3).
+
+The latches are written from registers launched on the edge that opens them,
+so every path into a row borrows time. The constraints set no maximum, and
+the timer allows the high phase of ``clk`` less the latch's setup time. A
+limit of 0, as the top's ECO sets on its lockup latches during setup repair,
+would fail every write path, so the flow sets none on the rows.

@@ -22,10 +22,14 @@ module corr_result_fifo #(
 );
 
     // The output register is the head entry, so the FIFO holds 2 x LANES
-    // dumps with DEPTH entries behind it.
+    // dumps with DEPTH entries behind it. The entries are latch rows, two
+    // more than DEPTH, so that the row being written is never one that the
+    // head register takes on the edge that opens it or on the next.
     localparam int DEPTH        = 2 * LANES - 1;
+    localparam int ROWS         = DEPTH + 2;
     localparam int LANE_BITS    = (LANES > 2) ? 2 : 1;
-    localparam int POINTER_BITS = (DEPTH > 3) ? 3 : 2;
+    localparam int COUNT_BITS   = (DEPTH > 3) ? 3 : 2;
+    localparam int POINTER_BITS = (ROWS > 8) ? 4 : 3;
 
     // ------------------------------------------------------------------------
     // Dump registers
@@ -33,6 +37,7 @@ module corr_result_fifo #(
 
     logic [159:0]     dump_data [LANES];
     logic [LANES-1:0] pending;
+    logic [LANES-1:0] pending_next;
     logic [LANES-1:0] drained;
     logic [LANE_BITS-1:0] drain_lane;
     logic             drain;
@@ -62,14 +67,15 @@ module corr_result_fifo #(
         end
     end
 
-    assign drain   = |pending;
-    assign drained = drain ? LANES'(1) << drain_lane : '0;
+    assign drain        = |pending;
+    assign drained      = drain ? LANES'(1) << drain_lane : '0;
+    assign pending_next = dump | (pending & ~drained);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending <= '0;
         end else begin
-            pending <= dump | (pending & ~drained);
+            pending <= pending_next;
         end
     end
 
@@ -100,34 +106,44 @@ module corr_result_fifo #(
     // Storage
     // ------------------------------------------------------------------------
 
-    logic [159:0] entry [DEPTH];
+    logic [159:0]            entry [ROWS];
+    logic [159:0]            drain_data;
     logic [POINTER_BITS-1:0] write_pointer;
+    logic [POINTER_BITS-1:0] write_pointer_next;
     logic [POINTER_BITS-1:0] read_pointer;
-    logic [POINTER_BITS-1:0] count;
-    logic         pop;
-    logic         push;
-    logic         head_clk;
-    logic [159:0] head;
+    logic [COUNT_BITS-1:0]   count;
+    logic                    pop;
+    logic                    push;
+    logic                    head_clk;
+    logic [159:0]            head;
 
     assign pop  = (~res_valid | taken) & (count != '0);
-    assign push = drain & ((count != POINTER_BITS'(DEPTH)) | pop);
+    assign push = drain & ((count != COUNT_BITS'(DEPTH)) | pop);
 
-    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-        logic         entry_clk;
-        logic [159:0] data;
-
-        corr_clock_gate u_gate (
-            .clk       (clk),
-            .enable    (push && write_pointer == POINTER_BITS'(e)),
-            .scan_mode (scan_mode),
-            .gclk      (entry_clk)
-        );
-
-        always_ff @(posedge entry_clk) begin
-            data <= dump_data[drain_lane];
+    always_comb begin
+        write_pointer_next = write_pointer;
+        if (push) begin
+            write_pointer_next = (write_pointer == POINTER_BITS'(ROWS - 1)) ? '0 : write_pointer + 1'b1;
         end
+    end
 
-        assign entry[e] = data;
+    // A row is written in the cycle in which its dump drains, from the dump
+    // register and the lane that pending selects, both held through that
+    // cycle, so no staging register is needed. The row at the write pointer
+    // is always free, so it is written whenever a dump drains, also when the
+    // push is refused and the dump dropped.
+    assign drain_data = dump_data[drain_lane];
+
+    for (genvar e = 0; e < ROWS; e++) begin : g_entry
+        corr_latch_row #(
+            .WIDTH (160)
+        ) u_row (
+            .clk       (clk),
+            .enable    ((|pending_next) && write_pointer_next == POINTER_BITS'(e)),
+            .scan_mode (scan_mode),
+            .d         (drain_data),
+            .q         (entry[e])
+        );
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -137,13 +153,11 @@ module corr_result_fifo #(
             count         <= '0;
             res_drop      <= 1'b0;
         end else begin
-            if (push) begin
-                write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
-            end
+            write_pointer <= write_pointer_next;
             if (pop) begin
-                read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+                read_pointer <= (read_pointer == POINTER_BITS'(ROWS - 1)) ? '0 : read_pointer + 1'b1;
             end
-            count    <= count + POINTER_BITS'(push) - POINTER_BITS'(pop);
+            count    <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
             res_drop <= drain & ~push;
         end
     end
@@ -154,7 +168,7 @@ module corr_result_fifo #(
 
     always_comb begin
         head = '0;
-        for (int e = 0; e < DEPTH; e++) begin
+        for (int e = 0; e < ROWS; e++) begin
             if (read_pointer == POINTER_BITS'(e)) head = entry[e];
         end
     end

@@ -315,7 +315,10 @@ module corr_slice_memory #(
     logic             prefetch_go;
     logic [LANE_BITS-1:0] prefetch_lane;
 
-    assign prefetch_restart = clear_done & (~prefetch_started | (next_run != prefetch_run));
+    // Every run start restarts the prefetch, also when next_run stays the
+    // same (one run for each segment), because the buffers are not written
+    // in the cycle after run_start (see the prefetch buffers below).
+    assign prefetch_restart = clear_done & (~prefetch_started | (next_run != prefetch_run) | run_start);
     assign prefetch_go      = clear_done & ~prefetch_restart & ~writeback_go & ~check_go & ~host_write_go
                             & (|prefetch_pending);
 
@@ -355,7 +358,6 @@ module corr_slice_memory #(
     op_t        op_1;
     op_t        op_2;
     logic [7:0] addr_1;
-    logic [7:0] addr_2;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -513,7 +515,6 @@ module corr_slice_memory #(
 
     always_ff @(posedge clk) begin
         addr_1 <= mem_addr;
-        addr_2 <= addr_1;
     end
 
     assign check_landed = op_2 == OP_CHECK;
@@ -548,7 +549,9 @@ module corr_slice_memory #(
     logic [6:0]       written;
     logic [6:0]       request_groups;
     logic [LANES-1:0] holds;
+    logic [LANES-1:0] holds_next;
     logic [5:0]       prefetch_run_next;
+    logic             prefetch_started_next;
 
     always_comb begin
         request_groups = '0;
@@ -568,7 +571,14 @@ module corr_slice_memory #(
         end
     end
 
-    assign prefetch_run_next = prefetch_restart ? next_run : prefetch_run;
+    assign prefetch_run_next     = prefetch_restart ? next_run : prefetch_run;
+    assign prefetch_started_next = prefetch_started | prefetch_restart;
+
+    always_comb begin
+        for (int l = 0; l < LANES; l++) begin
+            holds_next[l] = prefetch_started_next & (request_addr == {2'(l), prefetch_run_next});
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -576,25 +586,28 @@ module corr_slice_memory #(
             holds   <= '0;
         end else begin
             written <= request_groups;
-            for (int l = 0; l < LANES; l++) begin
-                holds[l] <= (prefetch_started | prefetch_restart) & (request_addr == {2'(l), prefetch_run_next});
-            end
+            holds   <= holds_next;
         end
     end
 
+    // A buffer row is written in the cycle in which its word stands in the
+    // read or forward register, which holds it through that cycle. The
+    // enables are therefore formed a cycle ahead, from the next values of
+    // the controls. The lanes read the buffers only on the edge after
+    // run_start, and no row opens on that edge, since the restart at
+    // run_start reads every buffer again and makes such a write redundant.
+    // A host write requested two cycles before run_start reaches the lanes
+    // in that run.
+
     for (genvar l = 0; l < LANES; l++) begin : g_buffer
-        logic [7:0]  slot;
+        logic [7:0]  slot_next;
         logic        read_issued;
-        logic        landing;
+        logic        landing_next;
         logic [6:0]  forward;
+        logic [6:0]  forward_next;
         logic [6:0]  in_flight;
-        logic [6:0]  fill;
-        logic [6:0]  group_load;
-        logic        phase_clk;
-        logic        frequency_clk;
-        logic        code_clk;
-        logic        offset_clk;
-        logic        acc_clk;
+        logic [6:0]  in_flight_next;
+        logic [6:0]  group_open;
         logic [29:0] phase;
         logic [28:0] frequency;
         logic [3:0]  select;
@@ -605,82 +618,99 @@ module corr_slice_memory #(
         logic [47:0] acc_p;
         logic [47:0] acc_l;
 
-        assign slot        = {2'(l), prefetch_run};
         assign read_issued = (op_0 == OP_PREFETCH) & holds[l];
-        assign landing     = (op_2 == OP_PREFETCH) & prefetch_started & (addr_2 == slot);
         assign forward     = {7{holds[l]}} & written;
-        assign fill        = {7{landing}} & ~in_flight;
-        assign group_load  = forward | fill;
+
+        // group enables and valid, a cycle ahead
+        assign slot_next      = {2'(l), prefetch_run_next};
+        assign landing_next   = (op_1 == OP_PREFETCH) & prefetch_started_next & (addr_1 == slot_next);
+        assign forward_next   = {7{holds_next[l]}} & request_groups;
+        assign in_flight_next = read_issued ? '0 : in_flight | forward;
+        assign group_open     = (forward_next | ({7{landing_next}} & ~in_flight_next)) & {7{~run_start}};
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 in_flight       <= '0;
                 buffer_valid[l] <= 1'b0;
             end else begin
-                if (read_issued) begin
-                    in_flight <= '0;
-                end else begin
-                    in_flight <= in_flight | forward;
-                end
+                in_flight <= in_flight_next;
                 if (prefetch_restart) begin
                     buffer_valid[l] <= 1'b0;
-                end else if (landing) begin
+                end else if (landing_next) begin
                     buffer_valid[l] <= 1'b1;
                 end
             end
         end
 
-        corr_clock_gate u_phase_gate (
+        corr_latch_row #(
+            .WIDTH (30)
+        ) u_phase_row (
             .clk       (clk),
-            .enable    (group_load[0]),
+            .enable    (group_open[0]),
             .scan_mode (scan_mode),
-            .gclk      (phase_clk)
+            .d         (forward[0] ? nco_forward[29:0] : nco_read[29:0]),
+            .q         (phase)
         );
 
-        corr_clock_gate u_frequency_gate (
+        corr_latch_row #(
+            .WIDTH (29)
+        ) u_frequency_row (
             .clk       (clk),
-            .enable    (group_load[1]),
+            .enable    (group_open[1]),
             .scan_mode (scan_mode),
-            .gclk      (frequency_clk)
+            .d         (forward[1] ? nco_forward[58:30] : nco_read[58:30]),
+            .q         (frequency)
         );
 
-        corr_clock_gate u_code_gate (
+        corr_latch_row #(
+            .WIDTH (4)
+        ) u_select_row (
             .clk       (clk),
-            .enable    (group_load[4]),
+            .enable    (group_open[2]),
             .scan_mode (scan_mode),
-            .gclk      (code_clk)
+            .d         (forward[2] ? nco_forward[62:59] : nco_read[62:59]),
+            .q         (select)
         );
 
-        corr_clock_gate u_offset_gate (
+        corr_latch_row #(
+            .WIDTH (1)
+        ) u_enable_row (
             .clk       (clk),
-            .enable    (group_load[5]),
+            .enable    (group_open[3]),
             .scan_mode (scan_mode),
-            .gclk      (offset_clk)
+            .d         (forward[3] ? nco_forward[63] : nco_read[63]),
+            .q         (enable)
         );
 
-        corr_clock_gate u_acc_gate (
+        corr_latch_row #(
+            .WIDTH (49)
+        ) u_code_row (
             .clk       (clk),
-            .enable    (group_load[6]),
+            .enable    (group_open[4]),
             .scan_mode (scan_mode),
-            .gclk      (acc_clk)
+            .d         (forward[4] ? code_forward[48:0] : code_read[48:0]),
+            .q         (code_state)
         );
 
-        always_ff @(posedge phase_clk)     phase      <= forward[0] ? nco_forward[29:0]   : nco_read[29:0];
-        always_ff @(posedge frequency_clk) frequency  <= forward[1] ? nco_forward[58:30]  : nco_read[58:30];
-        always_ff @(posedge code_clk)      code_state <= forward[4] ? code_forward[48:0]  : code_read[48:0];
-        always_ff @(posedge offset_clk)    offset     <= forward[5] ? code_forward[63:49] : code_read[63:49];
+        corr_latch_row #(
+            .WIDTH (15)
+        ) u_offset_row (
+            .clk       (clk),
+            .enable    (group_open[5]),
+            .scan_mode (scan_mode),
+            .d         (forward[5] ? code_forward[63:49] : code_read[63:49]),
+            .q         (offset)
+        );
 
-        always_ff @(posedge acc_clk) begin
-            acc_e <= forward[6] ? acc_e_forward : acc_e_read;
-            acc_p <= forward[6] ? acc_p_forward : acc_p_read;
-            acc_l <= forward[6] ? acc_l_forward : acc_l_read;
-        end
-
-        // the stream, type and enable bits are too few for a gate
-        always_ff @(posedge clk) begin
-            if (group_load[2]) select <= forward[2] ? nco_forward[62:59] : nco_read[62:59];
-            if (group_load[3]) enable <= forward[3] ? nco_forward[63]    : nco_read[63];
-        end
+        corr_latch_row #(
+            .WIDTH (144)
+        ) u_acc_row (
+            .clk       (clk),
+            .enable    (group_open[6]),
+            .scan_mode (scan_mode),
+            .d         (forward[6] ? {acc_l_forward, acc_p_forward, acc_e_forward} : {acc_l_read, acc_p_read, acc_e_read}),
+            .q         ({acc_l, acc_p, acc_e})
+        );
 
         assign buffer_enable[l] = enable;
 

@@ -80,6 +80,8 @@ top 30    corr_top    hold       -0.000    0.000     +0.034  --        0     360
 top 31    corr_top    hold       +0.087    0.000     +0.033  --        0     360,946
 spine 22  corr_top    hold       +0.089    0.000     +0.048  --        0     366,766
 spine 23  corr_top    hold       +0.038    0.000     +0.024  --        0     372,505
+eco AR    corr_slice  eco        -0.000    0.000     +0.054  --        0     851,160
+top 32    corr_top    hold       +0.040    0.000     +0.039  --        0     365,246
 ========  ==========  =========  ========  ========  ======  ========  ====  ============
 
 The basin rows are described in the record "Slice placement and the memory
@@ -117,4 +119,7 @@ checkout for release 1.0 (record "Sign-off and hand-off of release 1.0"),
 with the same final DEFs. Runs spine 0 to spine 23 are described in the record
 "Subsystem spine height study", and only spine 22 and spine 23 were built
 to the hold stage. From spine 23 on, run AQ is the slice's state and spine
-23 the subsystem's, in the outline of the area derivative.
+23 the subsystem's, in the outline of the area derivative. Run AR, the slice
+with latch rows, and top 32 are described in the record "Slice storage in
+latch rows", and from them on they are the slice's and the subsystem's
+state.

@@ -83,6 +83,14 @@ stage  = "layout"
 reason = "scan chains are stitched by location after global placement"
 
 # ----------------------------------------------------------------------------
+# Latch rows
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["u_results.g_entry*u_row.q*", "u_memory.g_buffer*_row.q*"]
+reason = "result FIFO entries and prefetch buffers are rows of latches behind their own clock gates, written from registers while the gated clock is high and read only once closed (specification, section 17)"
+
+# ----------------------------------------------------------------------------
 # Reset
 # ----------------------------------------------------------------------------
 [[crossing]]

@@ -51,7 +51,7 @@ set register_strip   30.0
 # is empty; slice_height pins the outline once it is frozen. The margins are
 # a whole number of sites and rows.
 set target_utilization 0.63
-set placed_cell_area   860287
+set placed_cell_area   797890
 set core_margin        {2.40 3.78}
 set slice_height       {}
 

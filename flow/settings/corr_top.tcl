@@ -35,11 +35,11 @@ set core_margin      {2.40 3.78}
 set macro_halo       4.0
 
 # The spine is two register bands about the ring memories. Global route
-# gives a band 28 tracks in each 7.2 um row of gcells after the adjustments.
-# With the results collected in the corridor and the state writes in the
-# upper band, each band carries up to about 370 wires across a cut, 145 to
-# 165 of them the ring's read bits, and fills to 95% at 17 rows (run
-# spine 22).
+# gives a band about 25 horizontal tracks in each 7.2 um row of gcells after
+# the adjustments. With the results collected in the corridor and the state
+# writes in the upper band, each band carries up to about 370 wires across a
+# cut, 145 to 165 of them the ring's read bits, and its fullest column uses
+# 94 to 95% of the router's capacity (run spine 22).
 set band_heights     {128.0 124.0}
 
 # Ring memories as two pairs, each a lower memory facing down (R0) and an

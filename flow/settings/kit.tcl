@@ -69,8 +69,10 @@ set layer_tech    $kit_views/sg13g2.lyt
 # Cells
 # ----------------------------------------------------------------------------
 # Latches, clock gates and delay cells are taken only where the RTL or the
-# flow places them. Tri-state and bus-hold cells are never wanted, and the
-# double-output dfrbp_2 and sdfbbp_1 have no use in this design.
+# flow places them. The latch rows of the RTL map to sg13g2_dlhrq_1, the
+# smallest latch, so it is the one latch left free. Tri-state and bus-hold
+# cells are never wanted, and the double-output dfrbp_2 and sdfbbp_1 have
+# no use in this design.
 set dont_use_cells {
     sg13g2_lgcp_1
     sg13g2_slgcp_1
@@ -81,7 +83,6 @@ set dont_use_cells {
     sg13g2_sdfrbpq_*
     sg13g2_dlhq_1
     sg13g2_dlhr_1
-    sg13g2_dlhrq_1
     sg13g2_dllr_1
     sg13g2_dllrq_1
     sg13g2_ebufn_*
