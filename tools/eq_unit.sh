@@ -23,15 +23,17 @@ fail() {
 # ----------------------------------------------------------------------------
 # Proof units
 # ----------------------------------------------------------------------------
-# The slice is compared register by register with its two changed units as
+# The slice is compared register by register with its changed units as
 # black boxes, whose pins are compared. The changed units are compared from
 # reset at their ports alone, so their memories are the kit's functional
-# models and not macros, whose pins would be compared too.
+# models and not macros, whose pins would be compared too. The lane differs
+# from release 1.0 where a load meets a block at its input, which the slice
+# never makes, so its proof must end not equal.
 sram_models=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 case $unit in
     slice_frame)
         top=corr_slice
-        boxes="corr_result_fifo corr_slice_memory"
+        boxes="corr_result_fifo corr_slice_memory corr_lane"
         mode=strict
         constants="scan_en: 0, scan_mode: 0"
         models=""
@@ -39,6 +41,14 @@ case $unit in
         ;;
     result_fifo)
         top=corr_result_fifo
+        boxes=""
+        mode=reset
+        constants="scan_mode: 0"
+        models=""
+        defines=""
+        ;;
+    lane)
+        top=corr_lane
         boxes=""
         mode=reset
         constants="scan_mode: 0"

@@ -7,12 +7,14 @@ EQ_UNITS_RELEASE  ?= 814017d
 EQ_UNITS_BUDGET_S ?= 1200
 
 # Cases: name, proof unit, fault and the expected end. The slice's frame
-# holds the changed units as black boxes. The memory unit differs from
-# release 1.0 in one known case, so its proof must end not equal.
+# holds the changed units as black boxes. The memory unit and the lane
+# differ from release 1.0 in one known case each, so their proofs must end
+# not equal.
 EQ_UNIT_CASES := \
     slice_frame:slice_frame:none:equivalent \
     result_fifo:result_fifo:none:equivalent \
     slice_memory:slice_memory:none:different \
+    lane:lane:none:different \
     bad_slice_inverted_bit:slice_frame:tests/cases/bad_eq_unit_slice_inverted_bit.patch:different \
     bad_fifo_inverted_bit:result_fifo:tests/cases/bad_eq_unit_fifo_inverted_bit.patch:different
 

@@ -27,40 +27,56 @@ unit-lane-verilator: $(LANE_FILES) tests/cases/lane_vectors.memh
 .PHONY: unit-lane unit-lane-verilator
 
 # ----------------------------------------------------------------------------
-# Latch rows against release 1.0, in lockstep
+# Changed units against release 1.0, in lockstep
 # ----------------------------------------------------------------------------
 LOCKSTEP_BUILD         := $(UNIT_BUILD)/lockstep
 LOCKSTEP_FIFO_SEEDS    ?= 1 2 3
 LOCKSTEP_FIFO_CYCLES   ?= 1000000
 LOCKSTEP_MEMORY_SEEDS  ?= 1 2 3 4 5 6 7 8 9 10 11 12
 LOCKSTEP_MEMORY_CYCLES ?= 1000000
+LOCKSTEP_LANE_SEEDS    ?= 1 2 3
+LOCKSTEP_LANE_CYCLES   ?= 100000000
 LOCKSTEP_FAULTS        := $(sort $(wildcard tests/cases/bad_lockstep_*.patch))
 
-LOCKSTEP_FIFO_FILES   = rtl/corr_clock_gate.sv rtl/corr_latch_row.sv $(1)/corr_result_fifo.sv \
+LOCKSTEP_TOP_fifo   := corr_result_fifo_lockstep_tb
+LOCKSTEP_TOP_memory := corr_slice_memory_lockstep_tb
+LOCKSTEP_TOP_lane   := corr_lane_lockstep_tb
+
+LOCKSTEP_FILES_fifo   = rtl/corr_clock_gate.sv rtl/corr_latch_row.sv $(1)/corr_result_fifo.sv \
                         tests/fixtures/corr_result_fifo_1_0.sv tb/corr_cells.sv \
                         tests/unit/corr_result_fifo_lockstep_tb.sv
-LOCKSTEP_MEMORY_FILES = +define+FUNCTIONAL rtl/corr_clock_gate.sv rtl/corr_latch_row.sv \
+LOCKSTEP_FILES_memory = +define+FUNCTIONAL rtl/corr_clock_gate.sv rtl/corr_latch_row.sv \
                         rtl/corr_sram_256x64.sv rtl/corr_sram_256x48.sv $(MACRO_FILES) $(1)/corr_slice_memory.sv \
                         tests/fixtures/corr_slice_memory_1_0.sv tb/corr_cells.sv \
                         tests/unit/corr_slice_memory_lockstep_tb.sv
+LOCKSTEP_FILES_lane   = rtl/corr_code_pkg.sv rtl/corr_clock_gate.sv rtl/corr_code_replica.sv rtl/corr_wipeoff.sv \
+                        rtl/corr_popcount.sv $(1)/corr_carrier_replica.sv $(1)/corr_lane.sv \
+                        tests/fixtures/corr_carrier_replica_1_0.sv tests/fixtures/corr_lane_1_0.sv tb/corr_cells.sv \
+                        tests/unit/corr_lane_lockstep_tb.sv
 
-# $(call lockstep_run,fifo|memory,RTL_FOLDER,SEED,CYCLES,LOG)
-lockstep_run = poppy sim $(if $(filter fifo,$(1)),$(call LOCKSTEP_FIFO_FILES,$(2)),$(call LOCKSTEP_MEMORY_FILES,$(2))) \
-    --top corr_$(if $(filter fifo,$(1)),result_fifo,slice_memory)_lockstep_tb --seed $(3) +seed=$(3) +cycles=$(4) > $(5) 2>&1
+# $(call lockstep_run,fifo|memory|lane,RTL_FOLDER,SEED,CYCLES,LOG)
+lockstep_run = poppy sim $(call LOCKSTEP_FILES_$(1),$(2)) --top $(LOCKSTEP_TOP_$(1)) \
+    --seed $(3) +seed=$(3) +cycles=$(4) > $(5) 2>&1
 
 # Every seed runs, and the target fails if any did. A fault case passes
 # only where the simulator fails and the testbench says so.
 unit-lockstep:
 	@mkdir -p $(LOCKSTEP_BUILD)
 	@status=0; \
-	for unit in fifo memory; do \
-	    if [ $$unit = fifo ]; then seeds="$(LOCKSTEP_FIFO_SEEDS)"; cycles=$(LOCKSTEP_FIFO_CYCLES); \
-	    else seeds="$(LOCKSTEP_MEMORY_SEEDS)"; cycles=$(LOCKSTEP_MEMORY_CYCLES); fi; \
+	for unit in fifo memory lane; do \
+	    case $$unit in \
+	        fifo)   seeds="$(LOCKSTEP_FIFO_SEEDS)"; cycles=$(LOCKSTEP_FIFO_CYCLES) ;; \
+	        memory) seeds="$(LOCKSTEP_MEMORY_SEEDS)"; cycles=$(LOCKSTEP_MEMORY_CYCLES) ;; \
+	        lane)   seeds="$(LOCKSTEP_LANE_SEEDS)"; cycles=$(LOCKSTEP_LANE_CYCLES) ;; \
+	    esac; \
 	    for seed in $$seeds; do \
 	        log=$(LOCKSTEP_BUILD)/$$unit.$$seed.log; \
 	        start=$$(date +%s.%N); \
-	        if [ $$unit = fifo ]; then $(call lockstep_run,fifo,rtl,$$seed,$$cycles,$$log); \
-	        else $(call lockstep_run,memory,rtl,$$seed,$$cycles,$$log); fi; \
+	        case $$unit in \
+	            fifo)   $(call lockstep_run,fifo,rtl,$$seed,$$cycles,$$log) ;; \
+	            memory) $(call lockstep_run,memory,rtl,$$seed,$$cycles,$$log) ;; \
+	            lane)   $(call lockstep_run,lane,rtl,$$seed,$$cycles,$$log) ;; \
+	        esac; \
 	        code=$$?; \
 	        seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	        verdict=$$(grep -E '^LOCKSTEP (PASS|FAIL)' $$log | tail -n 1); \
@@ -76,6 +92,7 @@ unit-lockstep:
 	    patch -s -p1 -d $$work < $$fault || { echo "FAIL $$name: the patch does not apply"; status=1; continue; }; \
 	    case $$name in \
 	        bad_lockstep_fifo_*) $(call lockstep_run,fifo,$$work/rtl,1,$(LOCKSTEP_FIFO_CYCLES),$$work/run.log) ;; \
+	        bad_lockstep_lane_*) $(call lockstep_run,lane,$$work/rtl,1,$(LOCKSTEP_LANE_CYCLES),$$work/run.log) ;; \
 	        *) $(call lockstep_run,memory,$$work/rtl,1,$(LOCKSTEP_MEMORY_CYCLES),$$work/run.log) ;; \
 	    esac; \
 	    code=$$?; \
