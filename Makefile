@@ -94,8 +94,9 @@ $(BUILD)/$(1)/10_hold.odb: $(BUILD)/$(1)/10_hold.inputs
 
 # The final DEF and parasitics are the last stage's, and the GDS merges it
 # with the cells' and memories' own GDS.
-$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).odb flow/net_names.tcl
+$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).odb flow/net_names.tcl flow/def_wires.py
 	FINAL_STAGE=$(FINAL_STAGE_$(1)) $$(call layout_stage,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,flow/net_names.tcl,$(BUILD)/$(1)/logs/net_names.log)
+	$(PYTHON_EXE) flow/def_wires.py $$@ >> $(BUILD)/$(1)/logs/net_names.log
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds_merge.py flow/gds_list.tcl flow/settings/kit.tcl
 	$(PYTHON_EXE) flow/gds_merge.py "$$(shell DESIGN=$(1) tclsh flow/lef_list.tcl)" \

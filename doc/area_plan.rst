@@ -113,6 +113,10 @@ C7   the ring bits crossing the centre once, on one     to be          the ring'
      result transfers across the spine                                 and state writes cross on the trunk
 ===  =================================================  =============  ==========================================
 
+The savings above are the plan's estimates. Section 5 gives what was
+measured, and how C1 and C3 were built: C1 with two spare FIFO rows and one
+moved outcome of a host write, C3 with three stages and no tap moved.
+
 The plan's first draft also weighed the result collection at the spine's
 centre (C4), which release 1.0 already has, and latch rows for the dump
 buffers and request copies (C2), which would need more staging flip-flops
@@ -154,11 +158,14 @@ and recorded in runs/.
 The table below gives what has been measured. The spine floorplan (run
 spine 23, run record "Subsystem spine height study") keeps the RTL and is
 the subsystem's layout from this point. The latch rows of C1 hold the result
-FIFO entries and the prefetch buffers, and are taken as run AR (run record
-"Slice storage in latch rows"). The FIFO has two spare rows (8,700 um2), and
-one host write issued in the cycle before a run starts now takes effect in
-that run, which the Correlator engine interface, section 8, allows (Design
-review record, section 6, rows L2 and L12).
+FIFO entries and the prefetch buffers (run AR, run record "Slice storage in
+latch rows"). The FIFO has two spare rows (8,700 um2), and one host write
+issued in the cycle before a run starts now takes effect in that run, which
+the Correlator engine interface, section 8, allows (Design review record,
+section 6, rows L2 and L12). C3 keeps three stages and moves no tap, and
+saves about 57,000 um2 of placed cells, more than twice the estimate above
+(run AS, run record "Lane pipeline at its narrow points", Design review
+record, section 7, row R12).
 
 =========================  ===============  ===========  ===================
 step                       slice placed     spine        outline
@@ -167,12 +174,19 @@ step                       slice placed     spine        outline
 release 1.0                862,765 um2      597.24 um    9.586 mm2
 spine 22 and 23, measured  862,765 um2      510.30 um    9.297 mm2
 C1, run AR and top 32      795,480 um2      510.30 um    8.864 mm2
+C1 and C3, AS and top 33   739,188 um2      510.30 um    8.480 mm2
 =========================  ===============  ===========  ===================
 
-The spine is set by the ring's bits, which take 145 to 165 of the about
-370 wires across each band's widest cut. The target of 8.2 mm2 therefore
-needs the ring's bits to cross the centre once (C7) and a slice smaller
-than C1 and C3 make it.
+Three attempts have now been measured: the spine's floorplan, the latch
+rows and the lane pipeline. Each was closed and taken, and the best outline,
+8.480 mm2, is 3.4% above the target of 8.2 mm2. Two things limit it. The
+spine's 510 um is set by the ring's bits, which take 145 to 165 of the about
+370 wires across each band's widest cut, because every ring bit crosses the
+die's centre once in each band. The die's width of 3,181.92 um is set by
+the slices' two memory stacks and the corridor between them. Of the slice's
+739,188 um2 of placed cells, 282,000 um2 are still scan flip-flops and
+69,000 um2 latch rows. The target needs the ring's bits to cross the centre
+once (C7), which was not attempted.
 
 6  Verification of the changes
 ==============================

@@ -435,11 +435,109 @@ ran the result FIFO and the memory unit in lockstep with those of release
 +-----+--------------------------------------+----------+----------------------------------------+------------------------+
 | L12 | Row D2 describes a FIFO that keeps   | minor    | This row records the FIFO of the       | document review        |
 |     | release 1.0's gate enables behind a  |          | change in place of D2's. The area      |                        |
-|     | registered copy of the drain lane,   |          | plan's C1 row and section 5 are        |                        |
-|     | while the change forms the enables a |          | corrected.                             |                        |
-|     | cycle ahead and adds two spare rows  |          |                                        |                        |
+|     | registered copy of the drain lane,   |          | plan's section 3 now points to section |                        |
+|     | while the change forms the enables a |          | 5, which gives the spare rows and the  |                        |
+|     | cycle ahead and adds two spare rows  |          | moved outcome.                         |                        |
 |     | (8,700 um2). The area plan's C1 row  |          |                                        |                        |
 |     | gave neither the spare rows nor the  |          |                                        |                        |
 |     | moved outcome.                       |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+
+7  Review of the lane pipeline
+==============================
+
+The lane pipeline of the area plan's candidate C3 (specification, sections 3
+and 17, and run record "Lane pipeline at its narrow points") was reviewed by
+a reviewer who had no part in it, given the requirements, the
+specification, the area plan and the change to the RTL. The reviewer worked
+each case cycle by cycle on both versions of the lane, ran a bounded proof
+of the old lane against the new one, and synthesized the lane alone. The
+findings are listed below.
+
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| id  | failing case                         | severity | fix or reason for none                 | test or run            |
++=====+======================================+==========+========================================+========================+
+| R1  | Halving of the block sums for every  | none     | None.                                  | make unit-lane         |
+|     | code type, weight and sign: each     |          |                                        | (vectors hold +-144),  |
+|     | product is odd, so the sum of 16 is  |          |                                        | make unit-lockstep     |
+|     | even, and it lies within -144 to     |          |                                        | (strong runs)          |
+|     | 144, both ends reached. The half     |          |                                        |                        |
+|     | fits 8 bits exactly.                 |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| R2  | Every way a load can meet a block at | none     | None.                                  | reading of             |
+|     | the lane input (run starts,          |          |                                        | corr_replay,           |
+|     | back-to-back runs, core reset,       |          |                                        | corr_broadcast and     |
+|     | overrun and replay, ENABLE low,      |          |                                        | corr_slice             |
+|     | tags, epochs, dumps). A load is      |          |                                        |                        |
+|     | run_start, which needs block_index   |          |                                        |                        |
+|     | 0, so it meets a block only at a     |          |                                        |                        |
+|     | 65th consecutive block, which the    |          |                                        |                        |
+|     | replay never sends.                  |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| R3  | With no bus rule, a load at step 2   | minor    | The difference is accepted and stated  | make unit-lockstep     |
+|     | on a block differs at the dump of    |          | in the specification, section 17.      | (lane, counted apart   |
+|     | step 5, because release 1.0 took     |          |                                        | as the known case)     |
+|     | samples 4 to 11 from the new         |          |                                        |                        |
+|     | frequency. That case needs a 65th    |          |                                        |                        |
+|     | consecutive block, where release 1.0 |          |                                        |                        |
+|     | already drops a block and adds three |          |                                        |                        |
+|     | blocks of the old slot to the new    |          |                                        |                        |
+|     | slot.                                |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| R4  | The slice's own port contract        | minor    | Interface section 2.1 gives 64 blocks  | document review; the   |
+|     | (interface section 2.1) gave 64      |          | then at least 8 idle cycles, with a    | lane lockstep          |
+|     | consecutive blocks but not the gap   |          | longer burst outside the interface.    | testbench fails if its |
+|     | after them, and the specification    |          | The specification, section 3, gives    | slice model loads on a |
+|     | did not say in which cycle a lane    |          | the load cycle and the cycle whose     | block                  |
+|     | loads.                               |          | frequency a block uses.                |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| R5  | The specification's register table   | minor    | Row 5 gives the 96 wiped-off terms,    | document review        |
+|     | (section 2.4, row 5) and section 3   |          | and section 3 gives the stages and the |                        |
+|     | still described release 1.0's lane   |          | range of the block sums.               |                        |
+|     | input register.                      |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| R6  | Dump and write-back taps, tag depth, | none     | None.                                  | make unit-lane, make   |
+|     | epoch flag and the active flag:      |          |                                        | unit-lockstep,         |
+|     | unchanged. Lane 3 writes back in     |          |                                        | testbench run          |
+|     | cycle 71, and the next load is at 72 |          |                                        | dump_burst             |
+|     | or later.                            |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| R7  | Reset of the new registers: the data | none     | None.                                  | make sim-xcheck,       |
+|     | stages have no reset, as before, and |          |                                        | testbench run          |
+|     | the valid flags do. No half-sum bit  |          |                                        | reset_core             |
+|     | is constant.                         |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| R8  | Scan: 856 fewer flip-flops a slice,  | none     | None. Coverage is not measured, in     | scan shift check of    |
+|     | no gate or latch added, and the      |          | release 1.0 or here.                   | the final netlists     |
+|     | combinational carrier sits between   |          |                                        |                        |
+|     | scanned registers.                   |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| R9  | The new one-cycle path from          | minor    | The slice was placed, routed and       | the slice's whole      |
+|     | frequency and phase through the      |          | signed off at every corner.            | sign-off run           |
+|     | octant adders and the wipe-off into  |          |                                        |                        |
+|     | the lane input register is the       |          |                                        |                        |
+|     | lane's latest. Synthesis alone gave  |          |                                        |                        |
+|     | 0.08 ns to spare.                    |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| R10 | The unit proofs compared the slice   | serious  | The lane is boxed with them.           | make eq-units          |
+|     | register by register with only the   |          |                                        |                        |
+|     | FIFO and the memory unit boxed, so   |          |                                        |                        |
+|     | the lane's moved registers cannot    |          |                                        |                        |
+|     | pair and the proof of the unchanged  |          |                                        |                        |
+|     | units fails.                         |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| R11 | No tool has proved the lane equal    | serious  | Not fixed. The lane is compared with   | make unit-lockstep     |
+|     | under the slice's real rule (no load |          | release 1.0 in lockstep simulation     | (lane); pending row of |
+|     | while a block is at the lane input). |          | under the slice's rule, and the proof  | the unit proofs        |
+|     | An open-tool proof held the          |          | stays listed for the next job.         |                        |
+|     | frequency after the first load, and  |          |                                        |                        |
+|     | a bounded proof under the rule got   |          |                                        |                        |
+|     | no answer at the first dump.         |          |                                        |                        |
++-----+--------------------------------------+----------+----------------------------------------+------------------------+
+| R12 | The area plan's C3 row gave at most  | minor    | The area plan's section 3 points to    | document review        |
+|     | four stages, taps and tag moved, and |          | section 5, which gives the measured    |                        |
+|     | up to 25,000 um2. The change keeps   |          | figure and how C3 was built.           |                        |
+|     | three stages, moves no tap and saves |          |                                        |                        |
+|     | more than twice that.                |          |                                        |                        |
 +-----+--------------------------------------+----------+----------------------------------------+------------------------+
 

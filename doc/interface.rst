@@ -90,8 +90,10 @@ only while ``res_valid`` is high.
 --------------
 
 The block bus has no handshake. The slice takes every block, and counts the
-blocks of a run from ``blk_valid``, because a run is always 64 consecutive
-blocks. ``blk_tag`` is meaningful in every cycle, with ``blk_valid`` high or
+blocks of a run from ``blk_valid``. ``blk_valid`` is high for exactly 64
+consecutive cycles for each run and then low for at least 8 cycles. A longer
+burst is outside this interface, and the slice's outcome is then undefined.
+``blk_tag`` is meaningful in every cycle, with ``blk_valid`` high or
 low, and its rules are given in the Correlator engine specification, section
 2.4. All four slices receive the same block and tag in the same cycle. A slice
 in reset ignores the bus.

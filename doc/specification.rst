@@ -149,7 +149,7 @@ cycle  register                                         placed
 2      spine register, one copy for each slice          spine, beside the slice pins
 3      slice port register                              slice, beside its pins
 4      lane select register (the lane's stream planes)  slice, at the lane
-5      lane input register                              lane
+5      lane input register (96 wiped-off terms)         lane
 =====  ===============================================  =============================
 
 The tag follows the same path, so every slice sees a block and its tag in the
@@ -192,7 +192,15 @@ write-back is not lost. The accumulators go on from the loaded words, so one
 epoch spans many runs of the slot.
 
 The lane pipeline, from the lane input register to the accumulators, has
-three stages. The write-backs come straight from the lane registers on a
+three stages. The carrier replica and the wipe-off of a block are made in the
+cycle in which the block stands in the lane select register, with that
+cycle's phase and frequency, so the lane input register holds the 96
+wiped-off terms (six products of 16 samples). The second and third stages
+hold half of each of the six block sums. A block sum is always even, because
+each of its 16 products is odd, and it lies within -144 to 144, so its half
+fits 8 bits exactly, and the accumulate loop holds only the 24-bit add. A
+lane loads its slot in the cycle in which the run's first block stands in
+the slice port register, so no block is then at the lane's input. The write-backs come straight from the lane registers on a
 fixed schedule in the idle cycles, lane l in the cycle 68 + l of the run
 (block 0 in cycle 0), so the last one ends a cycle before the next run can
 start after the minimum gap of 8 cycles. A deeper pipeline would need
@@ -1167,3 +1175,23 @@ so every path into a row borrows time. The constraints set no maximum, and
 the timer allows the high phase of ``clk`` less the latch's setup time. A
 limit of 0, as the top's ECO sets on its lockup latches during setup repair,
 would fail every write path, so the flow sets none on the rows.
+
+A third change, to the lane, moves its pipeline registers to the narrow
+points of its datapath. The run record "Area of release 1.0", section 3,
+found 1,776 of the lanes' 2,864 flip-flops in pipeline and carrier replica
+stages on wide datapaths: the stream planes and the carrier's phase bases
+in the lane input register (248 bits a lane), the wiped-off terms in the
+second stage and the negative weights in the third. The lane input register
+now holds the wiped-off terms (130 bits with chips, epoch and valid), and
+the later stages the half block sums (50 bits), with three stages and every
+tap, tag and write-back cycle as before (section 3). Each lane holds 230
+pipeline flip-flops instead of 444, and the slice's placed cell area fell by
+about 57,000 um2 (run record "Lane pipeline at its narrow points").
+
+One outcome moves. In release 1.0 the carrier's second stage read the
+frequency again a cycle later, so a load in the cycle in which a block
+stood at the lane input changed 8 of that block's 16 sample phases. The lane
+now uses one frequency for a whole block. The slice never loads in such a
+cycle under the block bus of the Correlator engine interface, section 2.1,
+and a 65th consecutive block, the only way to make one, already corrupts
+two slots in release 1.0 (Design review record, section 7, rows R2 and R3).

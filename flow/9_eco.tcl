@@ -29,6 +29,69 @@ puts [format "eco: wns %.3f ns, hold %.3f ns before repair" [worst_slack -max] [
 unset_case_analysis [get_ports {scan_en scan_mode}]
 
 remove_fillers
+
+# ----------------------------------------------------------------------------
+# Repair chains
+# ----------------------------------------------------------------------------
+# Slew repair of the earlier stages can string buffers of one load each
+# along a net whose new buffers are legalized away from the wire, each
+# lengthening it for the next. In the slice with retimed lanes, 47 of them
+# zigzagged between the channel over the nco memory and the rows above the
+# code memory, and the reset of u_memory.nco_write missed recovery by
+# 2.6 ns. Such chains are taken out here, and repair buffers the nets anew.
+if {[info exists eco_chain_length]} {
+    set next {}
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {![regexp {^(load_slew|rebuffer)\d+$} $name]} continue
+        set output [$inst findITerm X]
+        if {$output eq "NULL"} {
+            set output [$inst findITerm Y]
+        }
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set loads {}
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [[$iterm getInst] getName]
+            }
+        }
+        dict set next $name $loads
+    }
+    set chained {}
+    dict for {name loads} $next {
+        set chain [list $name]
+        while {[llength $loads] == 1 && [dict exists $next [lindex $loads 0]] && [llength $chain] <= [dict size $next]} {
+            lappend chain [lindex $loads 0]
+            set loads [dict get $next [lindex $loads 0]]
+        }
+        if {[llength $chain] >= $eco_chain_length} {
+            foreach link $chain {
+                dict set chained $link 1
+            }
+        }
+    }
+    set names [dict keys $chained]
+    set touched {}
+    foreach name $names {
+        foreach iterm [[[block] findInst $name] getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                lappend touched [[$iterm getNet] getName]
+            }
+        }
+    }
+    if {[llength $names]} {
+        remove_buffers {*}$names
+    }
+
+    # The nets that remain keep wires of the old chain, which are routed anew.
+    foreach name [lsort -unique $touched] {
+        set net [[block] findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: [llength $names] buffers taken out of chains of $eco_chain_length or more"
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -120,6 +183,30 @@ if {[info exists clock_blocks]} {
 # the leaf's own input, so that they stay one tree level deep like their
 # neighbours. Fed from the leaf, they were clocked about 0.2 ns late (run
 # AM), which took the skew over the four slices to 0.825 ns.
+# A memory lies between two points when it spans both of them across and
+# stands between them along the other axis, so that the wire runs round it.
+# In the slice with retimed lanes, a leaf above the code memory clocked a
+# register in the channel below it, 199 um away but about 800 um by wire,
+# with 164 ps of slew at the typical corner.
+proc memory_between {from to} {
+    foreach inst [[block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        foreach {axis other} {0 1 1 0} {
+            set low  [expr {min([lindex $from $other], [lindex $to $other])}]
+            set high [expr {max([lindex $from $other], [lindex $to $other])}]
+            set span [expr {$axis == 0 ? [list [$box xMin] [$box xMax]] : [list [$box yMin] [$box yMax]]}]
+            set across [expr {$other == 0 ? [list [$box xMin] [$box xMax]] : [list [$box yMin] [$box yMax]]}]
+            if {[lindex $span 0] <= min([lindex $from $axis], [lindex $to $axis])
+                && [lindex $span 1] >= max([lindex $from $axis], [lindex $to $axis])
+                && [lindex $across 0] >= $low && [lindex $across 1] <= $high} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 if {[info exists eco_clock_reach]} {
     set moved 0
     set deeper 0
@@ -135,7 +222,8 @@ if {[info exists eco_clock_reach]} {
             set inst [$iterm getInst]
             if {![$iterm isInputSignal] || ![regexp $register_cells [[$inst getMaster] getName]]} continue
             lassign [$inst getLocation] x y
-            if {[microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] <= $eco_clock_reach} continue
+            if {[microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] <= $eco_clock_reach
+                && ![memory_between [list $driver_x $driver_y] [list $x $y]]} continue
             lappend far [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
             incr sum_x $x
             incr sum_y $y
@@ -166,6 +254,26 @@ if {[info exists eco_clock_reach]} {
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# Delay cells that the route stage put on an input port's path for its hold
+# budget are one step smaller where the path has less setup slack than
+# eco_hold_trim_slack, and hold repair below pads again what then misses
+# hold. In the slice with retimed lanes, st_data[32] missed setup by
+# 0.045 ns at sign-off behind 0.51 ns of hold cells, with 0.185 ns of hold
+# slack left at fast.
+if {[info exists eco_hold_trim] && [llength $eco_hold_trim]} {
+    set trimmed 0
+    foreach path [find_timing_paths -path_delay max -slack_max $eco_hold_trim_slack -group_path_count 100000 -endpoint_path_count 1] {
+        if {[get_property [get_property $path startpoint] direction] ne "input"} continue
+        foreach point [get_property $path points] {
+            set inst [get_property [get_property $point pin] instance]
+            if {$inst eq "" || ![dict exists $eco_hold_trim [get_property $inst ref_name]]} continue
+            replace_cell $inst [dict get $eco_hold_trim [get_property $inst ref_name]]
+            incr trimmed
+        }
+    }
+    puts "eco: $trimmed delay cells made smaller on input paths that miss setup"
+}
 if {[info exists eco_lockup_cells]} {
     set_max_time_borrow 0 [get_cells $eco_lockup_cells]
 }

@@ -1,9 +1,8 @@
 // ----------------------------------------------------------------------------
-// corr_carrier_replica.sv  Carrier octants of one block, two stages
+// corr_carrier_replica.sv  Carrier octants of one block
 // ----------------------------------------------------------------------------
 
 module corr_carrier_replica (
-    input  logic        clk,
     input  logic [29:0] phase,
     input  logic [28:0] frequency,
     output logic [15:0] cos_negative,
@@ -12,38 +11,32 @@ module corr_carrier_replica (
 );
 
     // ------------------------------------------------------------------------
-    // Stage 1: phases of samples 0 to 3
+    // Phases of samples 0 to 3
     // ------------------------------------------------------------------------
 
     logic [29:0] step_1;
     logic [29:0] step_2;
     logic [29:0] base [4];
-    logic [29:0] stride_12;
 
     assign step_1 = {frequency[28], frequency};
     assign step_2 = {frequency, 1'b0};
 
-    always_ff @(posedge clk) begin
-        base[0]   <= phase;
-        base[1]   <= phase + step_1;
-        base[2]   <= phase + step_2;
-        base[3]   <= phase + step_1 + step_2;
-        stride_12 <= {step_1[26:0], 3'b000} + {step_1[27:0], 2'b00};
-    end
+    assign base[0] = phase;
+    assign base[1] = phase + step_1;
+    assign base[2] = phase + step_2;
+    assign base[3] = phase + step_1 + step_2;
 
     // ------------------------------------------------------------------------
-    // Stage 2: octants of all 16 samples
+    // Octants of all 16 samples
     // ------------------------------------------------------------------------
 
-    // The frequency is read again here, one cycle after stage 1. It changes
-    // only when a lane loads a new slot, and no block is then in flight.
     logic [29:0] stride [4];
     logic [2:0]  octant [16];
 
     assign stride[0] = '0;
     assign stride[1] = {step_1[27:0], 2'b00};
     assign stride[2] = {step_1[26:0], 3'b000};
-    assign stride[3] = stride_12;
+    assign stride[3] = {step_1[26:0], 3'b000} + {step_1[27:0], 2'b00};
 
     for (genvar i = 0; i < 4; i++) begin : g_stride
         for (genvar j = 0; j < 4; j++) begin : g_base

@@ -112,16 +112,48 @@ module corr_lane
     );
 
     // ------------------------------------------------------------------------
-    // Stage 1: lane input register and carrier replica
+    // Stage 1: carrier replica and wipe-off into the lane input register
     // ------------------------------------------------------------------------
 
-    logic        valid_1;
-    logic        epoch_1;
-    logic [31:0] chips_1;
-    logic [63:0] planes_1;
     logic [15:0] cos_negative;
     logic [15:0] sin_negative;
     logic [15:0] cos_small;
+    logic [15:0] i_big_sign_s;
+    logic [15:0] i_small_sign_s;
+    logic [15:0] q_big_sign_s;
+    logic [15:0] q_small_sign_s;
+    logic [15:0] big_magnitude_s;
+    logic [15:0] small_magnitude_s;
+    logic        valid_1;
+    logic        epoch_1;
+    logic [31:0] chips_1;
+    logic [15:0] i_big_sign;
+    logic [15:0] i_small_sign;
+    logic [15:0] q_big_sign;
+    logic [15:0] q_small_sign;
+    logic [15:0] big_magnitude;
+    logic [15:0] small_magnitude;
+
+    corr_carrier_replica u_carrier (
+        .phase        (phase),
+        .frequency    (frequency),
+        .cos_negative (cos_negative),
+        .sin_negative (sin_negative),
+        .cos_small    (cos_small)
+    );
+
+    corr_wipeoff u_wipeoff (
+        .planes            (planes),
+        .cos_negative      (cos_negative),
+        .sin_negative      (sin_negative),
+        .cos_small         (cos_small),
+        .i_big_sign        (i_big_sign_s),
+        .i_small_sign      (i_small_sign_s),
+        .q_big_sign        (q_big_sign_s),
+        .q_small_sign      (q_small_sign_s),
+        .i_big_magnitude   (big_magnitude_s),
+        .i_small_magnitude (small_magnitude_s)
+    );
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -132,92 +164,34 @@ module corr_lane
     end
 
     always_ff @(posedge clk) begin
-        epoch_1  <= code_stepped & epoch_ahead;
-        chips_1  <= chips_s;
-        planes_1 <= planes;
-    end
-
-    corr_carrier_replica u_carrier (
-        .clk          (clk),
-        .phase        (phase),
-        .frequency    (frequency),
-        .cos_negative (cos_negative),
-        .sin_negative (sin_negative),
-        .cos_small    (cos_small)
-    );
-
-    // ------------------------------------------------------------------------
-    // Stage 2: wipe-off terms
-    // ------------------------------------------------------------------------
-
-    logic        valid_2;
-    logic        epoch_2;
-    logic [31:0] chips_2;
-    logic [15:0] i_big_sign;
-    logic [15:0] i_small_sign;
-    logic [15:0] q_big_sign;
-    logic [15:0] q_small_sign;
-    logic [15:0] big_magnitude;
-    logic [15:0] small_magnitude;
-    logic [15:0] i_big_sign_1;
-    logic [15:0] i_small_sign_1;
-    logic [15:0] q_big_sign_1;
-    logic [15:0] q_small_sign_1;
-    logic [15:0] big_magnitude_1;
-    logic [15:0] small_magnitude_1;
-
-    corr_wipeoff u_wipeoff (
-        .planes            (planes_1),
-        .cos_negative      (cos_negative),
-        .sin_negative      (sin_negative),
-        .cos_small         (cos_small),
-        .i_big_sign        (i_big_sign_1),
-        .i_small_sign      (i_small_sign_1),
-        .q_big_sign        (q_big_sign_1),
-        .q_small_sign      (q_small_sign_1),
-        .i_big_magnitude   (big_magnitude_1),
-        .i_small_magnitude (small_magnitude_1)
-    );
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            valid_2 <= 1'b0;
-        end else begin
-            valid_2 <= valid_1;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        epoch_2         <= epoch_1;
-        chips_2         <= chips_1;
-        i_big_sign      <= i_big_sign_1;
-        i_small_sign    <= i_small_sign_1;
-        q_big_sign      <= q_big_sign_1;
-        q_small_sign    <= q_small_sign_1;
-        big_magnitude   <= big_magnitude_1;
-        small_magnitude <= small_magnitude_1;
+        epoch_1         <= code_stepped & epoch_ahead;
+        chips_1         <= chips_s;
+        i_big_sign      <= i_big_sign_s;
+        i_small_sign    <= i_small_sign_s;
+        q_big_sign      <= q_big_sign_s;
+        q_small_sign    <= q_small_sign_s;
+        big_magnitude   <= big_magnitude_s;
+        small_magnitude <= small_magnitude_s;
     end
 
     // ------------------------------------------------------------------------
-    // Stage 3: population counts
+    // Stage 2: population counts and block sums
     // ------------------------------------------------------------------------
 
-    // chips_2 holds sample offsets -8 .. 23
+    // chips_1 holds sample offsets -8 .. 23
     logic [15:0] chips_early;
     logic [15:0] chips_prompt;
     logic [15:0] chips_late;
-    logic [7:0]  negative_3 [6];
     logic [7:0]  negative [6];
     logic [7:0]  weight_i;
     logic [7:0]  weight_q;
-    logic [7:0]  weight_i_3;
-    logic [7:0]  weight_q_3;
-    logic        valid_3;
-    logic        epoch_3;
+    logic        valid_2;
+    logic        epoch_2;
+    logic [7:0]  half_sum_2 [6];
 
-    assign chips_early  = chips_2[31:16];
-    assign chips_prompt = chips_2[23:8];
-    assign chips_late   = chips_2[15:0];
+    assign chips_early  = chips_1[31:16];
+    assign chips_prompt = chips_1[23:8];
+    assign chips_late   = chips_1[15:0];
 
     for (genvar c = 0; c < 3; c++) begin : g_correlator
         logic [15:0] chips;
@@ -229,7 +203,7 @@ module corr_lane
             .big_magnitude   (big_magnitude),
             .small_magnitude (small_magnitude),
             .chips           (chips),
-            .negative        (negative_3[2 * c])
+            .negative        (negative[2 * c])
         );
 
         // the magnitudes of Q swap roles with those of I
@@ -239,7 +213,7 @@ module corr_lane
             .big_magnitude   (small_magnitude),
             .small_magnitude (big_magnitude),
             .chips           (chips),
-            .negative        (negative_3[2 * c + 1])
+            .negative        (negative[2 * c + 1])
         );
     end
 
@@ -256,8 +230,43 @@ module corr_lane
         end
     end
 
-    assign weight_i_3 = 8'd48 + {2'b00, small_count, 1'b0} + {1'b0, big_count, 2'b00};
-    assign weight_q_3 = 8'd48 + {2'b00, big_count, 1'b0} + {1'b0, small_count, 2'b00};
+    assign weight_i = 8'd48 + {2'b00, small_count, 1'b0} + {1'b0, big_count, 2'b00};
+    assign weight_q = 8'd48 + {2'b00, big_count, 1'b0} + {1'b0, small_count, 2'b00};
+
+    // Block sum = total weight - 2 * negative weight. The total weight is
+    // even and the negative weight never exceeds it, so the sum is even and
+    // lies in -144 .. 144, and eight bits hold half of it.
+    for (genvar k = 0; k < 6; k++) begin : g_block_sum
+        logic [7:0] weight;
+        logic [9:0] sum;
+
+        assign weight = (k % 2 == 0) ? weight_i : weight_q;
+        assign sum    = {2'b00, weight} - {1'b0, negative[k], 1'b0};
+
+        always_ff @(posedge clk) begin
+            half_sum_2[k] <= sum[8:1];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_2 <= 1'b0;
+        end else begin
+            valid_2 <= valid_1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        epoch_2 <= epoch_1;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 3: block sums held for the accumulators
+    // ------------------------------------------------------------------------
+
+    logic       valid_3;
+    logic       epoch_3;
+    logic [7:0] half_sum [6];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -268,10 +277,13 @@ module corr_lane
     end
 
     always_ff @(posedge clk) begin
-        epoch_3  <= epoch_2;
-        negative <= negative_3;
-        weight_i <= weight_i_3;
-        weight_q <= weight_q_3;
+        epoch_3 <= epoch_2;
+    end
+
+    for (genvar k = 0; k < 6; k++) begin : g_half_sum
+        always_ff @(posedge clk) begin
+            half_sum[k] <= half_sum_2[k];
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -288,13 +300,7 @@ module corr_lane
     assign acc_in[2] = acc_l_in;
 
     for (genvar k = 0; k < 6; k++) begin : g_accumulator
-        logic [7:0] weight;
-        logic [9:0] sum;
-
-        // block sum = total weight - 2 * negative weight, at most 144 in size
-        assign weight         = (k % 2 == 0) ? weight_i : weight_q;
-        assign sum            = {2'b00, weight} - {1'b0, negative[k], 1'b0};
-        assign accumulated[k] = accumulator[k] + {{14{sum[9]}}, sum};
+        assign accumulated[k] = accumulator[k] + {{15{half_sum[k][7]}}, half_sum[k], 1'b0};
 
         always_ff @(posedge clk) begin
             if (load) begin

@@ -82,6 +82,8 @@ spine 22  corr_top    hold       +0.089    0.000     +0.048  --        0     366
 spine 23  corr_top    hold       +0.038    0.000     +0.024  --        0     372,505
 eco AR    corr_slice  eco        -0.000    0.000     +0.054  --        0     851,160
 top 32    corr_top    hold       +0.040    0.000     +0.039  --        0     365,246
+eco AS    corr_slice  eco        -0.000    0.000     +0.029  --        0     788,304
+top 33    corr_top    hold       +0.098    0.000     +0.046  --        0     365,505
 ========  ==========  =========  ========  ========  ======  ========  ====  ============
 
 The basin rows are described in the record "Slice placement and the memory
@@ -121,5 +123,7 @@ with the same final DEFs. Runs spine 0 to spine 23 are described in the record
 to the hold stage. From spine 23 on, run AQ is the slice's state and spine
 23 the subsystem's, in the outline of the area derivative. Run AR, the slice
 with latch rows, and top 32 are described in the record "Slice storage in
-latch rows", and from them on they are the slice's and the subsystem's
-state.
+latch rows". Run AS, the slice with latch rows and retimed lanes, and
+top 33 are described in the record "Lane pipeline at its narrow points",
+and from them on they are the slice's and the subsystem's state. The area
+of AS and top 33 is that of the ECO stage.

@@ -51,7 +51,7 @@ set register_strip   30.0
 # is empty; slice_height pins the outline once it is frozen. The margins are
 # a whole number of sites and rows.
 set target_utilization 0.63
-set placed_cell_area   797890
+set placed_cell_area   738345
 set core_margin        {2.40 3.78}
 set slice_height       {}
 
@@ -179,15 +179,30 @@ set eco_slew_margin    15
 set eco_cap_margin     15
 set eco_setup_margin   0.05
 
+# Chains of this many repair buffers of one load each are taken out first.
+set eco_chain_length   8
+
+# Smaller delay cells for input paths with less setup slack than this (ns).
+# The routed wires of the ECO moved st_data[32] by 0.07 ns from the slack
+# that the ECO read before its repair.
+set eco_hold_trim_slack 0.10
+set eco_hold_trim {
+    sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1
+    sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
+}
+
 # Registers more than 250 um from their leaf get a buffer beside them. In
 # run AH one leaf above the code memory served nco_wdata in the channel
 # below it, and 12 clock pins had up to 216 ps of slew at the typical corner.
 set eco_clock_reach    250.0
 set eco_clock_buffer   sg13g2_buf_4
 
-# Ports wired straight to a register get a buffer of their own.
+# Ports wired straight to a register get a buffer of their own. Chain 3's
+# first scan flop stands about 1 mm from scan_in[3] in the slice with
+# retimed lanes, and a buf_4 on the 199 fF wire missed the port's func
+# budget by 0.010 ns.
 set eco_register_ports 1
-set eco_port_buffer    sg13g2_buf_4
+set eco_port_buffer    sg13g2_buf_8
 
 # ----------------------------------------------------------------------------
 # Pictures
