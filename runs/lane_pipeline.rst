@@ -132,8 +132,31 @@ section 7, row R11).
 5 Subsystem
 -----------
 
-Top 33 keeps the floorplan of spine 23 about the shorter slice, and its
-flow reads +0.098 ns of setup at the ECO stage, +0.046 ns of hold and
-+0.046 ns of shift hold. When this section was first written, the
-subsystem's whole sign-off run had passed its timing, bench, equivalence
-and rtl items and was still running.
+Top 33 keeps the floorplan of spine 23 about the shorter slice. Its flow
+reads +0.098 ns of setup at the ECO stage, +0.046 ns of hold and +0.046 ns
+of shift hold. The table below gives its whole sign-off run and the checks
+of make signoff that were run on this build, one at a time.
+
+===========================================  ====================================================
+check                                        result
+===========================================  ====================================================
+whole sign-off, subsystem top 33             SIGNOFF PASS, 30 passed (setup 0 ns at the lockup
+                                             latches, output setup +0.19 ns and more)
+make handoff                                 pass; model arcs within 7.8 ps at slow, 2.6 ps at
+                                             fast; manifest names AS and top 33
+flat timing, both modes                      pass
+port budgets of every instance               pass
+IR sum                                       pass, 0.155%
+flat clock tree                              fail: skew over the four slices 0.909 ns at slow
+                                             (limit 0.70 ns), 0.366 ns at fast
+fault cases of the own checks and hand-off   all 22 caught
+strict antenna deck, both levels             no marker
+===========================================  ====================================================
+
+The flat clock check fails. Each slice's registers now spread over about
+0.69 ns of clock arrival at slow (3.382 to 4.074 ns in ``u_slice0``), and
+``u_slice1`` is clocked about 0.2 ns earlier than the others, so the spread
+over the four slices is 0.909 ns. Run AR with top 32 passed the same check.
+The cause inside the slice's tree was not found before this record was
+written; the far-clock buffers that the ECO now also puts behind memories,
+three of them one level below their leaf, are the first suspect.
