@@ -178,8 +178,10 @@ C1 and C3, AS and top 33   739,188 um2      510.30 um    8.480 mm2
 =========================  ===============  ===========  ===================
 
 Three attempts have now been measured: the spine's floorplan, the latch
-rows and the lane pipeline. Each was closed and taken, and the best outline,
-8.480 mm2, is 3.4% above the target of 8.2 mm2. Two things limit it. The
+rows and the lane pipeline. Each was taken and signed off at both levels,
+the third with the flat clock skew over the slices still above its limit
+(``signoff/pending``), and the best outline, 8.480 mm2, is 3.4% above the
+target of 8.2 mm2. Two things limit it. The
 spine's 510 um is set by the ring's bits, which take 145 to 165 of the about
 370 wires across each band's widest cut, because every ring bit crosses the
 die's centre once in each band. The die's width of 3,181.92 um is set by
