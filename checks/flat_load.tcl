@@ -221,7 +221,7 @@ foreach command {set_input_delay set_output_delay} {
             return [::held_COMMAND {*}$args]
         }
         set pin [lindex $args $at+1]
-        if {[catch {get_full_name $pin} name]} { set name $pin }
+        set name [expr {[sta::is_object $pin] ? [get_full_name $pin] : $pin}]
         lappend ::port_delays [list COMMAND $name [lreplace $args $at $at+1]]
         return
     }]
@@ -290,7 +290,7 @@ foreach delay $port_delays {
             }
         }
     }
-    if {[catch {get_name $clock} clock_name]} { set clock_name $clock }
+    set clock_name [expr {[sta::is_object $clock] ? [get_name $clock] : $clock}]
     if {$value eq "" || $clock_name eq "" || [llength $objects] != 1} {
         puts "FAIL inputs: $command [join $arguments { }] does not read"
         exit 1

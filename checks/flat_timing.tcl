@@ -224,13 +224,13 @@ foreach delay $port_delays {
     lassign $delay command pin arguments
     set at [lsearch -exact $arguments -clock]
     set clock [expr {$at < 0 ? "none" : [lindex $arguments $at+1]}]
-    if {![catch {get_name $clock} name]} { set clock $name }
+    if {[sta::is_object $clock]} { set clock [get_name $clock] }
     if {$pin ne ""} {
         dict set reference_pins $clock $pin 1
         continue
     }
     foreach port [lindex $arguments end] {
-        if {[catch {get_full_name $port} name]} { set name $port }
+        set name [expr {[sta::is_object $port] ? [get_full_name $port] : $port}]
         dict set from_zero $clock $name 1
     }
 }

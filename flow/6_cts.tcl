@@ -32,6 +32,9 @@ set cts_options {}
 if {[info exists cts_leaf_diameter]} {
     lappend cts_options -sink_clustering_max_diameter $cts_leaf_diameter
 }
+if {[info exists cts_buffers]} {
+    lappend cts_options -buf_list $cts_buffers
+}
 clock_tree_synthesis -sink_clustering_size $cts_leaf_fanout -max_skew $cts_max_skew \
     -apply_ndr $cts_ndr {*}$cts_options
 set_propagated_clock [all_clocks]

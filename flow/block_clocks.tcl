@@ -49,8 +49,12 @@ proc block_latency {} {
 # before the mean of this level's own, and of the latest pin. One buffer
 # adds about 0.13 ns at slow, so the pins then lie up to a buffer apart.
 # The buffers in front of a pin that lies further below the latest are then
-# made weaker, one at a time from the pin back, with each of trim_cells in
-# turn, as long as the pin stays within the tolerance of the latest.
+# trimmed one at a time from the pin back: each takes the cell of trim_cells,
+# or keeps its own, that brings the pin nearest the latest without passing
+# it by more than the tolerance. A weaker cell is not always slower: on the
+# light load of a block's clock pin, trimming to weaker cells left u_slice1
+# 0.12 ns earlier than before and 0.216 ns before the latest pin (top 33),
+# which took the skew over the four slices to 0.909 ns.
 proc balance_block_clocks {buffer tolerance limit offset prefix {trim_cells {}}} {
     set pins [block_clock_pins]
     set latest [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
@@ -88,15 +92,17 @@ proc balance_block_clocks {buffer tolerance limit offset prefix {trim_cells {}}}
         foreach inst $chain {
             if {[get_property $pin arrival_max_rise] >= $latest - $tolerance} break
             $inst setDoNotTouch 0
+            set best [[$inst getMaster] getName]
+            set best_gap [expr {abs($latest - [get_property $pin arrival_max_rise])}]
             foreach cell $trim_cells {
-                if {[get_property $pin arrival_max_rise] >= $latest - $tolerance} break
-                set kept [[$inst getMaster] getName]
                 replace_cell [$inst getName] $cell
-                if {[get_property $pin arrival_max_rise] > $latest + $tolerance} {
-                    replace_cell [$inst getName] $kept
-                    break
+                set arrival [get_property $pin arrival_max_rise]
+                if {$arrival <= $latest + $tolerance && abs($latest - $arrival) < $best_gap} {
+                    set best $cell
+                    set best_gap [expr {abs($latest - $arrival)}]
                 }
             }
+            replace_cell [$inst getName] $best
             $inst setDoNotTouch 1
         }
         puts [format "%s: %s trimmed to %.3f ns, latest %.3f" \

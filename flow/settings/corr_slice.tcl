@@ -154,6 +154,15 @@ set cts_leaf_fanout 8
 set cts_max_skew    0.20
 set cts_ndr         root_only
 
+# The tree is built of buffers of 8 and 16 only. Left to size cells by load,
+# the builder put 631 leaves of buf_2 and 106 trunk cells of buf_4 on the
+# slice with its lane pipeline (run AS); their delays grew with the routed
+# wires round the memories, and its registers spread over 0.726 ns at slow
+# (0.69 at sign-off) against 0.50 in run AR. Built of buf_8 and buf_16,
+# the same slice spread over 0.425 ns, 0.3 ns earlier, for 1.8% more cell
+# area.
+set cts_buffers     {sg13g2_buf_8 sg13g2_buf_16}
+
 # Tree levels by which each memory's clock pin moves towards the root
 set memory_clock_levels 2
 

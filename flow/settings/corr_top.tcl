@@ -219,6 +219,12 @@ set cts_leaf_fanout 8
 set cts_max_skew    0.20
 set cts_ndr         root_only
 
+# The tree is built of buffers of 8 and 16 only, as in the slice. Left to
+# size cells by load, the builder put 98 trunk cells of buf_1 and buf_2 on
+# the subsystem of top 33, whose registers were clocked 0.94 ns later than
+# in top 32 (3.68 against 2.74 ns at sign-off).
+set cts_buffers     {sg13g2_buf_8 sg13g2_buf_16}
+
 # Leaf clusters span at most 60 um. Unbounded, the builder hung registers of
 # one band on leaves in the other, whose nets are routed around the ring
 # memories (160 ps of clock slew at the typical corner in top 15).
@@ -242,8 +248,11 @@ set block_clock_offset    0.30
 # A buffer adds about 0.13 ns, so the four pins lay up to 0.09 ns apart in
 # top 28, and the skew over the four slices read 0.707 ns on sign-off's
 # extraction. An added buffer too added 0.13 ns (top 29), so the pins'
-# buffers are made weaker instead, to trim each pin towards the latest.
-set block_clock_trim      {sg13g2_buf_2 sg13g2_buf_1}
+# buffers are trimmed instead, each to the size of these that brings its pin
+# nearest the latest. Weaker is not always later on the light load of a
+# clock pin: trimmed to weaker cells only, u_slice1 came 0.216 ns before the
+# latest pin in top 33.
+set block_clock_trim      {sg13g2_buf_2 sg13g2_buf_1 sg13g2_buf_8}
 
 # The front-end and APB trees are delayed to 50 ps after the core clock's
 # register latency, since shift mode times hold between the three domains.
