@@ -105,7 +105,23 @@ foreach inst [find_macros *] {
         set net [lindex $candidates $level]
         $iterm disconnect
         $iterm connect $net
+        dict set memory_clock_nets [$net getName] 1
         puts "cts: [get_full_name $pin] moved up $level levels to [$net getName]"
+    }
+}
+
+# A tree net that takes memory clock pins reaches out to them, so its
+# driver may be given a stronger cell (memory_clock_driver). In top 34 the
+# four ring memories, 1,184 um apart, came onto one buf_8 net of 0.48 pF,
+# with 0.60 ns of slew at their clock pins against 0.595.
+if {[info exists memory_clock_driver] && [info exists memory_clock_nets]} {
+    foreach name [dict keys $memory_clock_nets] {
+        set driver [[[block] findNet $name] getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+        if {[[[$driver getInst] getMaster] getName] ne $memory_clock_driver} {
+            puts "cts: [[$driver getInst] getName] made $memory_clock_driver for the memory clock pins on $name"
+            replace_cell [[$driver getInst] getName] $memory_clock_driver
+        }
     }
 }
 estimate_parasitics -placement

@@ -312,6 +312,80 @@ if {$antennas} {
     check_antennas -report_file $results/reports/9_eco.antenna.rpt
 }
 
+# ----------------------------------------------------------------------------
+# Slew on the routed wires
+# ----------------------------------------------------------------------------
+# Repair above sees new and changed wires as estimates, and the route can
+# take one of them far round a memory. In run AT the repair buffer
+# load_slew14926 (buf_2) drove 1,885 um of wire round the nco memory to
+# its A_DIN[5], whose slew read 1.10 ns at sign-off against 0.595, and in
+# top 34 a buf_16 drove 1,201 um to a ring memory's A_ADDR[5] (0.41 ns at
+# fast against 0.38). The routed wires are extracted, and at each pin over
+# its slew limit a buffer weaker than eco_route_slew_buffer that drives it
+# takes that cell in its place; where the driver is as strong already, or
+# not a buffer, a buffer of that cell is put beside the pin. Those nets are
+# routed again.
+proc buffer_strength {cell} {
+    expr {[regexp {^sg13g2_buf_(\d+)$} $cell -> drive] ? $drive : 0}
+}
+
+# A place just outside the edge of the pin's cell that lies nearest the pin
+proc beside_pin {pin} {
+    set inst [[block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set cell [$inst getBBox]
+    set gap [dbu 4.0]
+    set sides [list \
+        [list [expr {$x - [$cell xMin]}] [expr {[$cell xMin] - $gap}] $y] \
+        [list [expr {[$cell xMax] - $x}] [expr {[$cell xMax] + $gap}] $y] \
+        [list [expr {$y - [$cell yMin]}] $x [expr {[$cell yMin] - $gap}]] \
+        [list [expr {[$cell yMax] - $y}] $x [expr {[$cell yMax] + $gap}]]]
+    lassign [lindex [lsort -integer -index 0 $sides] 0] distance px py
+    return [list [microns $px] [microns $py]]
+}
+
+if {[info exists eco_route_slew_buffer]} {
+    extract_corners $results/9_eco.route.spef
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set resized {}
+    set beside {}
+    foreach line [split $report \n] {
+        if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {![llength $pin] || [get_property $pin direction] ne "input"} continue
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set cell [expr {[llength $driver] == 1 ? [get_full_name [get_cells -of_objects $driver]] : ""}]
+        if {$cell ne "" && [buffer_strength [get_property [get_cells $cell] ref_name]] > 0
+            && [buffer_strength [get_property [get_cells $cell] ref_name]] < [buffer_strength $eco_route_slew_buffer]} {
+            dict set resized $cell 1
+        } else {
+            dict set beside $name 1
+        }
+    }
+    if {[dict size $resized] || [dict size $beside]} {
+        global_route -start_incremental -allow_congestion
+        foreach name [dict keys $resized] {
+            replace_cell $name $eco_route_slew_buffer
+        }
+        foreach name [dict keys $beside] {
+            insert_buffer -buffer_cell $eco_route_slew_buffer -load_pins [list $name] \
+                -location [beside_pin [get_pins $name]] -buffer_name route_slew -net_name route_slew
+        }
+        detailed_placement
+        check_placement
+        global_route -end_incremental
+        detailed_route -output_drc $results/reports/9_eco.drc.rpt -verbose 1 \
+            -droute_end_iter $droute_iterations
+        check_antennas -report_file $results/reports/9_eco.antenna.rpt
+    }
+    puts "eco: pins over the slew limit on routed wires: [dict size $resized] drivers made $eco_route_slew_buffer ([join [dict keys $resized] { }]), [dict size $beside] pins given one beside them ([join [dict keys $beside] { }])"
+}
+
 filler_placement $fill_cells
 global_connect
 check_placement

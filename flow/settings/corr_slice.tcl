@@ -213,6 +213,10 @@ set eco_clock_buffer   sg13g2_buf_4
 set eco_register_ports 1
 set eco_port_buffer    sg13g2_buf_8
 
+# A repair buffer whose routed wire puts a pin over its slew limit is made
+# this size (run AT: one buf_2 round the nco memory, 1.10 ns at sign-off).
+set eco_route_slew_buffer sg13g2_buf_8
+
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------

@@ -265,6 +265,10 @@ set cts_latency_offset 0.05
 # The ring memories are clocked two tree levels ahead of the read
 # registers, which their read path needs more than setup into their inputs.
 set memory_clock_levels 2
+
+# The tree cell that drives the ring memories' clock pins, once they are
+# moved up, is a buf_16: the four pins lie 1,184 um apart.
+set memory_clock_driver sg13g2_buf_16
 set hold_margin     0.10
 
 # ----------------------------------------------------------------------------
@@ -302,6 +306,11 @@ set eco_lockup_borrow 3.225
 # scan_out port straight to a flop, so every port gets a buffer here.
 set eco_buffer_ports 1
 set eco_port_buffer  sg13g2_buf_2
+
+# A repair buffer whose routed wire puts a pin over its slew limit is made
+# this size. In top 34 u_ring.g_ram[3]'s A_ADDR[5] read 0.41 ns of slew at
+# fast against 0.38 on the ECO's extraction.
+set eco_route_slew_buffer sg13g2_buf_8
 
 # Hold in shift mode, between the clock domains, is mended on the routed
 # database in a stage of its own. The flow read the two ends that sign-off
