@@ -111,6 +111,75 @@ if {$eco_buffer_ports} {
 }
 
 # ----------------------------------------------------------------------------
+# Places beside pins
+# ----------------------------------------------------------------------------
+proc buffer_strength {cell} {
+    expr {[regexp {^sg13g2_buf_(\d+)$} $cell -> drive] ? $drive : 0}
+}
+
+# A place just outside the edge of the pin's cell that lies nearest the pin
+proc beside_pin {pin} {
+    set inst [[block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set cell [$inst getBBox]
+    set gap [dbu 4.0]
+    set sides [list \
+        [list [expr {$x - [$cell xMin]}] [expr {[$cell xMin] - $gap}] $y] \
+        [list [expr {[$cell xMax] - $x}] [expr {[$cell xMax] + $gap}] $y] \
+        [list [expr {$y - [$cell yMin]}] $x [expr {[$cell yMin] - $gap}]] \
+        [list [expr {[$cell yMax] - $y}] $x [expr {[$cell yMax] + $gap}]]]
+    lassign [lindex [lsort -integer -index 0 $sides] 0] distance px py
+    return [list [microns $px] [microns $py]]
+}
+
+# ----------------------------------------------------------------------------
+# Buffers at hardened blocks' outputs
+# ----------------------------------------------------------------------------
+# A block's port budgets are stated for a small load on each output
+# (set_load in its constraints), but the top's wire from an output can run
+# far before its first cell. In top 34 the hold delay cell that drives
+# u_slice1's scan_out[3] inside the slice drove 0.163 pF of the top's wire
+# with 1.02 ns of slew, and the top left 4.712 ns after the pin against
+# the budget's 4.70. An output whose net reaches a load further than
+# eco_block_output_reach gets a buffer beside the pin.
+if {[info exists eco_block_output_buffer]} {
+    set buffered {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] ni $clock_blocks} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            if {[$net getSigType] ne "SIGNAL"} continue
+            lassign [$iterm getAvgXY] found px py
+            if {!$found} continue
+            set reach 0
+            foreach load [$net getITerms] {
+                if {$load eq $iterm} continue
+                lassign [$load getAvgXY] found x y
+                if {$found} { set reach [expr {max($reach, abs($x - $px) + abs($y - $py))}] }
+            }
+            foreach bterm [$net getBTerms] {
+                set box [[lindex [$bterm getBPins] 0] getBBox]
+                set reach [expr {max($reach, abs([$box xMin] - $px) + abs([$box yMin] - $py))}]
+            }
+            if {[microns $reach] > $eco_block_output_reach} {
+                lappend buffered [list [$net getName] "[$inst getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+    foreach item $buffered {
+        lassign $item net_name pin_name
+        set buffer [insert_buffer -buffer_cell $eco_block_output_buffer -net [get_nets $net_name] \
+            -location [beside_pin [get_pins $pin_name]] -buffer_name block_output -net_name block_output]
+        [[block] findInst [get_full_name $buffer]] setDoNotTouch 1
+    }
+    puts "eco: [llength $buffered] block outputs reaching beyond $eco_block_output_reach um buffered beside their pins"
+}
+
+# ----------------------------------------------------------------------------
 # Buffers on register ports
 # ----------------------------------------------------------------------------
 # A port wired straight to a register pin gets a buffer between the two,
@@ -325,28 +394,6 @@ if {$antennas} {
 # takes that cell in its place; where the driver is as strong already, or
 # not a buffer, a buffer of that cell is put beside the pin. Those nets are
 # routed again.
-proc buffer_strength {cell} {
-    expr {[regexp {^sg13g2_buf_(\d+)$} $cell -> drive] ? $drive : 0}
-}
-
-# A place just outside the edge of the pin's cell that lies nearest the pin
-proc beside_pin {pin} {
-    set inst [[block] findInst [get_full_name [get_cells -of_objects $pin]]]
-    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set cell [$inst getBBox]
-    set gap [dbu 4.0]
-    set sides [list \
-        [list [expr {$x - [$cell xMin]}] [expr {[$cell xMin] - $gap}] $y] \
-        [list [expr {[$cell xMax] - $x}] [expr {[$cell xMax] + $gap}] $y] \
-        [list [expr {$y - [$cell yMin]}] $x [expr {[$cell yMin] - $gap}]] \
-        [list [expr {[$cell yMax] - $y}] $x [expr {[$cell yMax] + $gap}]]]
-    lassign [lindex [lsort -integer -index 0 $sides] 0] distance px py
-    return [list [microns $px] [microns $py]]
-}
-
 if {[info exists eco_route_slew_buffer]} {
     extract_corners $results/9_eco.route.spef
     sta::redirect_string_begin

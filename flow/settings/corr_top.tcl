@@ -243,7 +243,12 @@ set clock_blocks          {corr_slice}
 set block_clock_buffer    sg13g2_buf_4
 set block_clock_tolerance 0.02
 set block_clock_limit     24
-set block_clock_offset    0.30
+# With the trees of buf_8 and buf_16 (top 34), the slices came 0.19 ns
+# before the top's mean at slow and 0.11 ns at fast, and u_slice0's
+# res_drop was taken back 0.109 ns early at fast, against the budget's
+# 0.10, while the inputs' early figures had 0.145 ns or more in hand and
+# scan_out's late 0.40 ns. The offset is 0.20 ns from then on.
+set block_clock_offset    0.20
 
 # A buffer adds about 0.13 ns, so the four pins lay up to 0.09 ns apart in
 # top 28, and the skew over the four slices read 0.707 ns on sign-off's
@@ -311,6 +316,12 @@ set eco_port_buffer  sg13g2_buf_2
 # this size. In top 34 u_ring.g_ram[3]'s A_ADDR[5] read 0.41 ns of slew at
 # fast against 0.38 on the ECO's extraction.
 set eco_route_slew_buffer sg13g2_buf_8
+
+# A slice output whose net reaches a load more than 100 um away gets a
+# buf_4 beside its pin, since the slice's budgets are stated for 10 fF at
+# each output (top 34: u_slice1's scan_out[3] drove 0.163 pF).
+set eco_block_output_buffer sg13g2_buf_4
+set eco_block_output_reach  100.0
 
 # Hold in shift mode, between the clock domains, is mended on the routed
 # database in a stage of its own. The flow read the two ends that sign-off
