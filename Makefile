@@ -132,6 +132,14 @@ $(SLICE_VIEWS) &: $(SLICE)/views.inputs
 	    VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$$corner $(call layout_stage,corr_slice,$(SLICE),constraints/corr_slice.func.sdc,flow/clock_latency.tcl,$(SLICE)/logs/clock_latency_$$corner.log) || exit 1; \
 	done
 
+# Pictures of the final stages that runs/images holds, reduced to 256
+# colours by ImageMagick, and the subsystem at 600 pixels for the README
+.PHONY: pictures
+pictures: $(SLICE)/images/$(FINAL_STAGE_corr_slice).png $(TOP)/images/$(FINAL_STAGE_corr_top).png
+	convert $(SLICE)/images/$(FINAL_STAGE_corr_slice).png -colors 256 runs/images/corr_slice_$(FINAL_STAGE_corr_slice).png
+	convert $(TOP)/images/$(FINAL_STAGE_corr_top).png -resize 1200x -colors 256 runs/images/corr_top_$(FINAL_STAGE_corr_top).png
+	convert $(TOP)/images/$(FINAL_STAGE_corr_top).png -resize 600x -colors 256 runs/images/readme_top.png
+
 # Congestion map of the slice's global route, whole and over the memory basin
 $(SLICE)/images/5_groute_congestion.png: $(SLICE)/5_groute.odb flow/congestion_image.py
 	@mkdir -p $(@D)
