@@ -3,7 +3,10 @@
 # ----------------------------------------------------------------------------
 
 EQ_WORK     := $(BUILD)/eq
-EQ_BUDGET_S ?= 600
+# The slice of run AT takes 1,108 s on four threads, where run AS took
+# 390 s, because the repair on its new clock trees rebuilt the lanes'
+# phase adders. At 600 s the proof ended with no answer.
+EQ_BUDGET_S ?= 1800
 EQ_STAGE    ?=
 
 EQ_CLOCKS_corr_slice := clk
