@@ -175,13 +175,15 @@ release 1.0                862,765 um2      597.24 um    9.586 mm2
 spine 22 and 23, measured  862,765 um2      510.30 um    9.297 mm2
 C1, run AR and top 32      795,480 um2      510.30 um    8.864 mm2
 C1 and C3, AS and top 33   739,188 um2      510.30 um    8.480 mm2
+release 1.1, AT, top 34    739,188 um2      510.30 um    8.480 mm2
 =========================  ===============  ===========  ===================
 
 Three attempts have now been measured: the spine's floorplan, the latch
-rows and the lane pipeline. Each was taken and signed off at both levels,
-the third with the flat clock skew over the slices still above its limit
-(``signoff/pending``), and the best outline, 8.480 mm2, is 3.4% above the
-target of 8.2 mm2. Two things limit it. The
+rows and the lane pipeline. Each was taken and signed off at both levels.
+The third left the flat clock skew over the slices at 0.909 ns, which the
+clock trees of buf_8 and buf_16 of runs AT and top 34 brought to 0.446 ns
+on the same floorplans (record "Clock trees of strong buffers"). The best
+outline, 8.480 mm2 in release 1.1, is 3.4% above the target of 8.2 mm2. Two things limit it. The
 spine's 510 um is set by the ring's bits, which take 145 to 165 of the about
 370 wires across each band's widest cut, because every ring bit crosses the
 die's centre once in each band. The die's width of 3,181.92 um is set by

@@ -18,16 +18,24 @@ supply straps of the subsystem on TopMetal2. The function is given in the
 Correlator engine specification, and the ports, registers and transfers in the
 Correlator engine interface.
 
-The figures below are those of release 1.0 (slice run AQ, top 31). Both
-levels were rebuilt to GDS by ``make signoff`` from a clean checkout of
-commit 713b707, and the whole sign-off run of each level ended in SIGNOFF
-PASS, with 29 groups of checks passed for the slice and 30 for the
-subsystem. DRC found no violation, and LVS and the antenna check passed, at
-both levels. The same run then wrote the hand-off views and ran the project's
-own checks on them (section 10). Each table or sentence names the check that
-measured its figures. Top 31 differs from top 30 only in its ECO stage
-(section 6.4), and its outline, macros, pins and supply straps are those of
-top 30.
+Release 1.1 is the area derivative of release 1.0 (Area derivative plan).
+It keeps the function, the ports and their budgets in a smaller outline.
+The slices hold their result FIFO entries and prefetch buffers in latch
+rows, and each lane has its pipeline registers at the narrow points of its
+datapath.
+
+The figures below are those of release 1.1 (slice run AT, top 34). Both
+levels were rebuilt to GDS by ``make signoff`` from a clean clone of commit
+da06682, and the sign-off figures are those of its whole sign-off runs
+(run record "Sign-off and hand-off of release 1.1"). The whole sign-off run
+of each level ended in SIGNOFF PASS, with 29 groups of
+checks passed for the slice and 30 for the subsystem. DRC found no
+violation, and LVS and the antenna check passed, at both levels. The same
+run then wrote the hand-off views and ran the project's own checks on them
+(section 10). Each table or sentence names the check that measured its
+figures. Run AT and top 34 rebuild runs AS and top 33 with clock trees of
+strong buffers and a changed ECO stage (section 4), and top 34 keeps the
+outline, macros, placement regions and supply straps of top 33.
 
 2  Outline and pins
 ===================
@@ -37,19 +45,19 @@ top 30.
 
 The subsystem is delivered in orientation R0 with its origin at the lower-left
 corner. The clock pin is at that corner, and the sample port is on the left
-edge, so the left edge faces the front end. The outline of release 1.0, from
+edge, so the left edge faces the front end. The outline of release 1.1, from
 the subsystem's final DEF, is given below.
 
 ====================  =======================================
 item                  value
 ====================  =======================================
-die                   3,181.92 x 3,012.66 um (9.59 mm2)
+die                   3,181.92 x 2,664.90 um (8.48 mm2)
 core                  2.40 um inside across, 3.78 um inside up
 rows                  CoreSite, 0.48 x 3.78 um
 ====================  =======================================
 
 The macros inside are placed as listed below (lower-left corners in um,
-release 1.0). The upper slices and the upper ring SRAMs are mirrored about the
+release 1.1). The upper slices and the upper ring SRAMs are mirrored about the
 horizontal axis.
 
 ================================  =========================  ===========
@@ -57,12 +65,12 @@ instance                          lower-left corner          orientation
 ================================  =========================  ===========
 ``u_slice0``                      (80.16, 18.90)             R0
 ``u_slice1``                      (1,635.84, 18.90)          R0
-``u_slice2``                      (80.16, 1,803.06)          MX
-``u_slice3``                      (1,635.84, 1,803.06)       MX
-``u_ring.g_ram[0]``, ``[1]``      (712.80, 1,399.82),        R0
-                                  (1,617.60, 1,399.82)
-``u_ring.g_ram[2]``, ``[3]``      (712.80, 1,528.60),        MX
-                                  (1,617.60, 1,528.60)
+``u_slice2``                      (80.16, 1,587.60)          MX
+``u_slice3``                      (1,635.84, 1,587.60)       MX
+``u_ring.g_ram[0]``, ``[1]``      (563.52, 1,209.30),        R0
+                                  (1,747.68, 1,209.30)
+``u_ring.g_ram[2]``, ``[3]``      (563.52, 1,338.08),        MX
+                                  (1,747.68, 1,338.08)
 ================================  =========================  ===========
 
 2.2  Signal pins
@@ -72,53 +80,58 @@ All 181 signal pins lie on the left and bottom edges, and the top and right
 edges carry none. Each pin is a shape on the die edge, 0.20 by 0.72 um on the
 bottom edge and 0.72 by 0.20 um on the left edge, centred on a routing track
 (0.48 um pitch across and 0.42 um pitch up, counted from the origin). The
-table below gives the pins of release 1.0 by group, measured from the
+table below gives the pins of release 1.1 by group, measured from the
 subsystem's final DEF, with their span along the edge from the lower-left
-corner. Every pin has the same layer, shape and position as in top 30.
+corner. Every pin has the same shape as in release 1.0.
 
 =======================================  ======  ======================  ==============  =====
 pins                                     edge    span (um)               layers          count
 =======================================  ======  ======================  ==============  =====
 ``clk``                                  left    y = 9.98 to 10.18       Metal3          1
-``fe_*``                                 left    y = 1,320.80 to         Metal3, and     19
-                                                 1,414.24                Metal5 for 3
-``apb_*``                                bottom  x = 15.74 to 37.06      Metal2, Metal4  83
+``fe_*``                                 left    y = 1,439.24 to         Metal3, and     19
+                                                 1,530.16                Metal5 for 5
+``apb_*``                                bottom  x = 13.82 to 37.06      Metal2, Metal4  83
 ``axis_*``                               bottom  x = 51.74 to 67.78      Metal2, Metal4  67
 ``rst_n``, ``scan_*``                    bottom  x = 75.26 to 77.86      Metal2, Metal4  11
 =======================================  ======  ======================  ==============  =====
 
-The clock pins are ``clk`` at y = 10.08 um and ``fe_clk`` at y = 1,331.40 um
-on the left edge, both on Metal3, and ``apb_pclk`` at x = 19.68 um on the
-bottom edge, on Metal2. ``rst_n`` is at x = 77.76 um and ``apb_presetn`` at
-x = 35.04 um, both on Metal4 on the bottom edge, and ``fe_rst_n`` is at
-y = 1,320.90 um on the left edge, on Metal3. All bottom-edge pins lie below
-the left corridor of 80 um, which carries their wires to the spine.
+The clock pins are ``clk`` at y = 10.08 um and ``fe_clk`` at y = 1,509.06 um
+on the left edge, both on Metal3, and ``apb_pclk`` at x = 21.12 um on the
+bottom edge, on Metal4. ``rst_n`` is at x = 77.76 um on Metal4 and
+``apb_presetn`` at x = 34.56 um on Metal2, both on the bottom edge, and
+``fe_rst_n`` is at y = 1,506.96 um on the left edge, on Metal3. All
+bottom-edge pins lie below the left corridor of 80 um, which carries their
+wires to the spine.
 
-The layout fixes the edge and span of each group, and the router's pin
-placer sets the order of the pins inside it. A layout that is built again can
+The layout fixes the edge and span of each group, and the router's pin placer
+sets the order of the pins inside it. A layout that is built again can
 therefore move pins within their group, as it did between top 25 and top 26
-for the sample and APB pins. The chip must take the pin positions from the
-subsystem's abstract of the run that it integrates (section 8).
+for the sample and APB pins, and between top 33 and top 34 for 120 pins of the
+sample, APB and AXI4-Stream groups. The chip must take the pin positions from
+the subsystem's abstract of the run that it integrates (section 8).
 
 2.3  Blockages and routing layers
 ---------------------------------
 
 The subsystem uses all routing layers inside its outline. Signals are routed
 on Metal2 to TopMetal1, the standard-cell rails are on Metal1, and TopMetal2
-carries only the supply straps of section 3. In release 1.0 the signal
-wiring comes to 3,030 mm, of which 67 mm lies on TopMetal1 and none on
+carries only the supply straps of section 3. In release 1.1 the signal
+wiring comes to 3,122 mm, of which 86 mm lies on TopMetal1 and none on
 TopMetal2, as summed from the routed segments of the final DEF and as
 reported by sign-off. The slices block Metal1 to TopMetal1 over their
 outlines, and the SRAMs block Metal1 to Metal4.
 
-The final DEF of release 1.0 holds one soft placement blockage, over the
-corridor between the ring SRAM pairs from (1,501.28, 1,395.82) to
-(1,613.60, 1,651.38) um, and twelve placement regions: four for the ring read registers, four for
-the spine registers and four for the result port registers of the slices.
-They act inside the subsystem only. The DEF holds no routing blockage. The
-subsystem's abstract obstructs every routing layer, Metal1 to TopMetal2, over
-the whole outline, so no chip wire may cross the subsystem. No keep-out
-outside the outline was set or checked.
+The final DEF of release 1.1 holds no blockage and sixteen placement regions:
+four for the ring read registers, four for the spine registers, one for the
+result collection, one for the AXI4-Stream output register, two for the result
+port registers of ``u_slice1`` and ``u_slice3``, and four for the state-write
+port registers and the acknowledge registers of the other slices. The result
+collection region fills the corridor between the ring SRAM pairs from
+(1,352.00, 1,205.30) to (1,743.68, 1,460.86) um, and also holds the result
+port registers of ``u_slice0`` and ``u_slice2``. The regions act inside the
+subsystem only. The subsystem's abstract obstructs every routing layer, Metal1
+to TopMetal2, over the whole outline, so no chip wire may cross the subsystem.
+No keep-out outside the outline was set or checked.
 
 3  Power
 ========
@@ -129,7 +142,7 @@ outside the outline was set or checked.
 The subsystem has one supply net, ``VDD``, and one ground net, ``VSS``. The
 SRAMs' array supply is joined to ``VDD`` inside both levels. The supply pins
 are horizontal TopMetal2 straps across the whole core, and the chip's grid
-joins them there. The straps of release 1.0, measured from the final DEF,
+joins them there. The straps of release 1.1, measured from the final DEF,
 are given below (y is the centre of a strap, counted from the origin).
 
 =======================  ===================================  ===================================
@@ -139,11 +152,10 @@ layer and direction      TopMetal2, horizontal                TopMetal2, horizon
 width                    4.00 um                              4.00 um
 pitch                    60.00 um                             60.00 um
 first strap              y = 43.78 um                         y = 13.78 um
-last full strap          y = 2,983.78 um                      y = 2,953.78 um
-full straps              50                                   50
+last full strap          y = 2,623.78 um                      y = 2,653.78 um
+full straps              44                                   45
 extent                   x = 2.40 to 3,179.52 um              x = 2.40 to 3,179.52 um
-strap at the top edge    2.00 um wide at y = 3,002.00 um,     2.00 um wide at y = 3,006.00 um,
-                         x = 33.60 to 3,179.52 um             x = 33.60 to 3,179.52 um
+strap at the top edge    none                                 none
 =======================  ===================================  ===================================
 
 The grid is therefore one strap every 30.00 um, alternating ``VSS`` and
@@ -152,7 +164,9 @@ The straps end 2.40 um inside the left and right edges, so a chip strap that
 joins one at an edge must lie on the same line and reach at least 2.40 um into
 the outline. Below TopMetal2 the subsystem has TopMetal1 straps of 3.20 um at
 a pitch of 45.60 um for each net in the spine and corridors, and joins the
-slices' TopMetal1 supply pins.
+slices' TopMetal1 supply pins. The ring SRAMs carry TopMetal1 straps of
+their own, one every 91.20 um with the nets alternating, and the spine's
+straps stop at them.
 
 3.2  IR drop and power
 ----------------------
@@ -162,31 +176,31 @@ between the slice and the grid of the subsystem, 1.5% each, and counts from
 the TopMetal2 straps. No share of it is left for the chip. The drop in the
 chip's grid up to the straps adds to that of the engine and must come out of
 the chip's budget. Sign-off holds every TopMetal2 strap shape at the ideal
-supply (51 shapes on each net), so its figures hold only for a chip grid that
-keeps all straps at the supply.
+supply (44 shapes on ``VDD`` and 45 on ``VSS``), so its figures hold only for
+a chip grid that keeps all straps at the supply.
 
 The supply is timed from 1.08 V at 125 C to 1.32 V at -40 C, with 1.20 V at
-25 C as the typical corner. The whole sign-off runs of release 1.0 give the
+25 C as the typical corner. The whole sign-off runs of release 1.1 give the
 worst static drop of each level and rail below, at the typical corner with
 the activity of the testbench's workload, against the supply of 1.20 V.
 
 ==========  ======  ==========  ===============  ======
 level       rail    worst drop  share of supply  budget
 ==========  ======  ==========  ===============  ======
-slice       VDD     0.497 mV    0.041%           1.5%
-slice       VSS     0.888 mV    0.074%           1.5%
-subsystem   VDD     1.039 mV    0.087%           1.5%
-subsystem   VSS     0.841 mV    0.070%           1.5%
+slice       VDD     0.592 mV    0.049%           1.5%
+slice       VSS     0.603 mV    0.050%           1.5%
+subsystem   VDD     1.034 mV    0.086%           1.5%
+subsystem   VSS     0.962 mV    0.080%           1.5%
 ==========  ======  ==========  ===============  ======
 
-The IR sum check of release 1.0 adds the worst rail of each level, 0.074%
-and 0.087%, to 0.161% against the specification's 3%. The slice's figures
+The IR sum check of release 1.1 adds the worst rail of each level, 0.050%
+and 0.086%, to 0.136% against the specification's 3%. The slice's figures
 count from its TopMetal1 supply pins, each held at the ideal supply.
 
 The same runs give the power of the workload at the typical corner as
-43.06 mW for one slice and 202.11 mW for the whole subsystem. The
-subsystem's figure counts each slice at the 43.06 mW of the slice's own run,
-so 172.22 mW of it is in the four slices. Both the IR drop and the power are
+39.13 mW for one slice and 189.93 mW for the whole subsystem. The
+subsystem's figure counts each slice at the 39.13 mW of the slice's own run,
+so 156.53 mW of it is in the four slices. Both the IR drop and the power are
 estimates (section 10).
 
 4  Clocks
@@ -201,36 +215,37 @@ and the latest register arrival, both measured from the edge at the clock pin
 ============  =========  ============  ================  ================
 clock         frequency  pin           mean, slow/fast   latest, slow/fast
 ============  =========  ============  ================  ================
-``clk``       155 MHz    left edge     3.119 / 1.327     3.605 / 1.554
-``fe_clk``    40.92 MHz  left edge     3.094 / 1.286     3.288 / 1.370
-``apb_pclk``  50 MHz     bottom edge   3.093 / 1.319     3.277 / 1.396
+``clk``       155 MHz    left edge     2.821 / 1.241     3.178 / 1.417
+``fe_clk``    40.92 MHz  left edge     2.798 / 1.173     2.977 / 1.246
+``apb_pclk``  50 MHz     bottom edge   2.807 / 1.190     2.968 / 1.259
 ============  =========  ============  ================  ================
 
-The mean arrivals are those of the whole sign-off run of release 1.0. The
+The mean arrivals are those of the whole sign-off run of release 1.1. The
 latest arrival of ``clk`` is the insertion delay from the corner pin over the
 registers of the subsystem and of all four slices, from the flat clock check
-of release 1.0, against the specification's 5.1 ns. The latest arrivals of
-``fe_clk`` and ``apb_pclk`` were measured on the final database of release
-1.0 in the timer that sign-off uses, with its libraries, constraints and
-extracted parasitics. That timer run gives the same worst setup and hold
-slack as sign-off at both corners (+0.102 and +0.208 ns at slow, +1.827 and
-+0.041 ns at fast).
+of release 1.1, against the specification's 5.1 ns. The latest arrivals of
+``fe_clk`` and ``apb_pclk`` are the latest register arrivals in the timing
+tables of the same sign-off run, with its late derate of 5%.
 
 The same flat clock check gives the skew over the registers of all four slices
-as 0.656 ns at slow and 0.321 ns at fast, against the specification's 0.7 ns.
-The slices' registers are clocked 2.777 to 3.433 ns after the ``clk`` pin at
-slow, and the other registers of the subsystem 2.626 to 3.268 ns (means of
-early and late arrival).
+as 0.446 ns at slow and 0.229 ns at fast, against the specification's 0.7 ns.
+The slices' registers are clocked 2.581 to 3.026 ns after the ``clk`` pin at
+slow, and the other registers of the subsystem 2.421 to 2.944 ns (means of
+early and late arrival). The tree builder of each level uses sg13g2_buf_8
+and sg13g2_buf_16 alone. The buffers that set the clock pins of the slices,
+delay the trees of ``fe_clk`` and ``apb_pclk`` for ``shift`` mode, or feed
+far registers inside a slice are smaller.
 
 The slices are clocked ahead of the top's own registers, as the Correlator
 engine specification, section 9.1, states. Buffers in front of each slice's
-clock pin place the mean of the slice's registers 0.30 ns before the mean of
+clock pin place the mean of the slice's registers 0.20 ns before the mean of
 the top's registers at slow, within about one buffer (0.13 ns), on the
-layout's own extraction. Read with sign-off's extraction in the flat checks
-of release 1.0, the slices' means lie 0.19 to 0.25 ns before the top's mean
-at slow (2.866 to 2.931 ns against 3.120 ns) and 0.04 to 0.10 ns before it
-at fast (1.223 to 1.288 ns against 1.327 ns). The relation lies inside the
-subsystem and asks nothing of the chip.
+layout's own extraction. Release 1.0 placed it 0.30 ns before. Read with
+sign-off's extraction in the flat checks of release 1.1, the slices' means
+lie 0.12 to 0.17 ns before the top's mean at slow (2.650 to 2.697 ns against
+2.821 ns) and 0.04 to 0.09 ns before it at fast (1.152 to 1.197 ns against
+1.241 ns). The relation lies inside the subsystem and asks nothing of the
+chip.
 
 The constraints time each clock with 0.20 ns of setup and 0.05 ns of hold
 uncertainty, and each input, clock pins included, as driven by an
@@ -268,8 +283,8 @@ reset            domain        effect of this reset alone
 No reset needs timing against a clock at the pin. Inside the subsystem each
 raw reset is bounded from its pin to its synchronizers by one period of its
 domain (6.45 ns for ``rst_n`` and ``fe_rst_n``, 20 ns for ``apb_presetn``),
-with no hold check. In the sign-off run of release 1.0 the worst of these
-paths, from ``rst_n`` to the pin of ``u_slice3``, has +0.374 ns of slack at
+with no hold check. In the sign-off run of release 1.1 the worst of these
+paths, from ``rst_n`` to the pin of ``u_slice3``, has +0.608 ns of slack at
 slow. In ``shift`` mode the reset pins reach the flops directly, and the
 tester must hold them high while it shifts.
 
@@ -284,24 +299,24 @@ with 20 fF. The chip must drive each input at least as strongly and load each
 output with no more. The external delays count from the mean clock arrival at
 the subsystem's registers of section 4, not from the clock pin. The table
 below gives the budgets of ``func`` mode and the worst slack of the paths
-through each interface of release 1.0 (ns). The slack was taken from the
-timer run of section 4, and agrees with the timing tables of the sign-off run
-wherever they report the same path. Those tables keep only the worst path
-into each endpoint, and so leave out the worst hold path from
-``axis_tready``, which ends at ``axis_tlast``.
+through each interface of release 1.1 (ns). The slack was taken from the
+timing tables of the whole sign-off run. Those tables keep only the worst
+path into each endpoint, so they can leave out a tighter hold path from
+``axis_tready``, as they did in release 1.0 for the one that ends at
+``axis_tlast``.
 
 ===============  =================================  ==========  ==========  ===========  ==========  ==========
 interface        ports                              clock       delay,      setup slack  hold slack  hold slack
                                                                 max / min   slow         slow        fast
 ===============  =================================  ==========  ==========  ===========  ==========  ==========
-samples in       ``fe_valid``, ``fe_data``          fe_clk      10.0 / 0    +11.637      +0.208      +0.041
-APB in           ``apb_psel``, ``apb_penable``,     apb_pclk    10.0 / 0    +7.293       +0.492      +0.132
+samples in       ``fe_valid``, ``fe_data``          fe_clk      10.0 / 0    +11.747      +0.192      +0.041
+APB in           ``apb_psel``, ``apb_penable``,     apb_pclk    10.0 / 0    +7.067       +0.282      +0.066
                  ``apb_pwrite``, ``apb_paddr``,
                  ``apb_pwdata``
-APB out          ``apb_prdata``, ``apb_pready``,    apb_pclk    10.0 / 0    +7.830       +0.925      +0.324
+APB out          ``apb_prdata``, ``apb_pready``,    apb_pclk    10.0 / 0    +8.093       +0.850      +0.297
                  ``apb_pslverr``
-AXI4-Stream in   ``axis_tready``                    clk         3.2 / 0     +0.151       +1.209      +0.457
-AXI4-Stream out  ``axis_tdata``, ``axis_tvalid``,   clk         3.2 / 0     +0.102       +0.702      +0.267
+AXI4-Stream in   ``axis_tready``                    clk         3.2 / 0     +0.156       +1.299      +0.455
+AXI4-Stream out  ``axis_tdata``, ``axis_tvalid``,   clk         3.2 / 0     +0.173       +1.153      +0.415
                  ``axis_tlast``
 ===============  =================================  ==========  ==========  ===========  ==========  ==========
 
@@ -309,7 +324,7 @@ AXI4-Stream out  ``axis_tdata``, ``axis_tvalid``,   clk         3.2 / 0     +0.1
 ------------------------
 
 Because the budgets count from the subsystem's mean register arrival, which
-lies about 3.1 ns after the clock pin at slow and 1.3 ns at fast, the
+lies about 2.8 ns after the clock pin at slow and 1.2 ns at fast, the
 registers of the chip at each interface must be clocked at about the same
 insertion, or the difference must be taken out of the budget. The two tables
 below give the same paths as windows at the pins, the inputs first and then
@@ -324,23 +339,29 @@ valid.
 interface        latest arrival,         hold time,
                  slow / fast             slow / fast
 ===============  ======================  ======================
-samples in       24.889 / 24.571         2.796 / 1.205
-APB in           20.569 / 20.240         2.478 / 1.129
-AXI4-Stream in   6.641 / 6.479           1.768 / 0.809
+samples in       24.770 / 24.521         2.537 / 1.099
+APB in           20.051 / 20.000         2.490 / 1.096
+AXI4-Stream in   6.340 / 6.377           1.476 / 0.758
 ===============  ======================  ======================
 
 ===============  ======================  ======================
 interface        first change,           last change,
                  slow / fast             slow / fast
 ===============  ======================  ======================
-APB out          3.931 / 1.629           5.237 / 2.089
-AXI4-Stream out  3.715 / 1.578           6.223 / 2.586
+APB out          3.580 / 1.480           4.669 / 1.858
+AXI4-Stream out  3.883 / 1.644           5.839 / 2.285
 ===============  ======================  ======================
 
-The windows were measured in the timer run of section 4 on the final
-database of release 1.0. The worst output, ``axis_tdata[11]``, arrives at
-6.223 ns at slow, with the +0.102 ns of setup slack that sign-off reports
-for it. This path sets the worst setup slack of the subsystem.
+The windows were taken from the path reports and timing tables of the whole
+sign-off run of release 1.1. An input's window is its arrival at the pin
+plus its setup slack, or less its hold slack, and an output's is its arrival
+at the pin. Sign-off's path reports hold no hold path from ``axis_tready``,
+so the hold time of AXI4-Stream in is that of the model check on the
+hand-off netlist (section 8.5), which times every path from the pin. The worst output,
+``axis_tdata[57]``, arrives at 5.839 ns at slow, with the +0.173 ns of setup
+slack that sign-off reports for it. The worst setup slack of the subsystem,
++0.156 ns at slow, is on the path from ``axis_tready`` to the register of
+``axis_tlast``.
 
 6.3  Behaviour at the ports
 ---------------------------
@@ -349,16 +370,24 @@ The sample port has no back-pressure. A sample is taken at each rising edge of
 ``fe_clk`` with ``fe_valid`` high, and one that finds the sample FIFO full is
 lost (Correlator engine specification, section 2.1). APB transfers have a
 number of wait states that is not fixed, because each crosses into the core
-clock domain and back (Correlator engine interface, section 6).
+clock domain and back (Correlator engine interface, section 6). A state
+write issued in the cycle before a run of its slot starts takes effect in
+that run in release 1.1, and in the next run in release 1.0. The Correlator
+engine interface, section 8, allows either, and the Correlator engine
+specification, section 5.1, gives the cycle at the slice pins that divides
+the two.
 
 The AXI4-Stream port sends each dump as a packet of three beats. Its
 handshake and the packet format are given in the Correlator engine interface,
 section 5. The subsystem registers each slice's result outputs in a result
-port register beside the slice's pins (``u_result_port0`` to
-``u_result_port3``), which adds one cycle between a dump and its packet. The
-latency from a slice's dump to beat 0 of its packet, and the rate at which
-the top takes dumps, are given in the Correlator engine specification,
-section 6. Release 1.0 contains these registers.
+port register (``u_result_port0`` to ``u_result_port3``), which adds one
+cycle between a dump and its packet. Those of ``u_slice0`` and ``u_slice2``
+are placed in the corridor between the ring SRAM pairs beside the take
+register, and those of ``u_slice1`` and ``u_slice3`` at the ring's height
+beyond its east end. The latency from a slice's dump to beat 0 of its
+packet, and the rate at which the top takes dumps, are given in the
+Correlator engine specification, section 6. Release 1.1 contains these
+registers.
 
 6.4  Timing of the whole subsystem
 ----------------------------------
@@ -366,35 +395,42 @@ section 6. Release 1.0 contains these registers.
 Sign-off times the subsystem with each slice as its Liberty view, and the
 project's flat timing check times it with the netlists and sign-off's
 extracted parasitics of both levels, read through the hand-off views. The
-table below gives the worst slack of each scene of release 1.0 (ns), from
+table below gives the worst slack of each scene of release 1.1 (ns), from
 the whole sign-off run and from the flat timing check of the same build.
 
 ===========  ==============  =============  ===========  ==========
 scene        sign-off setup  sign-off hold  flat setup   flat hold
 ===========  ==============  =============  ===========  ==========
-func, slow   +0.102          +0.208         +0.102       +0.124
-func, fast   +1.827          +0.041         +1.833       +0.041
-shift, slow  +16.058         +0.208         +16.058      +0.124
-shift, fast  +18.507         +0.038         +18.507      +0.038
+func, slow   +0.156          +0.192         0.000        +0.118
+func, fast   +1.864          +0.041         0.000        +0.040
+shift, slow  +14.842         +0.192         0.000        +0.192
+shift, fast  +18.140         +0.041         0.000        +0.040
 ===========  ==============  =============  ===========  ==========
 
-Each scan chain passes from a slice's scan output through a lockup latch
-that opens on the falling edge of ``clk``. The setup repair in the ECO stage
-of top 31 times these latches without time borrowing, and upsized 16 cells,
-among them the buffer on the link from ``scan_out[0]`` of ``u_slice1`` to
-its lockup latch, which is now an sg13g2_buf_4. In the sign-off run of release 1.0 every path into these
-latches has at least +0.161 ns of setup slack at slow and borrows no time,
-and the worst setup path of the subsystem is the output ``axis_tdata[11]``
-(section 6.2).
+The flat setup slack is 0 ns in every scene, because flat timing includes
+the slices' latch rows, into which every write borrows time. Sign-off of the
+subsystem times each slice by its Liberty view and so does not reach them.
+
+Each scan chain passes from a slice's scan output through a lockup latch that
+opens on the falling edge of ``clk``. The setup repair in the ECO stage times
+these latches without time borrowing, as it has since top 31 of release 1.0.
+The ECO stage of top 34 also puts an sg13g2_buf_4 beside each slice output
+whose net reaches a load more than 100 um away (664 outputs of the four
+slices), because the slice's budgets are stated for 10 fF at each output. In
+the sign-off run of release 1.1 every path into the lockup latches has at
+least +0.265 ns of setup slack at slow and borrows no time, and the worst
+setup path of the subsystem is the input ``axis_tready`` (section 6.2).
 
 On the same build the port budget check finds every port of every instance
 inside the slice's budgets, read with sign-off's extraction of both levels.
-The least margin is 24 ps, on the early figure of the result outputs of
-``u_slice2`` at fast (-0.076 ns against the budget of -0.10 ns). The scan
-outputs of ``u_slice1`` leave 4.582 ns of external delay at slow against
-their budget of 4.70 ns. The budgets themselves are derived in the run
-record "Slice port budgets". The slice alone, in its whole sign-off run of
-release 1.0, has +0.079 ns of setup and +0.051 ns of hold slack.
+The least margin is 6 ps, on the late figure of the scan outputs of
+``u_slice1`` at slow, which leave 4.694 ns of external delay against their
+budget of 4.70 ns. The least early margin is 65 ps, on the result outputs of
+``u_slice0`` at fast (-0.035 ns against the budget of -0.10 ns). The budgets
+themselves are derived in the run record "Slice port budgets". The slice
+alone, in its whole sign-off run of release 1.1, reads 0 ns of setup slack,
+because every write into a latch row borrows time. Its worst setup path into a
+flip-flop has +0.057 ns at slow, and its hold slack is +0.042 ns.
 
 7  Test and scan
 ================
@@ -404,9 +440,10 @@ The test pins are ``scan_en``, ``scan_mode``, ``scan_in[3:0]`` and
 low. In ``shift`` mode both are high and all three clock pins are driven at 25
 MHz (40 ns). ``scan_mode`` then holds the clock gates open, bypasses the reset
 synchronizers and holds the SRAMs disabled. The SRAMs' BIST inputs are tied
-off, so the memories are not tested through these pins. Only the shift is
-constrained, and no test patterns beyond a flush of every chain have been
-generated.
+off, so the memories are not tested through these pins. The latch rows of each
+slice (2,528 sg13g2_dlhrq_1) are not in the chains and are not tested either.
+Only the shift is constrained, and no test patterns beyond a flush of every
+chain have been generated.
 
 The subsystem has four chains, each from ``scan_in[i]`` to ``scan_out[i]``.
 Each runs through chain i of ``u_slice0``, ``u_slice1``, ``u_slice2`` and
@@ -419,31 +456,31 @@ flop drives ``scan_out[i]``. Each chain holds six lockup latches
 * one on ``fe_clk`` after the ``fe_clk`` flops,
 * one on ``apb_pclk`` after the ``apb_pclk`` flops.
 
-The chains of release 1.0, traced through the final DEFs of both levels,
+The chains of release 1.1, traced through the final DEFs of both levels,
 are given below.
 
 =====  ============  =================  ====================================  ==============
 chain  shift cycles  flops of each      flops of the subsystem,               lockup latches
                      slice              ``fe_clk`` / ``apb_pclk`` / ``clk``
 =====  ============  =================  ====================================  ==============
-0      8,509         1,878              37 / 21 / 939                         6
-1      8,514         1,879              37 / 22 / 939                         6
-2      8,514         1,879              37 / 22 / 939                         6
-3      8,514         1,879              37 / 22 / 939                         6
+0      5,441         1,111              37 / 21 / 939                         6
+1      5,442         1,111              37 / 22 / 939                         6
+2      5,442         1,111              37 / 22 / 939                         6
+3      5,446         1,112              37 / 22 / 939                         6
 =====  ============  =================  ====================================  ==============
 
 The scan shift check shifts a pattern through every chain in the simulator,
 on the final netlists of both levels, with their clock trees, hold buffers
-and lockup latches, and without cell delays. In release 1.0.1 it got the
-pattern back after 8,509 cycles on chain 0 and 8,514 cycles on the others,
-the lengths of the table, and after 1,878 and 1,879 cycles on the slice's
-own chains. The four chains shift in parallel, so a full load
-takes 8,514 cycles, 340.6 us at 25 MHz.
+and lockup latches, and without cell delays. In release 1.1 it got the
+pattern back after 5,441 cycles on chain 0, 5,442 on chains 1 and 2 and
+5,446 on chain 3, the lengths of the table, and after 1,111 and 1,112
+cycles on the slice's own chains. The four chains shift in parallel, so a
+full load takes 5,446 cycles, 217.8 us at 25 MHz.
 
 Each scan port has 16 ns each way in ``shift`` mode, 40% of the period,
-counted from the mean register arrival. In the sign-off run of release 1.0
-the scan inputs have +20.527 ns of setup slack at slow and +0.569 ns of hold
-slack at fast, and the scan outputs +19.583 ns and +0.496 ns. In ``func``
+counted from the mean register arrival. In the sign-off run of release 1.1
+the scan inputs have +20.700 ns of setup slack at slow and +0.514 ns of hold
+slack at fast, and the scan outputs +19.562 ns and +0.505 ns. In ``func``
 mode the test pins are held or unused and get a tenth of the period.
 
 8  Hand-off views
@@ -483,12 +520,12 @@ exceptions                              ``corr_top_model_``       what the subsy
 ===========  =========================  ========================  ======================================
 
 Beside the two folders, ``manifest.tsv`` lists every file (section 8.2) and
-``libraries.tsv`` the kit's Liberty files that the hand-off timing check
-read, with their digests. The timing of every view holds with those files
-only. The kit's own copy of the cells' Liberty on this machine is a later
-revision (0.1.4) than the copy that the layout flow and sign-off read
-(0.1.3), and with it the subsystem reads 132 ps less setup slack at slow and
-56 ps less hold slack at fast.
+``libraries.tsv`` the kit's Liberty files that the hand-off timing check read,
+with their digests. The timing of every view holds with those files only. The
+kit's own copy of the cells' Liberty on this machine is a later revision
+(0.1.4) than the copy that the layout flow and sign-off read (0.1.3). With it
+the subsystem of release 1.0 read 132 ps less setup slack at slow and 56 ps
+less hold slack at fast, and the comparison was not repeated on release 1.1.
 
 The budget record of the slice ports, with the slack of each instance before
 and after the rebudget, is the run record "Slice port budgets".
@@ -530,7 +567,9 @@ column              contents
 ``made_by``         script or copy that wrote the file
 ==================  ===================================================================
 
-The manifest of release 1.0.1 lists the 34 files of section 8.1 at the
+Release 1.1 has no manifest yet, because ``make handoff`` stopped at the
+model check (section 8.5) and writes the manifest only once every check has
+passed. The manifest of release 1.0.1 lists the 34 files of section 8.1 at the
 stages ``9_eco`` and ``10_hold``, with run AQ for the slice and run top 31
 for the subsystem, each found from its final DEF's digest, and the
 sign-off runs ``build/signoff/corr_slice`` and ``build/signoff/corr_top``,
@@ -554,15 +593,16 @@ signoff``).
 8.4  Slice
 ----------
 
-The slice is 1,525.92 by 1,186.92 um. All its signal pins are on its north
+The slice is 1,525.92 by 1,058.40 um. All its signal pins are on its north
 edge on Metal2 and Metal4, as drawn for the lower row, with ``clk`` at x =
 763.20 um on Metal4. Its supply pins are vertical TopMetal1 straps 3.20 um
 wide at a pitch of 45.60 um for each net (33 for ``VDD``, 34 for ``VSS``), and
 its abstract obstructs Metal1 to TopMetal1. These figures come from the final
-DEF and abstract of the slice in release 1.0 (run AQ), whose pins lie where
-those of run AM did. The mean clock latency of the slice's registers below
-its clock pin is 1.571 ns at slow and 0.653 ns at fast (views of release
-1.0).
+DEF and abstract of the slice in release 1.1 (run AT), whose pins lie where
+those of run AS did. Against release 1.0 (run AQ), 477 of the 519 signal
+pins have moved along the north edge or changed layer. The mean clock
+latency of the slice's registers below its clock pin is 1.382 ns at slow
+and 0.590 ns at fast (views of release 1.1).
 
 8.5  Subsystem timing model
 ---------------------------
@@ -578,11 +618,14 @@ SPEF and the slice's views. Both get the same clocks, derates and loads, and
 a slew of 0.15 ns at every input. Every input's setup and hold and every
 output's early and late clock-to-output delay must agree within 10 ps, and a
 port or arc present in one and missing in the other fails. On the views of
-spine 23 the 363 arcs of each corner agree within 7.2 ps at slow and 3.1 ps
-at fast, the worst being the late clock-to-output of ``scan_out[3]`` and
-``axis_tdata[41]``. A timer that puts more delay on the wire behind an input
-port driven by a slew alone reads the inputs' setup tighter than the model
-does, by up to 19.9 ps on ``fe_data`` with the layout tool's timer.
+release 1.1 the 363 arcs at fast agree within 2.3 ps, the worst being the
+hold of ``apb_pwdata[22]``. At slow every arc but one agrees within 8.4 ps.
+The hold of ``apb_penable`` against ``apb_pclk`` reads -1.6657 ns on the
+model and -1.6433 ns flat, so the model asks 22.4 ps more hold time than
+flat timing does, and the check fails on that arc. A timer that puts more
+delay on the wire behind an input port driven by a slew alone reads the
+inputs' setup tighter than the model does, by up to 19.9 ps on ``fe_data``
+with the layout tool's timer on spine 23.
 
 The model's clock-to-output arcs are written without the 5% OCV derate,
 which its setup and hold arcs include. The chip must set the same derate on
@@ -595,7 +638,7 @@ exception                              effect on the model, and what the chip mu
 ``set_max_delay`` from ``rst_n`` and   The model's arcs from the resets are ordinary
 ``fe_rst_n`` (6.45 ns) and             synchronous arcs that count the clock latency. The
 ``apb_presetn`` (20 ns), 40 ns each    chip must set the bound again, which on the model's
-in ``shift``                           pins is looser by the clock latency (up to 3.96 ns
+in ``shift``                           pins is looser by the clock latency (up to 2.98 ns
                                        at slow).
 ``set_false_path -hold`` from the      The model has no hold arcs from them.
 three resets
@@ -669,8 +712,9 @@ subsystem's sign-off run within 1 ps in both modes at slow and fast, and
 the worst slack of each path group within 1 ps of the first path of that
 group in sign-off's path report, which gives slack to 0.1 ps, and
 every port delay of the resolved files must equal the one that sign-off
-timed. The figures of release 1.0.1 are given in the run record "Release
-1.0.1: hand-off repairs".
+timed. On release 1.1 it reproduced the worst slack of every scene within
+0.001 ps and that of every path group within 0.05 ps, and the 350 port
+delays of each of the six resolved files equal those that sign-off timed.
 
 10  Estimates and figures not measured
 ======================================
@@ -694,48 +738,54 @@ slow and fast parasitics       The kit's extraction rules are nominal only. Sign
                                0.88.
 slice port paths at sign-off   Sign-off times the subsystem by the slice's Liberty. The flat
                                timing check with both levels' parasitics covers these paths.
-subsystem timing views         Each port arc agrees with flat timing of the hand-off netlist and
-                               SPEF within 10 ps at slow and fast (section 8.5). The typical
+subsystem timing views         Each port arc but one agrees with flat timing of the hand-off
+                               netlist and SPEF within 10 ps at slow and fast. The hold of
+                               ``apb_penable`` at slow is 22.4 ps apart (section 8.5). The typical
                                view and the clock pins' own arcs are not compared, and the
                                exceptions of section 8.5 are not in the model.
 =============================  ==================================================================
 
-After the whole sign-off runs, ``make signoff`` ran the project's own checks
-on release 1.0. They are listed below with the figures that these notes
-use, and all passed.
+After the whole sign-off runs, ``make signoff`` wrote the hand-off views and
+ran the project's own checks on release 1.1. They are listed below with the
+figures that these notes use. All passed but the hand-off, whose model check
+failed on one arc.
 
 ========================  ===============================================  ========
 check                     result                                           section
 ========================  ===============================================  ========
 hand-off views            files equal to those that sign-off read, and     8
-                          worst slack equal to sign-off's at both
-                          corners of ``func`` mode, 0.000 ps apart
+                          worst slack equal to sign-off's in every
+                          scene, 0.001 ps apart or less; model check
+                          failed on the hold of ``apb_penable`` at
+                          slow, so no manifest was written
 floorplan and flow gates  passed at both levels                            2
-scan shift                four chains at each level, 8,509 and 8,514       7
+scan shift                four chains at each level, 5,441 to 5,446        7
                           cycles at the subsystem
-flat clock tree           insertion 3.605 / 1.554 ns, skew 0.656 /         4
-                          0.321 ns (slow / fast)
+flat clock tree           insertion 3.178 / 1.417 ns, skew 0.446 /         4
+                          0.229 ns (slow / fast)
 flat timing               every mode and corner passed                     6.4
 port budgets              every port of every instance inside, least       6.4
-                          margin 24 ps
-IR sum                    0.161% against 3%                                3.2
+                          margin 6 ps
+IR sum                    0.136% against 3%                                3.2
 four-state simulation     passed                                           5
 strict antenna deck       no gate marker on either level's GDS             1
 ========================  ===============================================  ========
 
-The fault cases of the own checks, of the hand-off and of the testbench
-were caught, but for one case of the port budget check, whose expected
-instance the release layouts had moved. It was corrected in the release
-commit, 814017d, and then caught on the same build (run record "Sign-off
-and hand-off of release 1.0").
+The fault cases of the own checks, of the model check and of the testbench
+were run on release 1.1, and all 23 were caught. The fault cases of the
+hand-off did not run, because they start from the manifest, which the failed
+model check left unwritten.
 
 Sign-off's DRC did not check metal density at either level. It checked the
 SRAMs as black boxes, and the subsystem's run checked each slice as a black
-box that had passed in the slice's own run.
+box that had passed in the slice's own run. Sign-off's equivalence check of
+the slice is not a full proof for 170 of its 17,282 compare points, among them
+the lanes' half sums, which rest on 20,000 random cycles.
 
-The scan shift check simulates the netlists as placed, before the clock
-tree. The chains of the final databases were traced through their DEFs and
-not shifted (section 7).
+The scan shift check simulates the final netlists without cell delays, so it
+shows that every chain is connected through the clock trees, hold buffers
+and lockup latches. The timing of the shift is that of sign-off's ``shift``
+mode (section 7).
 
 The windows of section 6.2 have not been compared with the arcs of the
 subsystem's Liberty. Chip wiring over the subsystem, the chip's IR drop up to

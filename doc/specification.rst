@@ -698,16 +698,22 @@ The left corridor carries the bottom-edge signals and the clock trunk up to
 the spine.
 
 The tree of ``clk`` is built from the corner pin with a skew bound of
-0.20 ns. The tree alone clocked the top's own registers about 0.7 ns after
+0.20 ns, of buf_8 and buf_16 cells alone at both levels, because smaller
+tree cells, whose delay grows with the routed wire, spread the slice's
+registers over 0.69 ns in one slice (record "Clock trees of strong
+buffers"). The tree alone clocked the top's own registers about 0.7 ns after
 the slices' registers at slow, which every slice port budget had to carry.
-The slices' registers are therefore clocked 0.30 ns before the mean of the
-top's own registers at slow, within one buffer of the tree (about 0.13 ns).
-Each slice's views give the mean latency of its registers below its clock
-pin, and buffers are added in front of each slice's clock pin, after the
-tree is built and again on the routed wires, until that pin reaches the
-mean of the top's registers less the slice's latency and the 0.30 ns. The
-offset keeps the block bus's hold at fast and the scan outputs' setup at
-slow inside their budgets, which the inputs' late budgets can spare. The
+The slices' registers are therefore clocked 0.20 ns before the mean of the
+top's own registers at slow. Each slice's views give the mean latency of
+its registers below its clock pin, and buffers are added in front of each
+slice's clock pin, after the tree is built and again on the routed wires,
+until that pin reaches the mean of the top's registers less the slice's
+latency and the 0.20 ns, and are then sized so that the four pins lie
+within 0.02 ns of the latest. The offset keeps the block bus's hold at fast
+and the scan outputs' setup at slow inside their budgets, which the inputs'
+late budgets can spare. Release 1.0 used 0.30 ns. Each slice output whose
+net in the top reaches a load more than 100 um away is buffered beside its
+pin, because the slice's output budgets are stated for a load of 10 fF. The
 ring SRAMs are clocked two tree levels ahead of their read registers, which
 widens their read path at the cost of setup into their inputs. In shift
 mode the three clock pins carry one waveform, so the trees of ``fe_clk`` and
@@ -716,25 +722,25 @@ register latency of ``clk``, and the paths between the domains meet hold.
 The run record "Subsystem clock tree, route and final database" gives the
 measured latencies of the tree.
 
-The table below gives the clock figures of release 1.0 (slice run AQ in
-subsystem run top 31), from the flat clock check on sign-off's extraction
-of both levels. Each register's figure is the mean of its early and late
-arrival from the corner pin.
+The table below gives the clock figures of release 1.1 (slice run AT in
+subsystem run top 34) and of release 1.0 (slice run AQ in subsystem run
+top 31), from the flat clock check on sign-off's extraction of both levels.
+Each register's figure is the mean of its early and late arrival from the
+corner pin.
 
-====================================  ===========  ===========
-figure                                slow         fast
-====================================  ===========  ===========
-insertion, latest register            3.605 ns     1.554 ns
-skew over the four slices             0.656 ns     0.321 ns
-spread inside one slice               0.591 ns     0.256 ns
-mean of the top's ``clk`` registers   3.120 ns     1.327 ns
-means of the four slices' registers   2.866 to     1.223 to
-                                      2.931 ns     1.288 ns
-====================================  ===========  ===========
+====================================  ===========  ===========  ===========  ===========
+figure                                1.1 slow     1.1 fast     1.0 slow     1.0 fast
+====================================  ===========  ===========  ===========  ===========
+insertion, latest register            3.178 ns     1.417 ns     3.605 ns     1.554 ns
+skew over the four slices             0.446 ns     0.229 ns     0.656 ns     0.321 ns
+spread inside one slice               0.398 ns     0.185 ns     0.591 ns     0.256 ns
+mean of the top's ``clk`` registers   2.821 ns     1.241 ns     3.120 ns     1.327 ns
+====================================  ===========  ===========  ===========  ===========
 
-The slices are therefore clocked 0.19 to 0.25 ns before the top at slow,
-where the flow's own extraction, whose clock nets read heavier, gives the
-0.30 ns of the setting.
+In release 1.1 the slices' registers lie between 2.581 and 3.026 ns at slow
+and between 1.120 and 1.350 ns at fast. In release 1.0 the slices were
+clocked 0.19 to 0.25 ns before the top at slow, where the flow's own
+extraction, whose clock nets read heavier, gave the 0.30 ns of the setting.
 On the derivative's spine (run spine 23) the latest register is at
 4.099 ns at slow and 1.724 ns at fast, and the skew over the four slices is
 0.683 ns at slow and 0.310 ns at fast (run record "Subsystem spine height

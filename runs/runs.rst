@@ -84,6 +84,8 @@ eco AR    corr_slice  eco        -0.000    0.000     +0.054  --        0     851
 top 32    corr_top    hold       +0.040    0.000     +0.039  --        0     365,246
 eco AS    corr_slice  eco        -0.000    0.000     +0.029  --        0     788,304
 top 33    corr_top    hold       +0.098    0.000     +0.046  --        0     365,505
+eco AT    corr_slice  eco        -0.000    0.000     +0.044  --        0     802,311
+top 34    corr_top    hold       +0.080    0.000     +0.047  --        0     390,649
 ========  ==========  =========  ========  ========  ======  ========  ====  ============
 
 The basin rows are described in the record "Slice placement and the memory
@@ -125,5 +127,9 @@ to the hold stage. From spine 23 on, run AQ is the slice's state and spine
 with latch rows, and top 32 are described in the record "Slice storage in
 latch rows". Run AS, the slice with latch rows and retimed lanes, and
 top 33 are described in the record "Lane pipeline at its narrow points",
-and from them on they are the slice's and the subsystem's state. The area
-of AS and top 33 is that of the ECO stage.
+and from them on they were the slice's and the subsystem's state. The area
+of AS and top 33 is that of the ECO stage. Run AT and top 34 rebuild them
+with clock trees of buf_8 and buf_16 alone and the block clock pins trimmed
+to the nearest size (record "Clock trees of strong buffers"); they are the
+slice's and the subsystem's state from then on, and their area is that of
+the ECO stage too.
