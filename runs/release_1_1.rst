@@ -160,6 +160,8 @@ against ``clk``), so it was not taken. The arcs at slow table points
   adders). Run AS's netlist had been proved in 390 s. With a budget of
   1,800 s (commit 0df52bb) the proof ends EQUIVALENT after 1,108 s on the
   working build, whose final DEFs are the release's. The steps of
-  ``make ci`` after ``eq-slice`` did not run in that clone.
+  ``make ci`` after ``eq-slice`` did not run in that clone. ``make ci`` from
+  a clean clone of commit 0df52bb, with an empty home folder, passed in 44
+  minutes, equivalence proofs and their fault case included.
 * Sign-off's DRC did not check metal density, and checked the SRAMs (and at
   the subsystem the slices) as black boxes, as in release 1.0.
