@@ -18,6 +18,10 @@ synthesize = DESIGN=$(1) RESULTS=$(2) SDC=$(3) RTL_FILES="$(RTL_FILES)" \
     NUM_THREADS=$(NUM_THREADS) $(SYNTHESIS) tools/synth.tcl > $(4) 2>&1 \
     || { tail -20 $(4); false; }
 
+# Settings of the router that the subsystem's timing-model session sources
+# (flow/handoff_liberty.tcl); empty for a router that needs none
+LAYOUT_MODEL_HOOK := tools/model_hook.tcl
+
 # ----------------------------------------------------------------------------
 # A layout stage
 # ----------------------------------------------------------------------------
