@@ -5,7 +5,8 @@
 HANDOFF        := $(BUILD)/handoff
 HANDOFF_WORK   := $(BUILD)/handoff_work
 HANDOFF_FAULTS := $(BUILD)/handoff_faults
-HANDOFF_ENV     = HANDOFF=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK)
+HANDOFF_ENV     = HANDOFF=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) \
+    MODEL_HOOK=$(if $(LAYOUT_MODEL_HOOK),$(abspath $(LAYOUT_MODEL_HOOK)))
 
 # The target reads a finished build and names no stage as a prerequisite,
 # because the stage rules hash their inputs by path and would rerun the

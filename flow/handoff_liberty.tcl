@@ -58,5 +58,16 @@ read_sdc $::env(SDC)
 # ----------------------------------------------------------------------------
 # Model
 # ----------------------------------------------------------------------------
+# The timer's own settings for the model, so that its arcs are timed as the
+# hand-off's timer times the flat netlist (tools/README.rst, section 2)
+if {![info exists ::env(MODEL_HOOK)]} {
+    error "liberty: MODEL_HOOK is not set"
+}
+if {$::env(MODEL_HOOK) ne ""} {
+    if {![file exists $::env(MODEL_HOOK)]} {
+        error "liberty: $::env(MODEL_HOOK) is missing"
+    }
+    source $::env(MODEL_HOOK)
+}
 report_parasitic_annotation
 write_timing_model -library_name ${design}_$corner -cell_name $design $model
