@@ -26,7 +26,7 @@ datapath.
 
 The figures below are those of release 1.1 (slice run AT, top 34). Both
 levels were rebuilt to GDS by ``make signoff`` from a clean clone of commit
-da06682, and the sign-off figures are those of its whole sign-off runs
+8b563b0, and the sign-off figures are those of its whole sign-off runs
 (run record "Sign-off and hand-off of release 1.1"). The whole sign-off run
 of each level ended in SIGNOFF PASS, with 29 groups of
 checks passed for the slice and 30 for the subsystem. DRC found no
@@ -567,16 +567,14 @@ column              contents
 ``made_by``         script or copy that wrote the file
 ==================  ===================================================================
 
-Release 1.1 has no manifest yet, because ``make handoff`` stopped at the
-model check (section 8.5) and writes the manifest only once every check has
-passed. The manifest of release 1.0.1 lists the 34 files of section 8.1 at the
-stages ``9_eco`` and ``10_hold``, with run AQ for the slice and run top 31
-for the subsystem, each found from its final DEF's digest, and the
-sign-off runs ``build/signoff/corr_slice`` and ``build/signoff/corr_top``,
-each ``SIGNOFF PASS``. It was written from a working tree that held the
-release's changes before their commit, so its ``tree`` column reads
-``modified``. A run that no row of ``runs/layouts.tsv`` names stops the
-manifest, so a hand-off is written only from a recorded layout.
+The manifest of release 1.1 lists the 34 files of section 8.1 at the
+stages ``9_eco`` and ``10_hold``, with run AT for the slice and run top 34
+for the subsystem, each found from its final DEF's digest, and the sign-off
+runs ``build/signoff/corr_slice`` and ``build/signoff/corr_top``, each
+``SIGNOFF PASS``. It was written from a clean clone of commit 8b563b0, so
+its ``tree`` column reads ``clean``. A run that no row of
+``runs/layouts.tsv`` names stops the manifest, so a hand-off is written only
+from a recorded layout.
 
 8.3  Rebuilding the views
 -------------------------
@@ -618,14 +616,20 @@ SPEF and the slice's views. Both get the same clocks, derates and loads, and
 a slew of 0.15 ns at every input. Every input's setup and hold and every
 output's early and late clock-to-output delay must agree within 10 ps, and a
 port or arc present in one and missing in the other fails. On the views of
-release 1.1 the 363 arcs at fast agree within 2.3 ps, the worst being the
-hold of ``apb_pwdata[22]``. At slow every arc but one agrees within 8.4 ps.
-The hold of ``apb_penable`` against ``apb_pclk`` reads -1.6657 ns on the
-model and -1.6433 ns flat, so the model asks 22.4 ps more hold time than
-flat timing does, and the check fails on that arc. A timer that puts more
-delay on the wire behind an input port driven by a slew alone reads the
-inputs' setup tighter than the model does, by up to 19.9 ps on ``fe_data``
-with the layout tool's timer on spine 23.
+release 1.1 the 363 arcs agree within 5.6 ps at slow, the worst being the
+late arc of ``axis_tdata[57]``, and within 1.7 ps at fast.
+
+The model is written with the inputs of a gate that carry one signal timed
+one by one, as OpenSTA and sign-off time them. A timer that treats such
+inputs as switching together gives shorter early delays through those
+gates. Written that way, the model asked 22.4 ps more hold time of
+``apb_penable`` against ``apb_pclk`` at slow than flat timing in OpenSTA
+(-1.6657 against -1.6433 ns), through one ``sg13g2_a22oi_1`` in front of
+``u_apb_bridge.held_wdata[13]``. A chip that is timed with such a timer
+should therefore allow about 25 ps more on the subsystem's input hold at
+slow. A timer that puts more delay on the wire behind an input port driven
+by a slew alone reads the inputs' setup tighter than the model does, by up
+to 19.9 ps on ``fe_data`` with the layout tool's timer on spine 23.
 
 The model's clock-to-output arcs are written without the 5% OCV derate,
 which its setup and hold arcs include. The chip must set the same derate on
@@ -738,26 +742,24 @@ slow and fast parasitics       The kit's extraction rules are nominal only. Sign
                                0.88.
 slice port paths at sign-off   Sign-off times the subsystem by the slice's Liberty. The flat
                                timing check with both levels' parasitics covers these paths.
-subsystem timing views         Each port arc but one agrees with flat timing of the hand-off
-                               netlist and SPEF within 10 ps at slow and fast. The hold of
-                               ``apb_penable`` at slow is 22.4 ps apart (section 8.5). The typical
-                               view and the clock pins' own arcs are not compared, and the
-                               exceptions of section 8.5 are not in the model.
+subsystem timing views         Each port arc agrees with flat timing of the hand-off netlist and
+                               SPEF within 5.6 ps at slow and 1.7 ps at fast (section 8.5). The
+                               typical view and the clock pins' own arcs are not compared, and
+                               the exceptions of section 8.5 are not in the model.
 =============================  ==================================================================
 
 After the whole sign-off runs, ``make signoff`` wrote the hand-off views and
 ran the project's own checks on release 1.1. They are listed below with the
-figures that these notes use. All passed but the hand-off, whose model check
-failed on one arc.
+figures that these notes use. All passed.
 
 ========================  ===============================================  ========
 check                     result                                           section
 ========================  ===============================================  ========
 hand-off views            files equal to those that sign-off read, and     8
                           worst slack equal to sign-off's in every
-                          scene, 0.001 ps apart or less; model check
-                          failed on the hold of ``apb_penable`` at
-                          slow, so no manifest was written
+                          scene, 0.001 ps apart or less; model arcs
+                          within 5.6 ps of flat timing; manifest
+                          written
 floorplan and flow gates  passed at both levels                            2
 scan shift                four chains at each level, 5,441 to 5,446        7
                           cycles at the subsystem
@@ -771,10 +773,8 @@ four-state simulation     passed                                           5
 strict antenna deck       no gate marker on either level's GDS             1
 ========================  ===============================================  ========
 
-The fault cases of the own checks, of the model check and of the testbench
-were run on release 1.1, and all 23 were caught. The fault cases of the
-hand-off did not run, because they start from the manifest, which the failed
-model check left unwritten.
+The fault cases of the own checks, of the hand-off, of the model check and
+of the testbench were run on release 1.1, and all 31 were caught.
 
 Sign-off's DRC did not check metal density at either level. It checked the
 SRAMs as black boxes, and the subsystem's run checked each slice as a black

@@ -9,15 +9,20 @@ Sign-off and hand-off of release 1.1
 Release 1.1 is the area derivative of release 1.0, with the slice's FIFO
 entries and prefetch buffers in latch rows, the lane pipeline at its narrow
 points and the spine lowered to 510.30 um, on the clock trees of the record
-"Clock trees of strong buffers". Commit da06682 was cloned into a folder of
+"Clock trees of strong buffers". Commit 8b563b0 was cloned into a folder of
 its own, with an empty build folder, and ``make signoff`` was run there. The
-target rebuilt both levels to GDS in 7 minutes, ran the sign-off command on
+target rebuilt both levels to GDS in 6 minutes, ran the sign-off command on
 each with ``--record``, wrote the hand-off views and ran every own check.
-The whole target took 104 minutes and ended with exit status 2, because
-the hand-off failed (section 2). The sign-off command was then run with
-``--release`` at each level on the same build, each with a folder of its
-own. The layouts are slice run AT and subsystem run top 34, whose
-final DEFs have the digests that ``runs/layouts.tsv`` records for them.
+The whole target took 90 minutes and ended with exit status 0. The
+sign-off command was then run with ``--release`` at each level on the same
+build, each with a folder of its own. The layouts are slice run AT and
+subsystem run top 34, whose final DEFs have the digests that
+``runs/layouts.tsv`` records for them.
+
+An earlier clean build of commit da06682 gave the same layouts and sign-off
+figures, but its hand-off model check failed on one arc (section 3). Commit
+8b563b0 changes only how the subsystem's timing model is written, which no
+stage of the flow and no sign-off run reads.
 
 1  Sign-off
 ===========
@@ -27,15 +32,19 @@ The table below gives the verdict of each run and its main figures.
 ===========  ====================  ====================  ==========  ==========  ===========
 level        run                   verdict               setup ns    hold ns     time
 ===========  ====================  ====================  ==========  ==========  ===========
-corr_slice   whole, ``--record``   SIGNOFF PASS, 29      0.0000      +0.0417     32 min
+corr_slice   whole, ``--record``   SIGNOFF PASS, 29      0.0000      +0.0417     25 min
                                    passed
-corr_top     whole, ``--record``   SIGNOFF PASS, 30      +0.1562     +0.0405     24 min
+corr_top     whole, ``--record``   SIGNOFF PASS, 30      +0.1562     +0.0405     19 min
                                    passed
-corr_slice   ``--release``         SIGNOFF PASS, 30      0.0000      +0.0417     26 min
+corr_slice   ``--release``         SIGNOFF PASS, 30      0.0000      +0.0417     13 min
                                    passed
-corr_top     ``--release``         SIGNOFF PASS, 31      +0.1562     +0.0405     16 min
+corr_top     ``--release``         SIGNOFF PASS, 31      +0.1562     +0.0405     11 min
                                    passed
 ===========  ====================  ====================  ==========  ==========  ===========
+
+The slice's ``--release`` run shared the machine with the own checks of
+``make signoff``, and the subsystem's with ``make ci``, so their times are
+longer than the machine alone would give.
 
 The whole runs ended as below::
 
@@ -106,9 +115,9 @@ The table below gives the project's own checks of the same ``make signoff``.
 ===========================================  ====================================================
 check                                        result
 ===========================================  ====================================================
-make handoff                                 fail: one model arc of 363 at slow beyond the 10 ps
-                                             tolerance (below); constraints, views, port budgets
-                                             and the slack of the hand-off timing check pass
+make handoff                                 pass: constraints, views, port budgets, the slack
+                                             of the hand-off timing check, the model check and
+                                             the manifest
 flat clock tree                              pass: insertion 3.178 ns slow, 1.417 ns fast; skew
                                              over the four slices 0.446 ns slow, 0.229 ns fast
 flat timing, both modes and corners          pass: setup 0.000 ns (latch rows), hold +0.040 ns
@@ -118,50 +127,65 @@ IR sum                                       pass, 0.136%
 four-state run                               pass
 floorplan and flow gates, both levels        pass
 scan shift of the final netlists             pass, 4 chains at each level
-strict antenna deck                          pass, no marker at either level
+strict antenna deck                          pass, no marker at either level (deck 9.8 min
+                                             on the slice, 16.7 min on the subsystem)
 fault cases of the own checks                18 caught (own checks 9, port budgets 2,
                                              antenna 4, scan shift 2, model check 1)
-fault cases of the hand-off                  not run: they need the manifest, which
-                                             make handoff writes only once its checks pass
+fault cases of the hand-off                  8 caught
 testbench on the bad result port             5 faults caught
 ===========================================  ====================================================
 
-The hand-off model check failed on one arc::
+The model check and the manifest ended as below::
+
+    arcs/slow: 363 arcs compared, 0 beyond 0.01 ns, 5 cut by false paths, 0 missing, worst +0.0056 ns (axis_tdata[57] late against clk)
+    arcs/fast: 363 arcs compared, 0 beyond 0.01 ns, 5 cut by false paths, 0 missing, worst +0.0017 ns (axis_tdata[12] late against clk)
+    manifest: 34 files, commit 8b563b09ce44 (clean)
+    manifest: corr_slice at 9_eco, run AT, sign-off build/signoff/corr_slice (SIGNOFF PASS)
+    manifest: corr_top at 10_hold, run top 34, sign-off build/signoff/corr_top (SIGNOFF PASS)
+
+3  Model check of the earlier build
+===================================
+
+The clean build of commit da06682 failed the model check on one arc::
 
     FAIL arcs/slow: apb_penable hold against apb_pclk is -1.6657 ns on the model and -1.6433 ns flat (-0.0224)
-    arcs/slow: 363 arcs compared, 1 beyond 0.01 ns, 5 cut by false paths, 0 missing, worst -0.0224 ns (apb_penable hold against apb_pclk)
     arcs/fast: 363 arcs compared, 0 beyond 0.01 ns, 5 cut by false paths, 0 missing, worst -0.0023 ns (apb_pwdata[22] hold against apb_pclk)
 
-The model asks for 22.4 ps more hold than the flat netlist, so it errs on
-the safe side, but it is outside the check's tolerance and the item stays
-open (``signoff/pending``, row ``handoff_model``). ``make handoff`` writes
-the manifest only once every check has passed, so the hand-off folder of
-this build holds every view and resolved constraint but no manifest, and
-the hand-off's fault cases, which compare with the manifest, did not run.
-The router's timer,
-which writes the model, times the handed-over netlist with the same
-parasitics at -1.6657 ns, the model's own figure, so the table of the model
-is not at fault. Its worst path runs to ``u_apb_bridge.held_wdata[13]``,
-where it times the a22oi_1 in front of the register at 0.097 ns and
-OpenSTA at 0.130 ns, while every cell before it agrees within 0.1 ps. The
-cause of that difference was not found. A model written by OpenSTA from the same files
-was tried and read up to 0.43 ns away from flat timing (``scan_mode`` setup
-against ``clk``), so it was not taken. The arcs at slow table points
-(0.0966 and 0.174 ns of slew) show the same 22 ps, so the harness's slew of
-0.15 ns between them is not the cause either.
+The model asked 22.4 ps more hold than the flat netlist. The router's timer,
+which writes the model, timed the flat netlist with the same parasitics at
+-1.6657 ns as well. Its worst path runs to ``u_apb_bridge.held_wdata[13]``,
+and every cell agrees with OpenSTA within 0.1 ps but the ``sg13g2_a22oi_1``
+in front of the register, which the router's timer reads at 0.097 ns and
+OpenSTA at 0.130 ns. The router's delay report shows why::
 
-3  Not run or not checked
+    B2 v -> Y ^
+    Table value = 0.1351
+    Inputs that switch together: delay -0.0349, slew -0.0242
+
+The router's timer treats the inputs of a gate that carry one signal as
+switching together, which shortens the early delay, while OpenSTA, the timer
+of the model check and of sign-off, times them one by one. Commit 8b563b0
+writes the model with such inputs timed one by one (the router's setting is
+in ``tools/``, whose README gives it). Written so from the hand-off of the
+da06682 build, the slow model agreed with flat timing on all 363 arcs within
+5.6 ps, and ``make handoff`` wrote the manifest and its fault cases passed
+on that build before the clean build of 8b563b0 repeated it.
+
+The layout stages, the slice's timing views and the flat checks keep the
+router's default, which is the more pessimistic for hold. A chip that is
+timed with a timer that counts such inputs as switching together should
+allow about 25 ps more on the subsystem's input hold at slow (integration
+notes, section 8.5).
+
+4  Not run or not checked
 =========================
 
 * ``make ci`` from a clean clone of commit da06682, with an empty home
   folder, failed after 36 minutes at ``eq-slice``: the proof of the slice's
   ECO netlist against the RTL gave no answer within its budget of 600 s
   (13,145 compare points undecided, the hard ones in the lanes' phase
-  adders). Run AS's netlist had been proved in 390 s. With a budget of
-  1,800 s (commit 0df52bb) the proof ends EQUIVALENT after 1,108 s on the
-  working build, whose final DEFs are the release's. The steps of
-  ``make ci`` after ``eq-slice`` did not run in that clone. ``make ci`` from
-  a clean clone of commit 0df52bb, with an empty home folder, passed in 44
-  minutes, equivalence proofs and their fault case included.
+  adders). With a budget of 1,800 s (commit 0df52bb) ``make ci`` from a
+  clean clone with an empty home folder passed in 44 minutes, equivalence
+  proofs and their fault case included.
 * Sign-off's DRC did not check metal density, and checked the SRAMs (and at
   the subsystem the slices) as black boxes, as in release 1.0.
