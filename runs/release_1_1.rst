@@ -186,6 +186,7 @@ notes, section 8.5).
   (13,145 compare points undecided, the hard ones in the lanes' phase
   adders). With a budget of 1,800 s (commit 0df52bb) ``make ci`` from a
   clean clone with an empty home folder passed in 44 minutes, equivalence
-  proofs and their fault case included.
+  proofs and their fault case included. ``make ci`` from a clean clone of commit
+  8b563b0, with an empty home folder, passed in 48 minutes.
 * Sign-off's DRC did not check metal density, and checked the SRAMs (and at
   the subsystem the slices) as black boxes, as in release 1.0.
