@@ -177,7 +177,49 @@ timed with a timer that counts such inputs as switching together should
 allow about 25 ps more on the subsystem's input hold at slow (integration
 notes, section 8.5).
 
-4  Not run or not checked
+4  Surviving mutants of the subsystem
+=====================================
+
+Survivor 12 (``u_result_port2.port_drop`` without its reset) and survivor
+106 (the enable of ``acc_p`` stuck at 1) were put to the equivalence checker
+again, on the units of ``make eq-mutants``, with a reset held for 32 cycles
+of ``clk``, the 200 ns that the Correlator engine specification, section
+8.2, requires. The job file was changed for these runs only, outside the
+repository. Neither ended with an answer.
+
+Because the checker was seen to fail there, the open tools stand in:
+``make mutant-proofs`` (``checks/mutant_proof.sh``) builds a miter of the
+result path unit and its mutant in Yosys and proves it with ABC. Every input
+and every output of a black box is one free input that both designs share,
+and the inputs of the boxes are compared with the outputs. The model takes
+one step for each cycle of ``clk``: clock gates become enables, latch rows
+become open-or-hold multiplexers, and the few registers on ``fe_clk`` and
+``apb_pclk`` are stepped with ``clk``. Both designs start from one arbitrary
+power-up state, and an x of the RTL reads 0 in both. The proof is therefore
+one of a single-clock model, and the row stays open.
+
+The table below gives the runs.
+
+=====================================  =============  =========  ==================================
+case                                   tool           time       result
+=====================================  =============  =========  ==================================
+survivor 12, reset of 32 cycles        checker        1,030 s    no answer (exit 2)
+survivor 106, reset of 32 cycles       checker        1,194 s    no answer (exit 2)
+result path unit against itself        open tools     124 s      equivalent
+survivor 12                            open tools     303 s      equivalent
+``port_drop`` reset to 1               open tools     0 s        not equal in cycle 4, with trace
+memory unit against itself             open tools     > 7 min    not finished, stopped
+survivor 106                           open tools     --         an earlier run of the script
+                                                                 reported a difference in cycle
+                                                                 260 of a reduced miter; the trace
+                                                                 was not replayed
+=====================================  =============  =========  ==================================
+
+The memory unit is left out of ``make mutant-proofs``, since the prover did
+not finish on it against itself. Whether survivor 106 can be seen at the
+outputs, as the trace of cycle 260 suggests, is not known.
+
+5  Not run or not checked
 =========================
 
 * ``make ci`` from a clean clone of commit da06682, with an empty home

@@ -1,0 +1,157 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# mutant_proof.sh  Proves a mutant unobservable with the open tools
+# ----------------------------------------------------------------------------
+# Usage: checks/mutant_proof.sh NAME UNIT MUTATION|none proved|refuted WORK_FOLDER
+set -u -o pipefail
+
+name=$1
+unit=$2
+mutation=$3
+expect=$4
+work=$5
+budget=${PROOF_BUDGET_S:-2700}
+reset_cycles=${PROOF_RESET_CYCLES:-1}
+label="mutant proof $name"
+
+fail() {
+    echo "FAIL $label: $*"
+    exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Proof units
+# ----------------------------------------------------------------------------
+# The units and boxes are those of the equivalence proofs of the mutants.
+libs=${FLOW_HOME:?FLOW_HOME is not set}/platforms/ihp-sg13g2/lib
+sram_models=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+case $unit in
+    result_path)
+        top=corr_top
+        boxes="corr_slice_box corr_lane corr_slice_memory corr_transpose corr_sample_fifo
+               corr_ring corr_replay corr_broadcast corr_state_write corr_registers corr_apb_bridge"
+        macros="RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist"
+        models=""
+        resets="rst_n fe_rst_n apb_presetn"
+        constants="scan_en scan_mode"
+        ;;
+    slice_memory)
+        # The memory behind acc_p is the kit's functional model, since the
+        # mutant changes only its enable.
+        top=corr_slice_memory
+        boxes="corr_sram_256x48_box"
+        macros="RM_IHPSG13_1P_256x64_c2_bm_bist"
+        models="$sram_models/RM_IHPSG13_1P_256x48_c2_bm_bist.v $sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+        resets="rst_n"
+        constants="scan_mode"
+        ;;
+    *)
+        fail "unknown unit $unit"
+        ;;
+esac
+frame=tests/cases/eq_frame_$unit.patch
+cells=tests/cases/mutant_proof_cells.v
+
+[ -f "$frame" ] || fail "missing $frame"
+[ -f "$cells" ] || fail "missing $cells"
+[ "$mutation" = none ] || [ -f "$mutation" ] || fail "missing $mutation"
+for model in $models; do
+    [ -f "$model" ] || fail "missing memory model $model"
+done
+macro_libs=""
+for macro in $macros; do
+    macro_libs+="$libs/${macro}_slow_1p08V_125C.lib "
+done
+for lib in $macro_libs; do
+    [ -f "$lib" ] || fail "missing $lib"
+done
+for tool in yosys yosys-abc; do
+    command -v $tool > /dev/null || fail "$tool is not installed"
+done
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+mkdir -p "$work" && work=$(readlink -f "$work") || fail "no work folder"
+rm -rf "${work:?}"/*
+mkdir -p "$work/gold/rtl" "$work/gate/rtl"
+
+cp rtl/*.sv "$work/gold/rtl/" || fail "cannot copy the RTL"
+cp rtl/*.sv "$work/gate/rtl/" || fail "cannot copy the RTL"
+for side in gold gate; do
+    patch -s -p1 -d "$work/$side" < "$frame" > "$work/patch_$side.log" 2>&1 \
+        || { cat "$work/patch_$side.log"; fail "$frame does not apply"; }
+done
+if [ "$mutation" != none ]; then
+    patch -s -p1 -d "$work/gate" < "$mutation" > "$work/patch_mutation.log" 2>&1 \
+        || { cat "$work/patch_mutation.log"; fail "$mutation does not apply"; }
+    diff -rq "$work/gold/rtl" "$work/gate/rtl" > /dev/null && fail "$mutation changes nothing"
+fi
+
+# Ports of the miter that the bench drives
+index=0
+for reset in $resets; do
+    printf '        .in_%-12s (resets_n[%d]),\n' "$reset" $index
+    index=$((index + 1))
+done > "$work/bench_ports.svh"
+for constant in $constants; do
+    printf '        .in_%-12s (1%sb0),\n' "$constant" "'"
+done >> "$work/bench_ports.svh"
+
+# ----------------------------------------------------------------------------
+# Model
+# ----------------------------------------------------------------------------
+checks=$(readlink -f checks)
+export PROOF_TOP=$top PROOF_BOXES="$boxes" PROOF_MACROS="$macros" PROOF_MACRO_LIBS="$macro_libs"
+export PROOF_MODELS="$models" PROOF_CELLS=$(readlink -f "$cells")
+export PROOF_RESETS=$(wc -w <<< "$resets") PROOF_RESET_CYCLES=$reset_cycles
+
+cd "$work" || fail "no work folder"
+yosys -q -l model.log -c "$checks/mutant_proof.tcl" > model.out 2>&1 \
+    || { grep -m3 -E 'ERROR|Error' model.log model.out; fail "the miter could not be built"; }
+grep -E '^(clock gates|[0-9]+ gated)' model.out | sed "s/^/$label: /"
+
+# ----------------------------------------------------------------------------
+# Proof
+# ----------------------------------------------------------------------------
+# Random simulation looks for a difference first, because the slice memory
+# clears its 256 slots before anything else happens, which is deeper than a
+# bounded search reaches. The prover then merges the registers that stay
+# equal, by induction over two cycles, and proves the rest by induction and
+# property directed reachability.
+start=$(date +%s)
+timeout 300 yosys-abc -c "read_aiger model.aig; fold; strash; print_stats; \
+    sim3 -F 1000 -W 8 -T 120; write_cex -n cex.txt" > search.log 2>&1
+status=$?
+verdict=$(grep -m1 -oE 'was asserted in frame [0-9]+' search.log)
+if [ -z "$verdict" ]; then
+    rm -f cex.txt
+    timeout $((budget - 300)) yosys-abc -c "read_aiger model.aig; fold; strash; scleanup; \
+        scorr -v -F 2; print_stats; dprove -v -b -T $((budget - 600)); write_cex -n cex.txt" > proof.log 2>&1
+    status=$?
+    verdict=$(grep -m1 -oE 'was asserted in frame [0-9]+' proof.log \
+              || grep -m1 -oE 'Networks are (equivalent|NOT EQUIVALENT|not equivalent|UNDECIDED)' proof.log)
+    # Where the merging leaves no register, the rest is one combinational check.
+    grep -q 'The network has no latches' proof.log && grep -q '^UNSATISFIABLE' proof.log \
+        && verdict="Networks are equivalent"
+    [ $status = 124 ] && verdict="no verdict within $((budget - 300)) s"
+fi
+seconds=$(( $(date +%s) - start ))
+echo "$label: exit $status after ${seconds} s, ${verdict:-no verdict}"
+
+case $expect:$verdict in
+    proved:"Networks are equivalent")
+        echo "PASS $label: no output of $top differs from reset" ;;
+    refuted:*"was asserted in frame"*)
+        [ -s cex.txt ] || fail "a difference without a trace"
+        cat search.log proof.log 2> /dev/null | grep -q -i "verification has failed" && fail "the trace does not replay"
+        echo "  differs in cycle ${verdict##* }"
+        echo "  trace $work/cex.txt"
+        echo "PASS $label: found not equal" ;;
+    refuted:*)
+        fail "${verdict:-no verdict} where a difference was expected" ;;
+    proved:*"was asserted in frame"*|proved:"Networks are "[Nn]*)
+        fail "a difference, trace $work/cex.txt" ;;
+    *)
+        fail "${verdict:-no verdict} after ${seconds} s of ${budget}, which is not a pass" ;;
+esac

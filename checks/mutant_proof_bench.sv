@@ -1,0 +1,34 @@
+// ----------------------------------------------------------------------------
+// mutant_proof_bench.sv  Resets and comparison for a mutant proof
+// ----------------------------------------------------------------------------
+
+module mutant_proof_bench #(
+    parameter int RESETS       = 1,
+    parameter int RESET_CYCLES = 1
+);
+
+    // One step is one cycle of clk. Every other input of the miter is left
+    // open and takes any value in every step.
+    (* anyseq *) wire [RESETS-1:0] resets_n;
+
+    wire       trigger;
+    reg  [7:0] cycles = 8'd0;
+    wire       reset_phase;
+
+    assign reset_phase = cycles < 8'(RESET_CYCLES);
+
+    always @($global_clock) begin
+        if (reset_phase) cycles <= cycles + 8'd1;
+    end
+
+    always @* begin
+        if (reset_phase) assume (resets_n == '0);
+        assert (!trigger);
+    end
+
+    miter u_miter (
+`include "bench_ports.svh"
+        .trigger (trigger)
+    );
+
+endmodule
