@@ -3,9 +3,8 @@
 # ----------------------------------------------------------------------------
 
 EQ_WORK     := $(BUILD)/eq
-# The slice of run AT takes 1,108 s on four threads, where run AS took
-# 390 s, because the repair on its new clock trees rebuilt the lanes'
-# phase adders. At 600 s the proof ended with no answer.
+# Each of a level's two links has this budget. The slice's links take about
+# 140 and 10 s on four threads (run AT).
 EQ_BUDGET_S ?= 1800
 EQ_STAGE    ?=
 
@@ -28,15 +27,18 @@ eq-top:
 # ----------------------------------------------------------------------------
 # Damaged copies
 # ----------------------------------------------------------------------------
-# Each case edits the slice's database before its netlist is written, and
-# passes only where eqcheck ends with exit 1, not equal.
+# Each case edits the slice's netlist before it is written, once in the
+# layout netlist and once in the synthesized one, and passes only where the
+# link that reads the damaged copy ends with exit 1, not equal.
 EQ_FAULTS := $(sort $(wildcard tests/cases/bad_eq_*.tcl))
 
 eq-faults:
 	@status=0; \
 	for fault in $(EQ_FAULTS); do \
-	    $(call eq_level,corr_slice,$(EQ_WORK)/faults/$$(basename $$fault .tcl),EQ_FAULT=$$fault EQ_EXPECT=different) \
-	        || status=1; \
+	    for link in layout synthesis; do \
+	        $(call eq_level,corr_slice,$(EQ_WORK)/faults/$$(basename $$fault .tcl)_$$link,EQ_FAULT=$$fault EQ_FAULT_AT=$$link EQ_EXPECT=different) \
+	            || status=1; \
+	    done; \
 	done; \
 	[ -n "$(EQ_FAULTS)" ] || { echo "FAIL eq faults: no case in tests/cases"; status=1; }; \
 	exit $$status
