@@ -229,6 +229,17 @@ outputs, as the trace of cycle 260 suggests, is not known.
   adders). With a budget of 1,800 s (commit 0df52bb) ``make ci`` from a
   clean clone with an empty home folder passed in 44 minutes, equivalence
   proofs and their fault case included. ``make ci`` from a clean clone of commit
-  8b563b0, with an empty home folder, passed in 48 minutes.
+  8b563b0, with an empty home folder, passed in 48 minutes; the slice's
+  proof took 1,108 s of its 1,800 s here.
+* After the release, continuous integration of commit 1203261 failed after
+  52 minutes at ``eq-slice``: the slice's proof gave no answer within
+  1,800 s (exit 2, 13,145 compare points undecided). Commit e2d2913
+  splits each level's proof into two links, the RTL against the
+  synthesized netlist and that netlist against the layout, each of mode
+  replace, which is transitive. On a clean clone of e2d2913 with an empty
+  home folder ``make ci`` passed in 25 minutes: slice links 137 s and 6 s,
+  subsystem links 1 s and 0 s, the damaged copy found not equal at the
+  layout link (30 s) and at the synthesis link (71 s). The layouts and
+  figures of this record are unchanged.
 * Sign-off's DRC did not check metal density, and checked the SRAMs (and at
   the subsystem the slices) as black boxes, as in release 1.0.
