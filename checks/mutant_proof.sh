@@ -12,6 +12,14 @@ expect=$4
 work=$5
 budget=${PROOF_BUDGET_S:-2700}
 reset_cycles=${PROOF_RESET_CYCLES:-1}
+# 1: no reset after the first cycles, the claim "from reset"; 0: resets are
+# free after them, so a reset may fall in any later cycle.
+reset_once=${PROOF_RESET_ONCE:-0}
+case $reset_once in
+    0) resets_said="resets free in every later cycle" ;;
+    1) resets_said="no reset after the first" ;;
+    *) echo "FAIL mutant proof $1: PROOF_RESET_ONCE is 0 or 1, not $reset_once"; exit 1 ;;
+esac
 label="mutant proof $name"
 
 fail() {
@@ -45,14 +53,29 @@ case $unit in
         resets="rst_n"
         constants="scan_mode"
         ;;
+    slice_memory_read)
+        # The memory behind acc_p is a model of its read port alone, whose
+        # word read is free and the same in both designs at each read
+        # (tests/cases/mutant_proof_read_model.patch). The memory array of
+        # the kit's model kept the prover from finishing on the unit.
+        top=corr_slice_memory
+        boxes="corr_sram_256x48_box"
+        macros="RM_IHPSG13_1P_256x64_c2_bm_bist"
+        models=""
+        resets="rst_n"
+        constants="scan_mode"
+        frames="tests/cases/eq_frame_slice_memory.patch tests/cases/mutant_proof_read_model.patch"
+        ;;
     *)
         fail "unknown unit $unit"
         ;;
 esac
-frame=tests/cases/eq_frame_$unit.patch
+frames=${frames:-tests/cases/eq_frame_$unit.patch}
 cells=tests/cases/mutant_proof_cells.v
 
-[ -f "$frame" ] || fail "missing $frame"
+for frame in $frames; do
+    [ -f "$frame" ] || fail "missing $frame"
+done
 [ -f "$cells" ] || fail "missing $cells"
 [ "$mutation" = none ] || [ -f "$mutation" ] || fail "missing $mutation"
 for model in $models; do
@@ -79,8 +102,10 @@ mkdir -p "$work/gold/rtl" "$work/gate/rtl"
 cp rtl/*.sv "$work/gold/rtl/" || fail "cannot copy the RTL"
 cp rtl/*.sv "$work/gate/rtl/" || fail "cannot copy the RTL"
 for side in gold gate; do
-    patch -s -p1 -d "$work/$side" < "$frame" > "$work/patch_$side.log" 2>&1 \
-        || { cat "$work/patch_$side.log"; fail "$frame does not apply"; }
+    for frame in $frames; do
+        patch -s -p1 -d "$work/$side" < "$frame" > "$work/patch_$side.log" 2>&1 \
+            || { cat "$work/patch_$side.log"; fail "$frame does not apply"; }
+    done
 done
 if [ "$mutation" != none ]; then
     patch -s -p1 -d "$work/gate" < "$mutation" > "$work/patch_mutation.log" 2>&1 \
@@ -104,7 +129,7 @@ done >> "$work/bench_ports.svh"
 checks=$(readlink -f checks)
 export PROOF_TOP=$top PROOF_BOXES="$boxes" PROOF_MACROS="$macros" PROOF_MACRO_LIBS="$macro_libs"
 export PROOF_MODELS="$models" PROOF_CELLS=$(readlink -f "$cells")
-export PROOF_RESETS=$(wc -w <<< "$resets") PROOF_RESET_CYCLES=$reset_cycles
+export PROOF_RESETS=$(wc -w <<< "$resets") PROOF_RESET_CYCLES=$reset_cycles PROOF_RESET_ONCE=$reset_once
 
 cd "$work" || fail "no work folder"
 yosys -q -l model.log -c "$checks/mutant_proof.tcl" > model.out 2>&1 \
@@ -141,13 +166,13 @@ echo "$label: exit $status after ${seconds} s, ${verdict:-no verdict}"
 
 case $expect:$verdict in
     proved:"Networks are equivalent")
-        echo "PASS $label: no output of $top differs from reset" ;;
+        echo "PASS $label: no output of $top differs from reset, $resets_said" ;;
     refuted:*"was asserted in frame"*)
         [ -s cex.txt ] || fail "a difference without a trace"
         cat search.log proof.log 2> /dev/null | grep -q -i "verification has failed" && fail "the trace does not replay"
         echo "  differs in cycle ${verdict##* }"
         echo "  trace $work/cex.txt"
-        echo "PASS $label: found not equal" ;;
+        echo "PASS $label: found not equal, $resets_said" ;;
     refuted:*)
         fail "${verdict:-no verdict} where a difference was expected" ;;
     proved:*"was asserted in frame"*|proved:"Networks are "[Nn]*)

@@ -48,7 +48,7 @@ yosys design -copy-from gate -as gate gate
 yosys miter -equiv -flatten gold gate miter
 
 yosys read_verilog -defer -formal -sv -I . $checks/mutant_proof_bench.sv
-yosys hierarchy -top mutant_proof_bench -chparam RESETS $::env(PROOF_RESETS) -chparam RESET_CYCLES $::env(PROOF_RESET_CYCLES)
+yosys hierarchy -top mutant_proof_bench -chparam RESETS $::env(PROOF_RESETS) -chparam RESET_CYCLES $::env(PROOF_RESET_CYCLES) -chparam RESET_ONCE $::env(PROOF_RESET_ONCE)
 yosys proc
 yosys flatten
 yosys memory

@@ -4,7 +4,9 @@
 
 module mutant_proof_bench #(
     parameter int RESETS       = 1,
-    parameter int RESET_CYCLES = 1
+    parameter int RESET_CYCLES = 1,
+    // 1: the resets stay released after the first RESET_CYCLES cycles
+    parameter int RESET_ONCE   = 0
 );
 
     // One step is one cycle of clk. Every other input of the miter is left
@@ -23,6 +25,7 @@ module mutant_proof_bench #(
 
     always @* begin
         if (reset_phase) assume (resets_n == '0);
+        if (RESET_ONCE != 0 && !reset_phase) assume (resets_n == '1);
         assert (!trigger);
     end
 

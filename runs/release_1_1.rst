@@ -215,9 +215,86 @@ survivor 106                           open tools     --         an earlier run 
                                                                  was not replayed
 =====================================  =============  =========  ==================================
 
-The memory unit is left out of ``make mutant-proofs``, since the prover did
-not finish on it against itself. Whether survivor 106 can be seen at the
-outputs, as the trace of cycle 260 suggests, is not known.
+At the release the memory unit was left out of ``make mutant-proofs``,
+since the prover did not finish on it against itself, and whether survivor
+106 can be seen at the outputs, as the trace of cycle 260 suggested, was not
+known. Section 4.1 gives what a later commit found.
+
+4.1  Survivor 106 on a model of the memory's read port
+------------------------------------------------------
+
+This section was added after the release; no layout, sign-off run or
+figure of this record changes with it.
+
+The memory unit did not finish against itself because the kit's functional
+model of the ``acc_p`` memory brings its whole array into the miter. The
+proof unit ``slice_memory_read`` replaces that memory by a model of its
+read port (``tests/cases/mutant_proof_read_model.patch``): an enabled read
+loads a free word that both designs share in that cycle, and the output
+holds otherwise, also on a write, as in the kit's model, whose read enable
+is the complement of the write enable. The address, the write strobe and
+the written word are outputs of the unit and are compared. With equal
+writes, both memories hold the same words, so a read of one address in
+one cycle gives both designs one word: the model admits every behaviour of
+the real memory, and a proof on it holds for the memory. The other four
+memories are black boxes, as before.
+
+The survivor-106 mutation (``tests/cases/mutant_acc_p_enable_stuck.patch``)
+adds reads only. The bench was given a second mode (``PROOF_RESET_ONCE``):
+the resets are held low in the first cycle and then either left free in
+every later cycle, as in every earlier proof, or held released, which is
+the claim "from reset". ``make mutant-proofs`` then had seven cases, which
+ran side by side (``make -j7`` of the case targets, budget 2,700 s each).
+The bad case with resets held released found no difference within its
+budget, so that mode was given a shallower bad case (``acc_p``'s address
+flipped in bit 0), the deep one was moved to free resets, the budget was
+raised to 3,600 s, and both bad cases ran again side by side
+(``make -j2``):
+
+=====================================  ========  =========  ==================================
+case                                   resets    time       result
+=====================================  ========  =========  ==================================
+result path unit against itself        free      128 s      equivalent
+survivor 12                            free      234 s      equivalent
+``port_drop`` reset to 1               free      0 s        not equal in cycle 4, with trace
+memory unit against itself             free      121 s      equivalent
+survivor 106                           once      168 s      equivalent
+survivor 106                           free      2,153 s    not equal in cycle 260, with trace
+``acc_p`` enable stuck at 0            once      2,520 s    no verdict (first run, stopped at
+                                                            its budget)
+``acc_p`` enable stuck at 0            free      2,216 s    not equal in cycle 259, with trace
+``acc_p`` address bit 0 flipped        once      0 s        not equal in cycle 1, with trace
+=====================================  ========  =========  ==================================
+
+Single runs of the memory cases before, one to three side by side with the
+same proof script, ended alike: the unit against itself equivalent in 121 s
+(with either reset mode), survivor 106 equivalent in 164 s with resets held
+released and not equal in cycle 260 after 1,543 s with free resets, and
+the ``acc_p`` enable stuck at 0 not equal in cycle 259 after 1,805 s with
+free resets.
+
+The trace of survivor 106 with free resets (the single run of 1,543 s) was
+replayed once, by commands not kept in the repository, in Yosys's simulator:
+the prover's counterexample was converted to a witness of the same AIGER
+model, rebuilt byte for byte with a witness map. The replay fails the
+bench's assertion in the last cycle, 260. The waves show, in that cycle,
+the reset ``rst_n`` asserted, the gate of lane 0's accumulator row open in
+both designs, and bit 25 of ``load_acc_p`` (lane 0) different; the other
+outputs agree. The waves do not hold the unit's pipeline registers, so the
+cause below is read from the RTL, not seen: the row was opened for a
+forwarded write, the reset clears the registers that select the forwarded
+word, and the row then takes the ``acc_p`` memory's output register, which
+in the mutant holds the word of a later extra read. The original design
+also fills the row with a stale word in this case, and the rows hold
+arbitrary words after power-up; the difference reaches the subsystem's
+outputs only if a lane uses such a row before it is reloaded after the
+reset, which was not checked.
+
+So survivor 106 changes no output of the memory unit from reset when no
+later reset occurs, on the single-clock model with the read-port model,
+and it does change an output of the unit when a reset falls in such a
+cycle. The equivalence checker itself gave no answer, so row
+``eq_mutants`` stays open.
 
 5  Not run or not checked
 =========================
