@@ -15,7 +15,7 @@ MACRO_FILES   := $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
                  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 CELL_FILES    := tb/corr_cells.sv
 BENCH_FILES   := tb/corr_tb_pkg.sv tb/corr_top_tb.sv
-XCHECK_FILES  := tb/corr_tb_pkg.sv tb/corr_top_xcheck_tb.sv
+XCHECK_FILES  := tb/corr_tb_pkg.sv tb/corr_top_xcheck_tb.sv checks/xcheck_rows.sv
 
 BENCH_TESTS   := workload reset_core reset_fe reset_apb field_writes run_count \
                  backpressure dump_burst short_segments overrun hold_write vectors
@@ -82,3 +82,13 @@ sim-poppy: $(POPPY_DIR)/files.f
 
 sim-xcheck: $(POPPY_DIR)/files.f
 	poppy sim -f $(POPPY_DIR)/files.f $(XCHECK_FILES) --top corr_top_xcheck_tb --seed $(SEED)
+
+# The same run on a patched copy of the RTL in XCHECK_COPY/rtl, for the
+# fault cases of the four-state check
+XCHECK_COPY ?=
+
+.PHONY: sim-xcheck-copy
+sim-xcheck-copy: $(POPPY_DIR)/files.f
+	test -n "$(XCHECK_COPY)" && test -d "$(XCHECK_COPY)/rtl"
+	sed 's#^rtl/#$(XCHECK_COPY)/rtl/#' $(POPPY_DIR)/files.f > $(XCHECK_COPY)/files.f
+	poppy sim -f $(XCHECK_COPY)/files.f $(XCHECK_FILES) --top corr_top_xcheck_tb --seed $(SEED)
