@@ -254,7 +254,7 @@ signoff-early: $(SLICE)/4_place.def $(TOP)/4_place.def
 # flat timing reads them.
 OWN_CHECKS := check-floorplan-slice check-floorplan-top check-flow-slice check-flow-top \
               scan-shift-slice scan-shift-top check-clock-tree check-flat-timing \
-              check-port-budgets check-ir-total check-xcheck check-antenna-strict \
+              check-port-budgets check-ir-total check-xcheck check-xcheck-faults check-antenna-strict \
               check-own-faults check-port-budget-faults check-antenna-faults handoff-faults \
               handoff-model-faults scan-shift-faults sim-bad-cases
 SIGNOFF_RECORD ?= --record

@@ -76,11 +76,46 @@ check-ir-total:
 # ----------------------------------------------------------------------------
 # Four-state simulation
 # ----------------------------------------------------------------------------
+# Every latch row carries a checker of its gate enable: four slices, each
+# with nine FIFO rows and seven prefetch rows in each of four lanes.
+XCHECK_ROWS       := 148
+XCHECK_FAULTS     := $(sort $(wildcard tests/cases/bad_xcheck_*.patch))
+XCHECK_FAULTS_DIR := $(BUILD)/checks/xcheck_faults
+
+# $(call xcheck_rows,LOG): the rows checked and the rows whose enable was unknown
+xcheck_rows = rows=$$(grep -c '^XCHECK ROW ' $(1)); \
+    unknown_rows=$$(grep -c 'latch row gate enable is unknown' $(1)); \
+    echo "$$rows latch rows checked, $$unknown_rows with an unknown gate enable"
+
 check-xcheck:
 	@mkdir -p $(BUILD)/checks/xcheck
 	@$(MAKE) --no-print-directory sim-xcheck > $(BUILD)/checks/xcheck/xcheck.log 2>&1; status=$$?; \
-	grep -E '^XCHECK |unknown|packets seen' $(BUILD)/checks/xcheck/xcheck.log | head -n 20; \
-	grep -qx 'XCHECK PASS' $(BUILD)/checks/xcheck/xcheck.log && [ $$status -eq 0 ]
+	log=$(BUILD)/checks/xcheck/xcheck.log; \
+	grep -E '^XCHECK (PASS|FAIL)|unknown|packets seen' $$log | head -n 20; \
+	$(call xcheck_rows,$$log); \
+	[ $$rows -eq $(XCHECK_ROWS) ] || { echo "FAIL check-xcheck: $$rows latch rows checked, not $(XCHECK_ROWS)"; exit 1; }; \
+	grep -qx 'XCHECK PASS' $$log && [ $$unknown_rows -eq 0 ] && [ $$status -eq 0 ]
+
+# A fault case passes only where the run fails on an unknown gate enable
+# with every row checked.
+.PHONY: check-xcheck-faults
+check-xcheck-faults:
+	@[ -n "$(XCHECK_FAULTS)" ] || { echo "FAIL check-xcheck-faults: no fault case in tests/cases"; exit 1; }
+	@status=0; \
+	for fault in $(XCHECK_FAULTS); do \
+	    name=$$(basename $$fault .patch); \
+	    work=$(abspath $(XCHECK_FAULTS_DIR))/$$name; \
+	    rm -rf $$work && mkdir -p $$work/rtl && cp rtl/*.sv $$work/rtl/ || { status=1; continue; }; \
+	    patch -s -p1 -d $$work < $$fault || { echo "FAIL $$name: the patch does not apply"; status=1; continue; }; \
+	    $(MAKE) --no-print-directory sim-xcheck-copy XCHECK_COPY=$$work > $$work/run.log 2>&1; code=$$?; \
+	    $(call xcheck_rows,$$work/run.log) > $$work/rows.txt; \
+	    if [ $$code -ne 0 ] && [ $$rows -eq $(XCHECK_ROWS) ] && [ $$unknown_rows -gt 0 ]; then \
+	        echo "PASS $$name: caught, $$(cat $$work/rows.txt)"; \
+	    else \
+	        echo "FAIL $$name: not caught (exit $$code, $$(cat $$work/rows.txt))"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Bad inputs

@@ -428,10 +428,14 @@ ran the result FIFO and the memory unit in lockstep with those of release
 |     | minimum pulse width fails only above |          |                                        |                        |
 |     | about 1.9 ns of clock slew.          |          |                                        |                        |
 +-----+--------------------------------------+----------+----------------------------------------+------------------------+
-| L11 | Rows are never read before they are  | minor    | Not fixed. The four-state run has no   | make sim-xcheck        |
-|     | written after power-up. The          |          | assertion on the rows' gate enables,   |                        |
-|     | simulation model of a row leaves it  |          | and this stays listed.                 |                        |
-|     | unchanged when its gate enable is X. |          |                                        |                        |
+| L11 | Rows are never read before they are  | minor    | Fixed after release 1.1. The           | make check-xcheck;     |
+|     | written after power-up. The          |          | four-state run binds a checker to each | make                   |
+|     | simulation model of a row leaves it  |          | of the 148 rows, which fails where its | check-xcheck-faults    |
+|     | unchanged when its gate enable is X. |          | gate enable is unknown at a clock edge |                        |
+|     |                                      |          | once the resets are released. A FIFO   |                        |
+|     |                                      |          | whose enables take an unreset term     |                        |
+|     |                                      |          | passes the run without the checker and |                        |
+|     |                                      |          | fails with it.                         |                        |
 +-----+--------------------------------------+----------+----------------------------------------+------------------------+
 | L12 | Row D2 describes a FIFO that keeps   | minor    | This row records the FIFO of the       | document review        |
 |     | release 1.0's gate enables behind a  |          | change in place of D2's. The area      |                        |

@@ -1072,8 +1072,8 @@ The project's own checks cover what the sign-off command does not measure.
 * Clock insertion and skew over the registers of all four slices.
 * Slice utilization and the channels between the slices.
 * A scan shift simulation through every chain of both levels.
-* A short four-state simulation in which no control output is unknown after
-  reset.
+* A short four-state simulation in which no control output and no latch
+  row's gate enable is unknown after reset.
 * The sum of the two levels' static IR drops against the 3% of each rail.
   The sign-off command holds each level to its own 1.5%.
 
