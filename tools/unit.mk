@@ -106,3 +106,74 @@ unit-lockstep:
 	exit $$status
 
 .PHONY: unit-lockstep
+
+# ----------------------------------------------------------------------------
+# Directed cases of the slice memory unit and its surviving mutants
+# ----------------------------------------------------------------------------
+MUTANTS_BUILD := build/unit_mutants
+MUTANTS_TOP   := corr_slice_memory_cases_tb
+MUTANTS_SEED  ?= 1
+MUTANTS_CASES := sram sweep
+
+# Patch name and the case that must catch it
+MUTANTS_CAUGHT := offset_in_flight:sweep read_enable:sram
+
+# These add SRAM reads or change buffer rows that no load uses, so no
+# output of the slice changes. They run for the record, and the target
+# fails if one of them is caught, so that the list is kept up to date.
+MUTANTS_UNSEEN := holds_started code_enable nco_enable
+
+MUTANTS_FILES = +define+FUNCTIONAL $(1)/corr_clock_gate.sv $(1)/corr_latch_row.sv \
+                $(1)/corr_sram_256x64.sv $(1)/corr_sram_256x48.sv $(MACRO_FILES) $(1)/corr_slice_memory.sv \
+                tb/corr_cells.sv tests/unit/corr_slice_memory_cases_tb.sv
+
+# $(call mutants_run,RTL_FOLDER,CASE,LOG)
+mutants_run = timeout 600 poppy sim $(call MUTANTS_FILES,$(1)) --top $(MUTANTS_TOP) \
+    --seed $(MUTANTS_SEED) +seed=$(MUTANTS_SEED) +case=$(2) > $(3) 2>&1
+
+# Every case runs on the RTL and must pass, and every caught mutant must
+# make its case fail with the testbench saying so.
+unit-mutants:
+	@mkdir -p $(MUTANTS_BUILD)
+	@status=0; \
+	for case in $(MUTANTS_CASES); do \
+	    log=$(MUTANTS_BUILD)/rtl.$$case.log; \
+	    start=$$(date +%s); \
+	    $(call mutants_run,rtl,$$case,$$log); \
+	    code=$$?; \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    verdict=$$(grep -E '^CASES (PASS|FAIL)' $$log | tail -n 1); \
+	    case "$$code $$verdict" in \
+	        "0 CASES PASS"*) echo "PASS rtl $$case: $$verdict ($$seconds s)" ;; \
+	        *) echo "FAIL rtl $$case: exit $$code, $${verdict:-no verdict} ($$seconds s)"; status=1 ;; \
+	    esac; \
+	done; \
+	for entry in $(MUTANTS_CAUGHT) $(MUTANTS_UNSEEN); do \
+	    name=$${entry%%:*}; \
+	    case $$entry in *:*) cases=$${entry#*:}; expect=caught ;; *) cases="$(MUTANTS_CASES)"; expect=unseen ;; esac; \
+	    patch_file=tests/cases/mutant_slice_$$name.patch; \
+	    work=$(MUTANTS_BUILD)/mutant_slice_$$name; \
+	    rm -rf $$work && mkdir -p $$work/rtl && cp rtl/*.sv $$work/rtl/ || { status=1; continue; }; \
+	    [ -f $$patch_file ] || { echo "FAIL mutant_slice_$$name: no $$patch_file"; status=1; continue; }; \
+	    patch -s -p1 -d $$work < $$patch_file || { echo "FAIL mutant_slice_$$name: the patch does not apply"; status=1; continue; }; \
+	    for case in $$cases; do \
+	        log=$$work/$$case.log; \
+	        start=$$(date +%s); \
+	        $(call mutants_run,$$work/rtl,$$case,$$log); \
+	        code=$$?; \
+	        seconds=$$(( $$(date +%s) - start )); \
+	        caught=no; \
+	        [ $$code -ne 0 ] && grep -q '^CASES FAIL' $$log && caught=yes; \
+	        clean=no; \
+	        [ $$code -eq 0 ] && grep -q '^CASES PASS' $$log && clean=yes; \
+	        case $$expect:$$caught:$$clean in \
+	            caught:yes:*) echo "PASS mutant_slice_$$name $$case: caught, $$(grep -m1 '^ERROR' $$log | sed 's/^ERROR: [^ ]* //') ($$seconds s)" ;; \
+	            unseen:*:yes) echo "UNSEEN mutant_slice_$$name $$case: not caught, the testbench passes ($$seconds s)" ;; \
+	            unseen:yes:*) echo "FAIL mutant_slice_$$name $$case: caught, so it no longer belongs among the unseen mutants"; status=1 ;; \
+	            *) echo "FAIL mutant_slice_$$name $$case: exit $$code, $$(grep -E '^CASES' $$log | tail -n 1)"; status=1 ;; \
+	        esac; \
+	    done; \
+	done; \
+	exit $$status
+
+.PHONY: unit-mutants
