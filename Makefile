@@ -284,6 +284,7 @@ include checks/timing.mk
 include checks/budgets.mk
 include checks/antenna.mk
 include checks/mutant_proofs.mk
+include checks/unit_proofs.mk
 include tools/scan.mk
 include tools/sim.mk
 include tools/unit.mk

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# mutant_proof.sh  Proves a mutant unobservable with the open tools
+# mutant_proof.sh  Proves a mutant or changed unit with the open tools
 # ----------------------------------------------------------------------------
 # Usage: checks/mutant_proof.sh NAME UNIT MUTATION|none proved|refuted WORK_FOLDER
 set -u -o pipefail
@@ -18,9 +18,9 @@ reset_once=${PROOF_RESET_ONCE:-0}
 case $reset_once in
     0) resets_said="resets free in every later cycle" ;;
     1) resets_said="no reset after the first" ;;
-    *) echo "FAIL mutant proof $1: PROOF_RESET_ONCE is 0 or 1, not $reset_once"; exit 1 ;;
+    *) echo "FAIL ${PROOF_KIND:-mutant proof} $1: PROOF_RESET_ONCE is 0 or 1, not $reset_once"; exit 1 ;;
 esac
-label="mutant proof $name"
+label="${PROOF_KIND:-mutant proof} $name"
 
 fail() {
     echo "FAIL $label: $*"
@@ -31,6 +31,14 @@ fail() {
 # Proof units
 # ----------------------------------------------------------------------------
 # The units and boxes are those of the equivalence proofs of the mutants.
+# A unit with a golden of release 1.0 compares the fixture's module with the
+# current one, and each design powers up in a state of its own.
+golden_top=""
+start=shared
+shared_start=""
+reach_options=""
+assumptions=""
+watched=""
 libs=${FLOW_HOME:?FLOW_HOME is not set}/platforms/ihp-sg13g2/lib
 sram_models=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 case $unit in
@@ -66,17 +74,65 @@ case $unit in
         constants="scan_mode"
         frames="tests/cases/eq_frame_slice_memory.patch tests/cases/mutant_proof_read_model.patch"
         ;;
+    result_fifo_1_0)
+        top=corr_result_fifo
+        golden_top=corr_result_fifo_1_0
+        boxes=""
+        macros=""
+        models=""
+        resets="rst_n"
+        constants="scan_mode"
+        frames=""
+        start=own
+        reach_options="-B 20000000 -V 300"
+        ;;
+    result_fifo_1_0_narrow)
+        # One bit of the dump word in both releases, which the proof covers
+        # for every bit (tests/cases/unit_proof_fifo_narrow.patch).
+        top=corr_result_fifo
+        golden_top=corr_result_fifo_1_0
+        boxes=""
+        macros=""
+        models=""
+        resets="rst_n"
+        constants="scan_mode"
+        frames="tests/cases/unit_proof_fifo_narrow.patch"
+        start=own
+        reach_options="-B 20000000 -V 300"
+        ;;
+    slice_memory_1_0)
+        # All five memories are the kit's functional models, since release
+        # 1.1 reads them at other times, and start with the same words in
+        # both designs. The lanes' words are compared at run_start alone,
+        # and no host write is issued in the cycle before run_start
+        # (tests/cases/unit_proof_memory_frame.patch,
+        # checks/unit_proof_memory_assumptions.svh).
+        top=corr_slice_memory
+        golden_top=corr_slice_memory_1_0
+        boxes=""
+        macros=""
+        models="$sram_models/RM_IHPSG13_1P_256x64_c2_bm_bist.v $sram_models/RM_IHPSG13_1P_256x48_c2_bm_bist.v
+                $sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+        resets="rst_n"
+        constants="scan_mode"
+        frames="tests/cases/unit_proof_memory_frame.patch"
+        start=own
+        shared_start='\.memory\['
+        assumptions=checks/unit_proof_memory_assumptions.svh
+        watched="in_run_start gold_proof_host_write"
+        ;;
     *)
         fail "unknown unit $unit"
         ;;
 esac
-frames=${frames:-tests/cases/eq_frame_$unit.patch}
+frames=${frames-tests/cases/eq_frame_$unit.patch}
 cells=tests/cases/mutant_proof_cells.v
 
 for frame in $frames; do
     [ -f "$frame" ] || fail "missing $frame"
 done
 [ -f "$cells" ] || fail "missing $cells"
+[ -z "$assumptions" ] || [ -f "$assumptions" ] || fail "missing $assumptions"
 [ "$mutation" = none ] || [ -f "$mutation" ] || fail "missing $mutation"
 for model in $models; do
     [ -f "$model" ] || fail "missing memory model $model"
@@ -101,6 +157,12 @@ mkdir -p "$work/gold/rtl" "$work/gate/rtl"
 
 cp rtl/*.sv "$work/gold/rtl/" || fail "cannot copy the RTL"
 cp rtl/*.sv "$work/gate/rtl/" || fail "cannot copy the RTL"
+if [ -n "$golden_top" ]; then
+    for side in gold gate; do
+        mkdir -p "$work/$side/tests/fixtures"
+        cp tests/fixtures/*.sv "$work/$side/tests/fixtures/" || fail "cannot copy the fixtures"
+    done
+fi
 for side in gold gate; do
     for frame in $frames; do
         patch -s -p1 -d "$work/$side" < "$frame" > "$work/patch_$side.log" 2>&1 \
@@ -122,12 +184,21 @@ done > "$work/bench_ports.svh"
 for constant in $constants; do
     printf '        .in_%-12s (1%sb0),\n' "$constant" "'"
 done >> "$work/bench_ports.svh"
+for pin in $watched; do
+    printf '        .%-15s (watch_%s),\n' "$pin" "$pin"
+done >> "$work/bench_ports.svh"
+if [ -n "$assumptions" ]; then
+    cp "$assumptions" "$work/bench_assumptions.svh" || fail "cannot copy $assumptions"
+else
+    : > "$work/bench_assumptions.svh"
+fi
 
 # ----------------------------------------------------------------------------
 # Model
 # ----------------------------------------------------------------------------
 checks=$(readlink -f checks)
-export PROOF_TOP=$top PROOF_BOXES="$boxes" PROOF_MACROS="$macros" PROOF_MACRO_LIBS="$macro_libs"
+export PROOF_TOP=$top PROOF_GOLD_TOP=$golden_top PROOF_START=$start PROOF_SHARED_START=$shared_start
+export PROOF_MITER_OUTPUTS=$([ -n "$watched" ] && echo 1 || echo 0) PROOF_BOXES="$boxes" PROOF_MACROS="$macros" PROOF_MACRO_LIBS="$macro_libs"
 export PROOF_MODELS="$models" PROOF_CELLS=$(readlink -f "$cells")
 export PROOF_RESETS=$(wc -w <<< "$resets") PROOF_RESET_CYCLES=$reset_cycles PROOF_RESET_ONCE=$reset_once
 
@@ -136,6 +207,18 @@ yosys -q -l model.log -c "$checks/mutant_proof.tcl" > model.out 2>&1 \
     || { grep -m3 -E 'ERROR|Error' model.log model.out; fail "the miter could not be built"; }
 grep -E '^(clock gates|[0-9]+ gated)' model.out | sed "s/^/$label: /"
 
+# A trace of the prover is replayed in the simulator of Yosys on the model
+# as written for the prover, and tabled cycle by cycle.
+replay() {
+    python3 "$checks/unit_proof_trace.py" witness model.aig cex.txt trace.aiw > replay.log 2>&1 \
+        && yosys-witness aiw2yw trace.aiw model.ywmap trace.yw >> replay.log 2>&1 \
+        && yosys -q -p "read_rtlil model_aiger.il; sim -r trace.yw -scope mutant_proof_bench -vcd trace.vcd" \
+            >> replay.log 2>&1 \
+        && python3 "$checks/unit_proof_trace.py" table trace.vcd trace.txt >> replay.log 2>&1 \
+        && grep -q 'Assertion .* failed' replay.log \
+        && awk '/^step/ { last = 0 } /differs:/ { last = 1 } END { exit !last }' trace.txt
+}
+
 # ----------------------------------------------------------------------------
 # Proof
 # ----------------------------------------------------------------------------
@@ -143,7 +226,9 @@ grep -E '^(clock gates|[0-9]+ gated)' model.out | sed "s/^/$label: /"
 # clears its 256 slots before anything else happens, which is deeper than a
 # bounded search reaches. The prover then merges the registers that stay
 # equal, by induction over two cycles, and proves the rest by induction and
-# property directed reachability.
+# property directed reachability. A unit may raise the limits of the BDD
+# reachability that the prover tries before it, which proved the narrow
+# FIFO where property directed reachability had not after 12 minutes.
 start=$(date +%s)
 timeout 300 yosys-abc -c "read_aiger model.aig; fold; strash; print_stats; \
     sim3 -F 1000 -W 8 -T 120; write_cex -n cex.txt" > search.log 2>&1
@@ -152,7 +237,7 @@ verdict=$(grep -m1 -oE 'was asserted in frame [0-9]+' search.log)
 if [ -z "$verdict" ]; then
     rm -f cex.txt
     timeout $((budget - 300)) yosys-abc -c "read_aiger model.aig; fold; strash; scleanup; \
-        scorr -v -F 2; print_stats; dprove -v -b -T $((budget - 600)); write_cex -n cex.txt" > proof.log 2>&1
+        scorr -v -F 2; print_stats; dprove -v -b $reach_options -T $((budget - 600)); write_cex -n cex.txt" > proof.log 2>&1
     status=$?
     verdict=$(grep -m1 -oE 'was asserted in frame [0-9]+' proof.log \
               || grep -m1 -oE 'Networks are (equivalent|NOT EQUIVALENT|not equivalent|UNDECIDED)' proof.log)
@@ -166,16 +251,19 @@ echo "$label: exit $status after ${seconds} s, ${verdict:-no verdict}"
 
 case $expect:$verdict in
     proved:"Networks are equivalent")
-        echo "PASS $label: no output of $top differs from reset, $resets_said" ;;
+        echo "PASS $label: no output of $top differs${golden_top:+ from $golden_top,} from reset, $resets_said" ;;
     refuted:*"was asserted in frame"*)
         [ -s cex.txt ] || fail "a difference without a trace"
         cat search.log proof.log 2> /dev/null | grep -q -i "verification has failed" && fail "the trace does not replay"
+        replay || fail "the trace does not replay in the simulator, see $work/replay.log"
         echo "  differs in cycle ${verdict##* }"
-        echo "  trace $work/cex.txt"
+        grep -A3 "^step *${verdict##* } " trace.txt | grep 'differs:' | sed 's/^ */  /'
+        echo "  trace $work/trace.txt, waves trace.vcd, prover's trace cex.txt"
         echo "PASS $label: found not equal, $resets_said" ;;
     refuted:*)
         fail "${verdict:-no verdict} where a difference was expected" ;;
     proved:*"was asserted in frame"*|proved:"Networks are "[Nn]*)
+        replay > /dev/null 2>&1 && fail "a difference, trace $work/trace.txt"
         fail "a difference, trace $work/cex.txt" ;;
     *)
         fail "${verdict:-no verdict} after ${seconds} s of ${budget}, which is not a pass" ;;

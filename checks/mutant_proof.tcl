@@ -6,6 +6,12 @@ set top    $::env(PROOF_TOP)
 set boxes  $::env(PROOF_BOXES)
 set checks [file dirname [file normalize [info script]]]
 
+# The golden may be another module, such as a unit of an earlier release.
+set tops [dict create gold $top gate $top]
+if {[info exists ::env(PROOF_GOLD_TOP)] && $::env(PROOF_GOLD_TOP) ne ""} {
+    dict set tops gold $::env(PROOF_GOLD_TOP)
+}
+
 # ----------------------------------------------------------------------------
 # Both designs
 # ----------------------------------------------------------------------------
@@ -24,8 +30,11 @@ foreach side {gold gate} {
     foreach box $boxes {
         lappend options --blackboxed-module $box
     }
-    yosys read_slang --top $top {*}$options {*}[lsort [glob $side/rtl/*.sv]] $::env(PROOF_CELLS)
-    yosys hierarchy -top $top
+    set sources [lsort [glob $side/rtl/*.sv]]
+    lappend sources {*}[lsort [glob -nocomplain $side/tests/fixtures/*.sv]]
+    set side_top [dict get $tops $side]
+    yosys read_slang --top $side_top {*}$options {*}$sources $::env(PROOF_CELLS)
+    yosys hierarchy -top $side_top
     yosys proc
     yosys flatten
 
@@ -33,9 +42,11 @@ foreach side {gold gate} {
     foreach box [concat $boxes $::env(PROOF_MACROS)] {
         lappend cut t:$box
     }
-    yosys expose -evert {*}$cut
+    if {[llength $cut] > 0} {
+        yosys expose -evert {*}$cut
+    }
     yosys select -assert-none t:* {t:$*} %d
-    yosys rename $top $side
+    yosys rename $side_top $side
     yosys design -stash $side
 }
 
@@ -45,10 +56,20 @@ foreach side {gold gate} {
 yosys design -reset
 yosys design -copy-from gold -as gold gold
 yosys design -copy-from gate -as gate gate
-yosys miter -equiv -flatten gold gate miter
+# A proof unit's assumptions may read the golden's outputs.
+if {[info exists ::env(PROOF_MITER_OUTPUTS)] && $::env(PROOF_MITER_OUTPUTS) eq "1"} {
+    yosys miter -equiv -flatten -make_outputs gold gate miter
+} else {
+    yosys miter -equiv -flatten gold gate miter
+}
 
 yosys read_verilog -defer -formal -sv -I . $checks/mutant_proof_bench.sv
-yosys hierarchy -top mutant_proof_bench -chparam RESETS $::env(PROOF_RESETS) -chparam RESET_CYCLES $::env(PROOF_RESET_CYCLES) -chparam RESET_ONCE $::env(PROOF_RESET_ONCE)
+# Where each design powers up in its own state, the registers show it in
+# the first cycle whatever their reset, so the outputs are compared after
+# the reset cycles.
+set compare_in_reset [expr {[info exists ::env(PROOF_START)] && $::env(PROOF_START) eq "own" ? 0 : 1}]
+yosys hierarchy -top mutant_proof_bench -chparam RESETS $::env(PROOF_RESETS) -chparam RESET_CYCLES $::env(PROOF_RESET_CYCLES) -chparam RESET_ONCE $::env(PROOF_RESET_ONCE) \
+    -chparam COMPARE_IN_RESET $compare_in_reset
 yosys proc
 yosys flatten
 yosys memory
@@ -93,4 +114,5 @@ yosys aigmap
 yosys setundef -zero
 yosys opt_clean
 yosys stat
-yosys write_aiger -I -B -zinit -no-startoffset -map model.aim model.aig
+yosys write_rtlil model_aiger.il
+yosys write_aiger -I -B -zinit -no-startoffset -map model.aim -ywmap model.ywmap model.aig

@@ -5,6 +5,8 @@
 """Usage: mutant_proof_model.py IN.json OUT.json TOP CLOCK_NET"""
 
 import json
+import os
+import re
 import sys
 
 SIDES = ("u_miter.gold.", "u_miter.gate.")
@@ -75,9 +77,15 @@ class Module:
                 self.names.setdefault(new_bit, []).append(f"{wire}[0]")
 
 
-def key_of(names):
+def key_of(names, shared=True, shared_names=None):
     """Name of a bit with the side taken out, the same in both designs."""
-    keys = [name[len(prefix):] for name in names for prefix in SIDES if name.startswith(prefix)]
+    keys = []
+    for name in names:
+        for prefix in SIDES:
+            if name.startswith(prefix):
+                bare = name[len(prefix):]
+                together = shared or (shared_names is not None and shared_names.search(bare))
+                keys.append(bare if together else name)
     return min(keys) if keys else None
 
 
@@ -229,7 +237,15 @@ def main():
     # A register of the golden and its namesake in the mutant show one value
     # in the first step, also where a reset holds it, which can only allow
     # more. What the register itself holds then is never seen, so it starts
-    # at 0 in both designs and the prover can pair the two.
+    # at 0 in both designs and the prover can pair the two. Two different
+    # designs, such as a unit and its earlier release, are two chips, so
+    # PROOF_START=own gives each register of each design its own value.
+    shared_start = os.environ.get("PROOF_START", "shared") != "own"
+    # Memories must start with the same words in both, or fields that no
+    # write has reached differ, so a register whose name PROOF_SHARED_START
+    # matches keeps one start value for both designs.
+    pattern = os.environ.get("PROOF_SHARED_START", "")
+    shared_names = re.compile(pattern) if pattern else None
     fixed = set()
     for net in module.netnames.values():
         if "init" in net["attributes"]:
@@ -241,7 +257,7 @@ def main():
     for name, cell in cells.items():
         if cell["type"] not in ("$dff", "$aldff", "$adff"):
             continue
-        keys = [key_of(module.names.get(bit, [])) for bit in cell["connections"]["Q"]]
+        keys = [key_of(module.names.get(bit, []), shared_start, shared_names) for bit in cell["connections"]["Q"]]
         if fixed.intersection(cell["connections"]["Q"]) or not any(keys):
             continue
         flops.append((cell, keys))
@@ -267,7 +283,7 @@ def main():
 
     shared = sum(1 for seen in sides.values() if len(seen) == 2)
     for key, seen in sorted(sides.items()):
-        if len(seen) != 2:
+        if len(seen) != 2 and shared_start:
             print(f"start value of one design only: {key}")
     print(", ".join(f"{count} {what}" for what, count in counts.items())
           + f"; start values: {len(start_index)}, {shared} shared by both designs")
