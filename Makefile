@@ -277,7 +277,7 @@ signoff: slice-gds slice-views top-gds
 .PHONY: ci
 ci: model signoff-fast signoff-mutants slice-gds top-gds signoff-early \
     eq-slice eq-top eq-faults check-floorplan-slice check-floorplan-top \
-    check-flow-slice check-flow-top
+    check-flow-slice check-flow-top check-xcheck check-xcheck-faults unit-mutants
 
 include checks/checks.mk
 include checks/timing.mk
