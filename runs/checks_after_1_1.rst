@@ -126,6 +126,8 @@ was found to change ``load_acc_p`` in cycle 260 after 2,027 s, as before.
 
 * ``make unit-proofs`` fails, on ``memory_once``. It was run end to end with
   the three FIFO cases only (1,244 s). The memory cases were run alone.
+  After the commit, ``make unit-proof-fifo_once`` passed again in 450 s and
+  ``make unit-proof-bad_fifo_no_spare_row`` found the difference again.
 * The new unit testbench was run in the simulator only, not in Verilator.
 * No proof covers survivors 14, 105 and 108 of the slice, or survivor 106
   of the subsystem at the subsystem's outputs. The lane is not proved equal
