@@ -74,6 +74,18 @@ case $unit in
         constants="scan_mode"
         frames="tests/cases/eq_frame_slice_memory.patch tests/cases/mutant_proof_read_model.patch"
         ;;
+    slice_memory_read_lanes)
+        # As slice_memory_read, with the loads compared as the lanes take
+        # them (tests/cases/mutant_proof_lanes_frame.patch).
+        top=corr_slice_memory
+        boxes="corr_sram_256x48_box"
+        macros="RM_IHPSG13_1P_256x64_c2_bm_bist"
+        models=""
+        resets="rst_n"
+        constants="scan_mode"
+        frames="tests/cases/eq_frame_slice_memory.patch tests/cases/mutant_proof_read_model.patch
+                tests/cases/mutant_proof_lanes_frame.patch"
+        ;;
     result_fifo_1_0)
         top=corr_result_fifo
         golden_top=corr_result_fifo_1_0

@@ -13,7 +13,10 @@ MUTANT_PROOF_BUDGET_S ?= 3600
 # fall in any cycle after the first; "once" holds them released after it,
 # which is the claim "from reset". The slice memory unit reads its acc_p
 # memory through a model of the read port (unit slice_memory_read), since
-# the prover did not finish on the kit's memory model.
+# the prover did not finish on the kit's memory model. With a later reset
+# survivor 106 changes the unit's outputs, and also a load that a lane
+# takes (unit slice_memory_read_lanes), in a trace whose run starts come
+# closer together than a run of 64 blocks.
 MUTANT_PROOF_CASES := \
     same_result_path:result_path:none:proved:free \
     drop_no_reset:result_path:tests/cases/mutant_drop_no_reset.patch:proved:free \
@@ -22,7 +25,8 @@ MUTANT_PROOF_CASES := \
     acc_p_stuck_from_reset:slice_memory_read:tests/cases/mutant_acc_p_enable_stuck.patch:proved:once \
     acc_p_stuck_later_reset:slice_memory_read:tests/cases/mutant_acc_p_enable_stuck.patch:refuted:free \
     bad_acc_p_enable_zero:slice_memory_read:tests/cases/bad_mutant_acc_p_enable_zero.patch:refuted:free \
-    bad_acc_p_addr_flip:slice_memory_read:tests/cases/bad_mutant_acc_p_addr_flip.patch:refuted:once
+    bad_acc_p_addr_flip:slice_memory_read:tests/cases/bad_mutant_acc_p_addr_flip.patch:refuted:once \
+    acc_p_stuck_lanes_later_reset:slice_memory_read_lanes:tests/cases/mutant_acc_p_enable_stuck.patch:refuted:free
 
 # Every case names its resets.
 $(foreach case,$(MUTANT_PROOF_CASES),$(if $(filter once free,$(word 5,$(subst :, ,$(case)))),,\

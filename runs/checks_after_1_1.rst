@@ -10,8 +10,9 @@ Release 1.1 left four items of verification open: no assertion on the latch
 rows' gate enables in the four-state run, five slice mutants that survive
 the locked testbench, no finished proof of the changed units against
 release 1.0, and two surviving mutants of the subsystem. Three new checks
-take up the first three. None of them changes the RTL, the locked
-testbench, a layout or a sign-off figure.
+take up the first three, and a further proof unit looks again at survivor
+106 of the subsystem. None of them changes the RTL, the locked testbench, a
+layout or a sign-off figure.
 
 1  Gate enables of the latch rows
 =================================
@@ -121,7 +122,31 @@ The mutant proofs keep their eight cases, and each passed again after the
 scripts were generalized, each run alone: survivor 106 with a later reset
 was found to change ``load_acc_p`` in cycle 260 after 2,027 s, as before.
 
-4  Not run or not checked
+4  Survivor 106 as the lanes see it
+===================================
+
+Survivor 106 of the subsystem (the enable of ``acc_p`` stuck at 1) changes
+the memory unit's ``load_acc_p`` when a reset falls while a forwarded write
+opens an accumulator row. A new proof unit (``slice_memory_read_lanes``)
+compares the loads as the lanes take them, with the frame of the memory
+unit's proof above on the release 1.1 unit alone: the valid bit in run_start
+cycles, and the other fields only where it is set. With resets free in
+every cycle the prover still found a difference (case
+``acc_p_stuck_lanes_later_reset``, 933 s alone and 1,023 s again through
+its make target, in the same cycle)::
+
+    step  260  rst_n=0 run_start=1
+    step  522  run_start=1
+               differs: load_acc_p golden 0x100000000 candidate 0x0
+
+So after the reset in cycle 260, a lane whose buffer is valid takes a
+different ``acc_p`` word at cycle 522. In the same trace run_start is high
+in most cycles before it, far closer together than the 64 blocks of a run.
+Whether the slice can raise run_start so, and whether a reset in that cycle
+reaches the subsystem's outputs, was not checked, so survivor 106 stays
+listed (row ``eq_mutants``) and its trace stays a test for the next job.
+
+5  Not run or not checked
 =========================
 
 * ``make unit-proofs`` fails, on ``memory_once``. It was run end to end with
