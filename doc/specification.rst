@@ -237,7 +237,7 @@ types are listed below.
 t    signal               chips   rate           S          G1 stages: taps       G2 stages: taps             chip bit         G1 epoch state
 ===  ===================  ======  =============  =========  ====================  ==========================  ===============  ===================
 0    GPS, SBAS, QZSS C/A  1,023   1.023 Mchip/s  3,355,443  10: 3, 10             10: 2, 3, 6, 8, 9, 10       G1[10] ^ G2[10]  all ones (0x3FF)
-1    GLONASS L1OF         511     0.511 Mchip/s  1,677,722  9: 5, 9               not used, held              G1[7]            all ones (0x1FF)
+1    GLONASS L1OF         511     0.511 Mchip/s  1,676,082  9: 5, 9               not used, held              G1[7]            all ones (0x1FF)
 2    BeiDou B1I           2,046   2.046 Mchip/s  6,710,886  11: 1, 7, 8, 9, 10,   11: 1, 2, 3, 4, 5, 8, 9,    G1[11] ^ G2[11]  01010101010 (0x2AA)
                                                             11                    11
 3    reserved             1,023   as type 0      as type 0  as type 0             as type 0                   as type 0        as type 0

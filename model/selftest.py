@@ -26,8 +26,12 @@ GPS_PRN = {
 
 NAIVE_COS = (2, 1, -1, -2, -2, -1, 1, 2)
 NAIVE_SIN = (1, 2, 2, 1, -1, -2, -2, -1)
-NAIVE_STEP = {0: 3355443, 1: 1677722, 2: 6710886, 3: 3355443}
+NAIVE_STEP = {0: 3355443, 1: 1676082, 2: 6710886, 3: 3355443}
 NAIVE_SPACING = 8
+
+# GPS ICD, GLONASS ICD and BeiDou ICD chip rates, and the sample rate
+CHIP_RATES = (1.023e6, 0.511e6, 2.046e6)
+SAMPLE_RATE = 40.92e6
 TWO27 = 1 << 27
 TWO30 = 1 << 30
 
@@ -200,6 +204,12 @@ def check_period(signal_type, expected):
     spacings = epoch_spacing(signal_type, rng.randrange(1, 1 << 10), 3)
     ok = spacings == [expected] * 3
     return ok, "epoch spacing %s chips" % spacings
+
+
+def check_code_rates():
+    steps = [model.CODE_STEP[t] for t in range(3)]
+    expected = [round(rate / SAMPLE_RATE * TWO27) for rate in CHIP_RATES]
+    return steps == expected, "steps %s, from the chip rates %s" % (steps, expected)
 
 
 def check_b1i_period_and_return():
@@ -525,6 +535,7 @@ CHECKS = [
     ("gps_period_1023",      lambda: check_period(0, 1023)),
     ("type3_period_1023",    lambda: check_period(3, 1023)),
     ("glonass_period_511",   lambda: check_period(1, 511)),
+    ("code_rates",           check_code_rates),
     ("b1i_period_2046",      check_b1i_period_and_return),
     ("b1i_g1_maximal",       lambda: check_b1i_maximal("B1I_G1_TAPS")),
     ("b1i_g2_maximal",       lambda: check_b1i_maximal("B1I_G2_TAPS")),
@@ -556,7 +567,8 @@ FAULTS = {
     "sin_table":      ("SIN_TABLE", (2, 1, 2, 1, -1, -2, -2, -1)),
     "cos_scale":      ("COS_TABLE", (4, 2, -2, -4, -4, -2, 2, 4)),
     "spacing":        ("SPACING", 7),
-    "gps_step":       ("CODE_STEP", {0: 3355444, 1: 1677722, 2: 6710886}),
+    "gps_step":       ("CODE_STEP", {0: 3355444, 1: 1676082, 2: 6710886}),
+    "glonass_step":   ("CODE_STEP", {0: 3355443, 1: 1677722, 2: 6710886}),
     "acc_bits":       ("ACC_BITS", 25),
     "packet_block":   ("PACKET_BLOCK", 11),
     "frequency_mask": ("MASK_FREQUENCY", ((1 << 28) - 1) << 30),

@@ -14,7 +14,7 @@ package corr_code_pkg;
 
     // code step per sample, 2^-27 chip
     localparam int STEP_GPS     = 3355443;
-    localparam int STEP_GLONASS = 1677722;
+    localparam int STEP_GLONASS = 1676082;
     localparam int STEP_BEIDOU  = 6710886;
 
     localparam int FRACTION_BITS = 27;
@@ -106,8 +106,6 @@ package corr_code_pkg;
 
     // Five times the least code phase C at which sample offset m reaches
     // chip index 1 + level (level 0 for m < 0, levels 1 and 2 for m > 0).
-    // Every code step is a multiple of 1/5 of a power of two, so against
-    // 5*C the low 23 bits of these thresholds lie within 64 of 0 or 2^23.
     function automatic longint scaled_threshold(input int signal_type, input int offset, input int level);
         return 5 * ((longint'(level) << FRACTION_BITS) - longint'(offset) * code_step(signal_type));
     endfunction

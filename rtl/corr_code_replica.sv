@@ -42,16 +42,12 @@ module corr_code_replica
 
     logic [29:0] scaled;
     logic [6:0]  coarse;
-    logic [5:0]  fine_low;
-    logic        fine_zero;
-    logic        fine_ones;
+    logic [22:0] fine;
     logic [80:0] at_least;
 
-    assign scaled    = {3'b000, phase} + {1'b0, phase, 2'b00};
-    assign coarse    = scaled[29:23];
-    assign fine_low  = scaled[5:0];
-    assign fine_zero = ~|scaled[22:6];
-    assign fine_ones = &scaled[22:6];
+    assign scaled = {3'b000, phase} + {1'b0, phase, 2'b00};
+    assign coarse = scaled[29:23];
+    assign fine   = scaled[22:0];
 
     assign at_least[0] = 1'b1;
 
@@ -85,12 +81,9 @@ module corr_code_replica
                         assign reach[level][t] = 1'b0;
                     end else if (THRESHOLD <= 0) begin : g_always
                         assign reach[level][t] = 1'b1;
-                    end else if (FINE < 64) begin : g_fine_low
+                    end else begin : g_compare
                         assign reach[level][t] = at_least[COARSE + 1]
-                                               | (at_least[COARSE] & (~fine_zero | (fine_low >= 6'(FINE))));
-                    end else begin : g_fine_high
-                        assign reach[level][t] = at_least[COARSE + 1]
-                                               | (at_least[COARSE] & fine_ones & (fine_low >= 6'(FINE % 64)));
+                                               | (at_least[COARSE] & (fine >= 23'(FINE)));
                     end
                 end
             end

@@ -103,7 +103,7 @@ package corr_tb_pkg;
 
     function automatic int code_step_size(int signal_type);
         case (signal_type)
-            1:       return 1677722;
+            1:       return 1676082;
             2:       return 6710886;
             default: return 3355443;
         endcase
