@@ -499,7 +499,12 @@ sets the drop flag of the slice's next packet.
 
 The register file is in the ``clk`` domain. APB transfers cross into it
 through a four-phase request and acknowledge handshake with held data, so
-``apb_pready`` stays low until the core side answers. The registers are
+``apb_pready`` stays low until the core side answers. The APB side raises a
+request only when it sees the core side idle, with no access running and no
+acknowledge standing, so that an access abandoned by an APB reset ends
+before the next one starts and its answer is never taken for another. The
+held access and the answer have no reset, so a reset of either domain
+leaves them stable while the other side may still read them. The registers are
 control (``ENABLE``, ``RUNS_M1``), status (sticky overrun and sample gap),
 the segment counter, the dropped dumps of each slice and the state-write
 staging registers. A write to ``ST_CMD`` sends a state write to the addressed

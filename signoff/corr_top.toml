@@ -89,7 +89,7 @@ reason = "the sample FIFO's Gray pointers and lost-sample toggle, the APB reques
 [[crossing]]
 scheme = "qualified"
 from   = ["u_sample_fifo.g_entry*word", "u_apb_bridge.held_write", "u_apb_bridge.held_address", "u_apb_bridge.held_wdata", "u_apb_bridge.result_rdata", "u_apb_bridge.result_error"]
-reason = "FIFO entries read only below the synchronized write pointer, and the APB access and result held stable for the whole four-phase handshake"
+reason = "FIFO entries read only below the synchronized write pointer; the APB access is written only when its request rises with the core side seen idle, and the result only as the acknowledge rises, neither has a reset, so each stays stable while the other domain samples it, across either reset"
 
 [[crossing]]
 scheme = "other"
