@@ -177,3 +177,108 @@ unit-mutants:
 	exit $$status
 
 .PHONY: unit-mutants
+
+# ----------------------------------------------------------------------------
+# Directed cases at the slice and top ports, and their fault cases
+# ----------------------------------------------------------------------------
+UNIT_RTL       ?= rtl
+DIRECTED_BUILD := $(UNIT_BUILD)/directed
+DIRECTED_SEED  ?= 1
+
+# Case and the testbench that runs it
+DIRECTED_CASES := code_rate:corr_slice_code_rate_tb \
+                  presetn_write:corr_top_apb_reset_tb \
+                  presetn_read:corr_top_apb_reset_tb \
+                  presetn_running:corr_top_apb_reset_tb \
+                  core_reset_read:corr_top_apb_reset_tb
+
+# Patch name and the case that must catch it, with the patch in
+# tests/cases/directed_NAME.patch against rtl/
+DIRECTED_CAUGHT := glonass_step:code_rate \
+                   apb_request_unguarded:presetn_write \
+                   apb_request_unguarded:presetn_read \
+                   apb_result_reset:core_reset_read
+
+# $(call directed_run,RTL_FOLDER,BENCH,CASE,LOG), packages first
+directed_run = timeout 600 poppy sim +define+FUNCTIONAL $$(ls $(1)/*_pkg.sv) $$(ls $(1)/*.sv | grep -v '_pkg\.sv$$') \
+    $(MACRO_FILES) $(CELL_FILES) tests/unit/$(2).sv --top $(2) \
+    --seed $(DIRECTED_SEED) +seed=$(DIRECTED_SEED) +case=$(3) > $(4) 2>&1
+
+# A case passes only where the simulator exits 0, the testbench's last
+# verdict is a pass and it printed at least one case line and no failed one.
+unit-directed:
+	@mkdir -p $(DIRECTED_BUILD)
+	@status=0; \
+	for entry in $(DIRECTED_CASES); do \
+	    name=$${entry%%:*}; \
+	    bench=$${entry#*:}; \
+	    log=$(DIRECTED_BUILD)/rtl.$$name.log; \
+	    start=$$(date +%s); \
+	    $(call directed_run,$(UNIT_RTL),$$bench,$$name,$$log); \
+	    code=$$?; \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    verdict=$$(grep -E '^DIRECTED (PASS|FAIL)' $$log | tail -n 1); \
+	    passed=$$(grep -c '^CASE PASS' $$log); \
+	    failed=$$(grep -c '^CASE FAIL' $$log); \
+	    grep -E '^CASE (PASS|FAIL)' $$log | sed 's/^/    /'; \
+	    if [ $$code -eq 0 ] && [ $$passed -gt 0 ] && [ $$failed -eq 0 ] && echo "$$verdict" | grep -q '^DIRECTED PASS'; then \
+	        echo "PASS $(UNIT_RTL) $$name: $$passed cases ($$seconds s)"; \
+	    else \
+	        echo "FAIL $(UNIT_RTL) $$name: exit $$code, $$failed of $$((passed + failed)) cases failed, $${verdict:-no verdict} ($$seconds s)"; \
+	        grep -m 3 '^ERROR' $$log | sed 's/^/    /'; \
+	        status=1; \
+	    fi; \
+	done; \
+	for entry in $(DIRECTED_CAUGHT); do \
+	    patch_name=$${entry%%:*}; \
+	    name=$${entry#*:}; \
+	    bench=; \
+	    for known in $(DIRECTED_CASES); do [ "$${known%%:*}" = "$$name" ] && bench=$${known#*:}; done; \
+	    [ -n "$$bench" ] || { echo "FAIL directed_$$patch_name: no case $$name"; status=1; continue; }; \
+	    patch_file=tests/cases/directed_$$patch_name.patch; \
+	    work=$(DIRECTED_BUILD)/directed_$$patch_name; \
+	    rm -rf $$work && mkdir -p $$work/rtl && cp $(UNIT_RTL)/*.sv $$work/rtl/ || { status=1; continue; }; \
+	    [ -f $$patch_file ] || { echo "FAIL directed_$$patch_name: no $$patch_file"; status=1; continue; }; \
+	    patch -s -p1 -d $$work < $$patch_file || { echo "FAIL directed_$$patch_name: the patch does not apply"; status=1; continue; }; \
+	    log=$$work/$$name.log; \
+	    start=$$(date +%s); \
+	    $(call directed_run,$$work/rtl,$$bench,$$name,$$log); \
+	    code=$$?; \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    if [ $$code -ne 0 ] && grep -q '^CASE FAIL' $$log && grep -q '^DIRECTED FAIL' $$log; then \
+	        echo "PASS directed_$$patch_name $$name: caught, $$(grep -m 1 '^CASE FAIL' $$log | sed 's/^CASE FAIL //') ($$seconds s)"; \
+	    else \
+	        echo "FAIL directed_$$patch_name $$name: not caught, exit $$code, $$(grep -E '^DIRECTED' $$log | tail -n 1)"; \
+	        status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+# The same testbenches in Verilator
+DIRECTED_BENCHES = $(sort $(foreach entry,$(DIRECTED_CASES),$(lastword $(subst :, ,$(entry)))))
+
+unit-directed-verilator:
+	@mkdir -p $(DIRECTED_BUILD)/verilator
+	@status=0; \
+	for bench in $(DIRECTED_BENCHES); do \
+	    verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
+	        --top-module $$bench -Mdir $(DIRECTED_BUILD)/verilator/$$bench -CFLAGS -O1 \
+	        $$(ls $(UNIT_RTL)/*_pkg.sv) $$(ls $(UNIT_RTL)/*.sv | grep -v '_pkg\.sv$$') \
+	        $(MACRO_FILES) $(CELL_FILES) tests/unit/$$bench.sv > $(DIRECTED_BUILD)/verilator/$$bench.build.log 2>&1 \
+	        || { echo "FAIL $$bench: Verilator build, see $(DIRECTED_BUILD)/verilator/$$bench.build.log"; status=1; }; \
+	done; \
+	for entry in $(DIRECTED_CASES); do \
+	    name=$${entry%%:*}; \
+	    bench=$${entry#*:}; \
+	    log=$(DIRECTED_BUILD)/verilator/$$name.log; \
+	    $(DIRECTED_BUILD)/verilator/$$bench/V$$bench +verilator+error+limit+100 +seed=$(DIRECTED_SEED) +case=$$name > $$log 2>&1; \
+	    code=$$?; \
+	    verdict=$$(grep -E '^DIRECTED (PASS|FAIL)' $$log | tail -n 1); \
+	    case "$$code:$$verdict" in \
+	        "0:DIRECTED PASS"*) echo "PASS $(UNIT_RTL) $$name in Verilator" ;; \
+	        *) echo "FAIL $(UNIT_RTL) $$name in Verilator: exit $$code, $${verdict:-no verdict}"; status=1 ;; \
+	    esac; \
+	done; \
+	exit $$status
+
+.PHONY: unit-directed unit-directed-verilator
