@@ -324,16 +324,18 @@ if {[info exists eco_clock_reach]} {
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
-# Delay cells that the route stage put on an input port's path for its hold
+# Delay cells that the route stage put on a port's path for its hold
 # budget are one step smaller where the path has less setup slack than
 # eco_hold_trim_slack, and hold repair below pads again what then misses
 # hold. In the slice with retimed lanes, st_data[32] missed setup by
 # 0.045 ns at sign-off behind 0.51 ns of hold cells, with 0.185 ns of hold
-# slack left at fast.
+# slack left at fast. In run AU, res_data[132] missed
+# its output budget by 0.025 ns behind 1.45 ns of them.
 if {[info exists eco_hold_trim] && [llength $eco_hold_trim]} {
     set trimmed 0
     foreach path [find_timing_paths -path_delay max -slack_max $eco_hold_trim_slack -group_path_count 100000 -endpoint_path_count 1] {
-        if {[get_property [get_property $path startpoint] direction] ne "input"} continue
+        if {[get_property [get_property $path startpoint] direction] ne "input"
+            && [get_property [get_property $path endpoint] direction] ne "output"} continue
         foreach point [get_property $path points] {
             set inst [get_property [get_property $point pin] instance]
             if {$inst eq "" || ![dict exists $eco_hold_trim [get_property $inst ref_name]]} continue
@@ -341,7 +343,7 @@ if {[info exists eco_hold_trim] && [llength $eco_hold_trim]} {
             incr trimmed
         }
     }
-    puts "eco: $trimmed delay cells made smaller on input paths that miss setup"
+    puts "eco: $trimmed delay cells made smaller on port paths that miss setup"
 }
 if {[info exists eco_lockup_cells]} {
     set_max_time_borrow 0 [get_cells $eco_lockup_cells]

@@ -191,7 +191,7 @@ set eco_setup_margin   0.05
 # Chains of this many repair buffers of one load each are taken out first.
 set eco_chain_length   8
 
-# Smaller delay cells for input paths with less setup slack than this (ns).
+# Smaller delay cells for port paths with less setup slack than this (ns).
 # The routed wires of the ECO moved st_data[32] by 0.07 ns from the slack
 # that the ECO read before its repair.
 set eco_hold_trim_slack 0.10
