@@ -92,6 +92,19 @@ $(call stage_inputs,$(1),10_hold,$(BUILD)/$(1)/9_eco.odb flow/10_hold.tcl flow/s
 $(BUILD)/$(1)/10_hold.odb: $(BUILD)/$(1)/10_hold.inputs
 	$$(call layout_stage,$(1),$(BUILD)/$(1),constraints/$(1).shift.sdc,flow/10_hold.tcl,$(BUILD)/$(1)/logs/10_hold.log)
 
+# The hold stage reports shift mode alone. Its database is timed in
+# functional mode on the parasitics that it extracted, each corner in a
+# session of its own, and the summary takes the worse corner.
+$(BUILD)/$(1)/10_hold_slow.spef $(BUILD)/$(1)/10_hold_fast.spef: $(BUILD)/$(1)/10_hold.odb ;
+$(call stage_inputs,$(1),10_hold_timing,$(BUILD)/$(1)/10_hold.odb $(BUILD)/$(1)/10_hold_slow.spef $(BUILD)/$(1)/10_hold_fast.spef flow/stage_timing.tcl $(call COMMON_INPUTS,$(1)) $(2))
+$(BUILD)/$(1)/reports/10_hold.func_summary.rpt: $(BUILD)/$(1)/10_hold_timing.inputs
+	rm -f $(BUILD)/$(1)/reports/10_hold.func_*.rpt
+	for corner in slow fast; do \
+	    TIMING_STAGE=10_hold TIMING_CORNER=$$$$corner $$(call layout_stage,$(1),$(BUILD)/$(1),constraints/$(1).func.sdc,flow/stage_timing.tcl,$(BUILD)/$(1)/logs/10_hold_timing_$$$$corner.log) || exit 1; \
+	done
+	TIMING_STAGE=10_hold TIMING_CORNERS="slow fast" RESULTS=$(BUILD)/$(1) tclsh flow/stage_timing.tcl > $(BUILD)/$(1)/logs/10_hold_timing.log 2>&1 \
+	    || { cat $(BUILD)/$(1)/logs/10_hold_timing.log; false; }
+
 # The final DEF and parasitics are the last stage's, and the GDS merges it
 # with the cells' and memories' own GDS.
 $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/$(FINAL_STAGE_$(1)).odb flow/net_names.tcl flow/def_wires.py
@@ -255,7 +268,8 @@ signoff-early: $(SLICE)/4_place.def $(TOP)/4_place.def
 OWN_CHECKS := check-floorplan-slice check-floorplan-top check-flow-slice check-flow-top \
               scan-shift-slice scan-shift-top check-clock-tree check-flat-timing \
               check-port-budgets check-ir-total check-xcheck check-xcheck-faults check-antenna-strict \
-              check-own-faults check-port-budget-faults check-antenna-faults handoff-faults \
+              check-own-faults check-floorplan-faults check-flow-faults check-flow-top-faults \
+              check-port-budget-faults check-antenna-faults handoff-faults \
               handoff-model-faults scan-shift-faults sim-bad-cases
 SIGNOFF_RECORD ?= --record
 
@@ -277,7 +291,8 @@ signoff: slice-gds slice-views top-gds
 .PHONY: ci
 ci: model signoff-fast signoff-mutants slice-gds top-gds signoff-early \
     eq-slice eq-top eq-faults check-floorplan-slice check-floorplan-top \
-    check-flow-slice check-flow-top check-xcheck check-xcheck-faults unit-mutants
+    check-flow-slice check-flow-top check-flow-top-faults check-xcheck check-xcheck-faults unit-mutants \
+    check-floorplan-faults check-flow-faults unit-directed
 
 include checks/checks.mk
 include checks/timing.mk

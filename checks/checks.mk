@@ -33,7 +33,9 @@ FLOORPLAN_FAULTS := \
     bad_pin_south:pin_sides \
     bad_cell_in_halo:keep_outs \
     bad_chain_cut:scan_chains \
-    bad_chain_enable:scan_enable
+    bad_chain_enable:scan_enable \
+    bad_utilization_low:utilization \
+    bad_utilization_high:utilization
 
 $(CHECKS)/faults/%.def: tests/cases/%.tcl checks/damage.tcl checks/scan_trace.tcl $(SLICE)/4_place.def
 	@mkdir -p $(@D)
@@ -74,7 +76,11 @@ flow_gate = mkdir -p $(dir $(3)); $(call layout_stage,$(1),$(2),constraints/$(1)
 check-flow-slice:
 	@$(call flow_gate,corr_slice,$(SLICE),$(CHECKS)/corr_slice/flow_gate.log)
 
-check-flow-top:
+# The hold stage's functional slack is a step of its own, which the gate
+# reads in place of the stage's summary.
+FLOW_GATE_SUMMARY_corr_top := $(if $(filter 10_hold,$(FINAL_STAGE_corr_top)),$(TOP)/reports/10_hold.func_summary.rpt)
+
+check-flow-top: $(FLOW_GATE_SUMMARY_corr_top)
 	@$(call flow_gate,corr_top,$(TOP),$(CHECKS)/corr_top/flow_gate.log)
 
 # Each case and the item that must fail on it. A case is caught when that
@@ -104,6 +110,37 @@ check-flow-faults: $(FLOW_FAULT_DIR)/flow_unplaced_macro.odb
 	        echo "caught $$case: $$caught"; \
 	    else \
 	        echo "MISSED $$case: no new FAIL $$item (exit $$result)"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+# Damaged copies of the subsystem's functional summary, each made by a sed
+# script from the real one and read by the gate on the intact layout. The
+# slack item must fail on each with a line that the intact layout does not
+# print.
+FLOW_TOP_FAULTS    := flow_func_hold_negative flow_func_setup_missing
+FLOW_TOP_FAULT_DIR := $(CHECKS)/flow_top_faults
+
+.PHONY: check-flow-top-faults
+check-flow-top-faults: $(FLOW_GATE_SUMMARY_corr_top)
+	@if [ -z "$(FLOW_GATE_SUMMARY_corr_top)" ]; then echo "FAIL flow_top_faults: corr_top does not end at 10_hold"; exit 1; fi
+	@mkdir -p $(FLOW_TOP_FAULT_DIR)
+	@$(call layout_stage,corr_top,$(TOP),constraints/corr_top.func.sdc,checks/flow_gate.tcl,$(FLOW_TOP_FAULT_DIR)/intact.log) > /dev/null || true
+	@grep '^FAIL ' $(FLOW_TOP_FAULT_DIR)/intact.log > $(FLOW_TOP_FAULT_DIR)/intact.failures || true
+	@grep -E '^(PASS|FAIL|PENDING) flow_top_slack: ' $(FLOW_TOP_FAULT_DIR)/intact.log | sed 's/^/intact: /' | grep . \
+	    || { echo "FAIL flow_top_faults: the intact layout prints no slack item"; exit 1; }
+	@status=0; \
+	for case in $(FLOW_TOP_FAULTS); do \
+	    log=$(FLOW_TOP_FAULT_DIR)/$$case.log; summary=$(FLOW_TOP_FAULT_DIR)/$$case.rpt; \
+	    sed -f tests/cases/$$case.sed $(FLOW_GATE_SUMMARY_corr_top) > $$summary || { echo "MISSED $$case: no damaged copy"; status=1; continue; }; \
+	    if cmp -s $$summary $(FLOW_GATE_SUMMARY_corr_top); then echo "MISSED $$case: the copy is not damaged"; status=1; continue; fi; \
+	    ( export GATE_SUMMARY=$$summary; $(call layout_stage,corr_top,$(TOP),constraints/corr_top.func.sdc,checks/flow_gate.tcl,$$log) ) > /dev/null; \
+	    result=$$?; \
+	    caught=$$(grep "^FAIL flow_top_slack: " $$log | grep -vxF -f $(FLOW_TOP_FAULT_DIR)/intact.failures | head -n 1); \
+	    if [ $$result -ne 0 ] && [ -n "$$caught" ]; then \
+	        echo "caught $$case: $$caught"; \
+	    else \
+	        echo "MISSED $$case: no new FAIL flow_top_slack (exit $$result)"; status=1; \
 	    fi; \
 	done; \
 	exit $$status

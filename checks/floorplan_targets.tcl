@@ -9,6 +9,7 @@ set placed_def $::env(PLACED_DEF)
 # Targets of the specification
 # ----------------------------------------------------------------------------
 set utilization_target  0.63
+set utilization_band    {0.62 0.64}
 set slice_pin_layers    {Metal2 Metal4}
 set clock_pin_offset    5.0
 set corner_clock_reach  50.0
@@ -138,10 +139,17 @@ check utilization {
         set used [expr {$cell_area / $free}]
         set figure [format "%.1f%% (cells %.0f um2 over %.0f um2 of core less %d macros and %.1f um halos)" \
             [expr {100 * $used}] $cell_area $free [llength $macros] $macro_halo]
+        lassign $utilization_band low high
+        set band [format "%.0f%% to %.0f%%" [expr {100 * $low}] [expr {100 * $high}]]
         if {$used > 1.0} {
             fail utilization "$figure, over the whole core"
-        } else {
+        } elseif {$design ne "corr_slice"} {
             pass utilization $figure
+        } elseif {$used < $low || $used > $high} {
+            fail utilization [format "%.2f%% (cells %.0f um2 over %.0f um2), outside the band of %s" \
+                [expr {100 * $used}] $cell_area $free $band]
+        } else {
+            pass utilization "$figure, within $band"
         }
         if {$design eq "corr_slice"} {
             puts [format "utilization of corr_slice: %.1f%% against the target of %.0f%% at RTL freeze (%+.1f points)" \

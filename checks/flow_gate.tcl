@@ -200,46 +200,88 @@ if {$routed} {
 # Slack
 # ----------------------------------------------------------------------------
 # The figures are those that the stage reported with its own parasitics. The
-# shift-mode hold stage times shift mode alone, so the functional figures
-# are then those of the ECO stage before it, and its shift hold joins them.
-set timed_stage [expr {$stage eq "10_hold" ? "9_eco" : $stage}]
-set summary $results/reports/$timed_stage.summary.rpt
-if {![file exists $summary]} {
-    verdict slack 0 "no stage summary at $summary"
-} else {
-    set text [open $summary]
-    set setup ""
-    set hold ""
+# shift-mode hold stage reports shift hold alone. Its functional setup and
+# hold come from the timing step that follows it on the same database, and
+# all three figures must be there. GATE_SUMMARY names another functional
+# summary.
+
+# A figure that is not a plain number, such as nan or inf, is kept apart
+# as unread, because expr stops on it.
+proc summary_figures {file patterns} {
+    set figures {}
+    set text [open $file]
     while {[gets $text line] >= 0} {
-        regexp {^wns_ns \(func\)\s+(\S+)} $line -> setup
-        regexp {^hold_wns_ns \(func\)\s+(\S+)} $line -> hold
+        foreach {name pattern} $patterns {
+            if {![regexp $pattern $line -> figure]} continue
+            if {[regexp {^-?[0-9]+\.[0-9]+$} $figure]} {
+                dict lappend figures $name $figure
+            } else {
+                dict lappend figures unread "$name '$figure' in [file tail $file]"
+            }
+        }
     }
     close $text
+    return $figures
+}
+
+set summary [expr {$stage eq "10_hold" ? "$results/reports/10_hold.func_summary.rpt" : "$results/reports/$stage.summary.rpt"}]
+if {[info exists ::env(GATE_SUMMARY)]} {
+    set summary $::env(GATE_SUMMARY)
+}
+set shift_summary $results/reports/10_hold.summary.rpt
+
+set missing {}
+foreach file [concat [list $summary] [expr {$stage eq "10_hold" ? [list $shift_summary] : {}}]] {
+    if {![file exists $file]} {
+        lappend missing "no stage summary at $file"
+    }
+}
+
+if {[llength $missing]} {
+    verdict slack 0 [join $missing ", "]
+} else {
+    set figures [summary_figures $summary {
+        setup {^wns_ns \(func\)\s+(\S+)$}
+        hold  {^hold_wns_ns \(func\)\s+(\S+)$}
+    }]
+    set setup [expr {[dict exists $figures setup] ? [lindex [dict get $figures setup] end] : ""}]
+    set hold  [expr {[dict exists $figures hold] ? [lindex [dict get $figures hold] end] : ""}]
     set shift_hold ""
-    set shift_summary $results/reports/10_hold.summary.rpt
+    set shift {}
     if {$stage eq "10_hold"} {
-        if {[file exists $shift_summary]} {
-            set text [open $shift_summary]
-            while {[gets $text line] >= 0} {
-                if {[regexp {^hold_wns_ns_\S+ \(shift\)\s+(\S+)} $line -> figure]} {
-                    set shift_hold [expr {$shift_hold eq "" ? $figure : min($shift_hold, $figure)}]
-                }
-            }
-            close $text
+        set shift [summary_figures $shift_summary {hold {^hold_wns_ns_\S+ \(shift\)\s+(\S+)$}}]
+        if {[dict exists $shift hold]} {
+            set shift_hold [tcl::mathfunc::min {*}[dict get $shift hold]]
         }
-        if {$shift_hold eq ""} {
-            verdict slack 0 "no shift hold slack in $shift_summary"
+    }
+
+    set faults {}
+    foreach source [list $figures $shift] {
+        if {[dict exists $source unread]} {
+            foreach item [dict get $source unread] {
+                lappend faults "$item does not read"
+            }
         }
     }
     if {$setup eq ""} {
-        verdict slack 0 "no functional setup slack in $summary"
-    } elseif {$stage ne "10_hold" || $shift_hold ne ""} {
+        lappend faults "no functional setup slack in $summary"
+    }
+    if {$stage eq "10_hold" && $hold eq ""} {
+        lappend faults "no functional hold slack in $summary"
+    }
+    if {$stage eq "10_hold" && $shift_hold eq ""} {
+        lappend faults "no shift hold slack in $shift_summary"
+    }
+
+    if {[llength $faults]} {
+        verdict slack 0 [join $faults ", "]
+    } else {
         set worst [expr {$hold eq "" ? $setup : min($setup, $hold)}]
         set figure [format "setup %+.3f ns%s at %s" $setup \
-            [expr {$hold eq "" ? ", hold not reported" : [format ", hold %+.3f ns" $hold]}] $timed_stage]
+            [expr {$hold eq "" ? ", hold not reported" : [format ", hold %+.3f ns" $hold]}] $stage]
         if {$shift_hold ne ""} {
             set worst [expr {min($worst, $shift_hold)}]
-            append figure [format ", shift hold %+.3f ns at %s" $shift_hold $stage]
+            append figure [format ", shift hold %+.3f ns" $shift_hold]
         }
         verdict slack [expr {$worst >= 0}] $figure
     }

@@ -875,7 +875,11 @@ slice port budgets   see below         counted from the mean clock arrival at th
                                        the subsystem, as listed below.
 static IR drop       1.5% per level    3% per rail, shared equally between slice and top
 slice utilization    63%               standard-cell area over the core area less the SRAMs and
-                                       their halos (the 0.399 mm2 of SRAM is outside it)
+                                       their halos (the 0.399 mm2 of SRAM is outside it). The
+                                       placed slice must lie within 62% to 64%. One point each
+                                       way takes up the rounding of the core to whole rows
+                                       (about 0.3 points a row) and lets the placed cell area
+                                       move by about 1.6% before the outline is derived again.
 cells                28,000, 22,000    slice and top's own logic, counted without synthesis
                                        buffers. The locked sign-off figures are twice these
                                        (56,000 and 44,000), and its size check allows 1.5
