@@ -83,8 +83,8 @@ reason = "scan lockup latches between the slices and where a chain changes clock
 # ----------------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_sample_fifo.write_gray", "u_sample_fifo.read_gray", "u_sample_fifo.lost_toggle", "u_apb_bridge.request", "u_apb_bridge.acknowledge", "u_apb_bridge.core_active"]
-reason = "the sample FIFO's Gray pointers and lost-sample toggle, the APB request and acknowledge, and the flag that the core is out of reset, each through a two-flop synchronizer"
+from   = ["u_sample_fifo.write_gray", "u_sample_fifo.read_gray", "u_sample_fifo.lost_toggle", "u_apb_bridge.request", "u_apb_bridge.acknowledge", "u_apb_bridge.engaged", "u_apb_bridge.core_active"]
+reason = "the sample FIFO's Gray pointers and lost-sample toggle, the APB request, acknowledge and engaged flag, and the flag that the core is out of reset, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
