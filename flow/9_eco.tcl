@@ -396,6 +396,13 @@ if {$antennas} {
 # takes that cell in its place; where the driver is as strong already, or
 # not a buffer, a buffer of that cell is put beside the pin. Those nets are
 # routed again.
+#
+# The buffers between a register and an output port are also made that size
+# where their routed output slew exceeds eco_output_slew. The layout tool's
+# timer, which writes the subsystem's timing model, and the hand-off's timer
+# read such slow wires apart. In top 35 rebuffer4185 (buf_2) drove 0.369 pF
+# on the path to axis_tdata[48] at 1.13 ns of slew, its delay read 6 ps apart,
+# and the model's late arc came out 10.2 ps over flat timing.
 if {[info exists eco_route_slew_buffer]} {
     extract_corners $results/9_eco.route.spef
     sta::redirect_string_begin
@@ -403,6 +410,21 @@ if {[info exists eco_route_slew_buffer]} {
     set report [sta::redirect_string_end]
     set resized {}
     set beside {}
+    if {[info exists eco_output_slew]} {
+        foreach port [all_outputs] {
+            set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == output"]
+            while {[llength $driver] == 1} {
+                set cell [get_cells -of_objects $driver]
+                set strength [buffer_strength [get_property $cell ref_name]]
+                if {$strength == 0} break
+                if {[get_property $driver slew_max] > $eco_output_slew && $strength < [buffer_strength $eco_route_slew_buffer]} {
+                    dict set resized [get_full_name $cell] 1
+                }
+                set input [get_pins -of_objects $cell -filter "direction == input"]
+                set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"]
+            }
+        }
+    }
     foreach line [split $report \n] {
         if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
         set pin [get_pins -quiet $name]
@@ -432,7 +454,7 @@ if {[info exists eco_route_slew_buffer]} {
             -droute_end_iter $droute_iterations
         check_antennas -report_file $results/reports/9_eco.antenna.rpt
     }
-    puts "eco: pins over the slew limit on routed wires: [dict size $resized] drivers made $eco_route_slew_buffer ([join [dict keys $resized] { }]), [dict size $beside] pins given one beside them ([join [dict keys $beside] { }])"
+    puts "eco: pins over the slew limit on routed wires and slow buffers before outputs: [dict size $resized] drivers made $eco_route_slew_buffer ([join [dict keys $resized] { }]), [dict size $beside] pins given one beside them ([join [dict keys $beside] { }])"
 }
 
 filler_placement $fill_cells

@@ -317,6 +317,11 @@ set eco_port_buffer  sg13g2_buf_2
 # fast against 0.38 on the ECO's extraction.
 set eco_route_slew_buffer sg13g2_buf_8
 
+# Buffers before an output port whose routed output slew is above this (ns)
+# take eco_route_slew_buffer too, so that the timing model agrees with flat
+# timing (top 35: 1.13 ns behind a buf_2 on the path to axis_tdata[48]).
+set eco_output_slew 0.50
+
 # A slice output whose net reaches a load more than 100 um away gets a
 # buf_4 beside its pin, since the slice's budgets are stated for 10 fF at
 # each output (top 34: u_slice1's scan_out[3] drove 0.163 pF).
