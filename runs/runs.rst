@@ -86,6 +86,10 @@ eco AS    corr_slice  eco        -0.000    0.000     +0.029  --        0     788
 top 33    corr_top    hold       +0.098    0.000     +0.046  --        0     365,505
 eco AT    corr_slice  eco        -0.000    0.000     +0.044  --        0     802,311
 top 34    corr_top    hold       +0.080    0.000     +0.047  --        0     390,649
+pre AU    corr_slice  eco        -0.006    -0.013    +0.050  --        0     801,065
+eco AU    corr_slice  eco        -0.000    0.000     +0.050  --        0     802,275
+top 35    corr_top    hold       -0.000    0.000     +0.036  --        0     393,919
+top 36    corr_top    hold       -0.000    0.000     +0.036  --        0     395,213
 ========  ==========  =========  ========  ========  ======  ========  ====  ============
 
 The basin rows are described in the record "Slice placement and the memory
@@ -133,3 +137,14 @@ with clock trees of buf_8 and buf_16 alone and the block clock pins trimmed
 to the nearest size (record "Clock trees of strong buffers"); they are the
 slice's and the subsystem's state from then on, and their area is that of
 the ECO stage too.
+
+Runs pre AU, AU, top 35 and top 36 lay out release 1.2, the repaired
+GLONASS code step and APB bridge (record "Release 1.2: code step and APB
+bridge"). Pre AU is the slice's first ECO stage on that RTL, which missed an
+output budget, and AU adds the ECO's trim of delay cells on output paths.
+Top 35 failed the hand-off model check on one arc, and top 36 adds strong
+buffers before the output ports. AU and top 36 are the slice's and the
+subsystem's state from then on. From top 35 on, a hold row's setup and
+functional hold are timed on the hold stage's own database, and the
+subsystem's setup figure is 0 because the lockup latch after
+``u_slice1``'s ``scan_out[1]`` borrows time at slow.
