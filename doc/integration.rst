@@ -24,6 +24,15 @@ The slices hold their result FIFO entries and prefetch buffers in latch
 rows, and each lane has its pipeline registers at the narrow points of its
 datapath.
 
+Release 1.2 repairs the GLONASS L1OF code step and the APB bridge across
+resets, and is laid out as slice run AU and subsystem run top 36 on release
+1.1's floorplans. Its ports, budgets, outline and pins are those of release
+1.1. Its sign-off, clock, IR, port budget and model figures are given in the
+README's table of targets and in the run record "Release 1.2: code step and
+APB bridge". Where a section below gives a timing, clock, IR or model
+figure, it was measured on release 1.1 and has not been measured again
+here.
+
 The figures below are those of release 1.1 (slice run AT, top 34). Both
 levels were rebuilt to GDS by ``make signoff`` from a clean clone of commit
 8b563b0, and the sign-off figures are those of its whole sign-off runs
