@@ -727,23 +727,23 @@ register latency of ``clk``, and the paths between the domains meet hold.
 The run record "Subsystem clock tree, route and final database" gives the
 measured latencies of the tree.
 
-The table below gives the clock figures of release 1.1 (slice run AT in
-subsystem run top 34) and of release 1.0 (slice run AQ in subsystem run
+The table below gives the clock figures of release 1.2 (slice run AU in
+subsystem run top 36) and of release 1.0 (slice run AQ in subsystem run
 top 31), from the flat clock check on sign-off's extraction of both levels.
 Each register's figure is the mean of its early and late arrival from the
 corner pin.
 
 ====================================  ===========  ===========  ===========  ===========
-figure                                1.1 slow     1.1 fast     1.0 slow     1.0 fast
+figure                                1.2 slow     1.2 fast     1.0 slow     1.0 fast
 ====================================  ===========  ===========  ===========  ===========
-insertion, latest register            3.178 ns     1.417 ns     3.605 ns     1.554 ns
-skew over the four slices             0.446 ns     0.229 ns     0.656 ns     0.321 ns
-spread inside one slice               0.398 ns     0.185 ns     0.591 ns     0.256 ns
-mean of the top's ``clk`` registers   2.821 ns     1.241 ns     3.120 ns     1.327 ns
+insertion, latest register            3.952 ns     1.747 ns     3.605 ns     1.554 ns
+skew over the four slices             0.593 ns     0.302 ns     0.656 ns     0.321 ns
+spread inside one slice               0.536 ns     0.264 ns     0.591 ns     0.256 ns
+mean of the top's ``clk`` registers   3.300 ns     1.476 ns     3.120 ns     1.327 ns
 ====================================  ===========  ===========  ===========  ===========
 
-In release 1.1 the slices' registers lie between 2.581 and 3.026 ns at slow
-and between 1.120 and 1.350 ns at fast. In release 1.0 the slices were
+In release 1.2 the slices' registers lie between 2.948 and 3.541 ns at slow
+and between 1.309 and 1.611 ns at fast. In release 1.0 the slices were
 clocked 0.19 to 0.25 ns before the top at slow, where the flow's own
 extraction, whose clock nets read heavier, gave the 0.30 ns of the setting.
 On the derivative's spine (run spine 23) the latest register is at
