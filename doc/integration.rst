@@ -302,8 +302,9 @@ raw reset is bounded from its pin to its synchronizers by one period of its
 domain (6.45 ns for ``rst_n`` and ``fe_rst_n``, 20 ns for ``apb_presetn``),
 with no hold check. In the sign-off run of release 1.2 the worst of these
 paths, from ``rst_n`` to the pin of ``u_slice3``, has +1.177 ns of slack at
-slow. In ``shift`` mode the reset pins reach the flops directly, and the
-tester must hold them high while it shifts.
+slow. In ``shift`` mode the reset pins reach the flops directly, are bounded
+by one period with no hold check, and the tester must hold them high while it
+shifts.
 
 6  Port timing
 ==============

@@ -96,7 +96,9 @@ burst is outside this interface, and the slice's outcome is then undefined.
 ``blk_tag`` is meaningful in every cycle, with ``blk_valid`` high or
 low, and its rules are given in the Correlator engine specification, section
 2.4. All four slices receive the same block and tag in the same cycle. A slice
-in reset ignores the bus.
+in reset ignores the bus. The bus may start in any cycle after the reset. A
+run that starts before the slice has cleared its enable bits processes no
+slot.
 
 2.2  State-write handshake
 --------------------------
@@ -178,8 +180,9 @@ each segment less one (52 after reset), and is taken when the replay of a
 segment starts, at the beginning of its announce gap.
 
 ``OVERRUN`` is set by a ring overrun and ``SAMPLE_GAP`` by a lost sample or a
-partial segment discarded after a front-end reset. Both are sticky. When an
-event and a clearing write meet in one cycle, the bit stays set.
+partial segment discarded after a front-end reset, except as the Correlator
+engine specification, section 8.2, states. Both are sticky. When an event
+and a clearing write meet in one cycle, the bit stays set.
 
 ``SEGMENT`` counts the segments completed since the core reset, modulo 2^16.
 
@@ -219,12 +222,13 @@ refused write has no effect. Kind 0 may set the enable bit of a disabled slot
 in the same write, which starts the channel.
 
 A write to a slot that is running waits until the slot's write-back is done
-and is then applied before the next run of the slot starts. A slot is running
-from the run start at which a lane loaded it enabled until the lane's
-write-back of all five words is done. Every applied write also updates any
-prefetch buffer that holds the slot. The write-back covers only the running
-fields (``nco[29:0]``, ``code[48:0]`` and the accumulator words), through the
-SRAM bit mask.
+and is then applied before the next run of the slot starts. The Correlator
+engine specification, section 5.2, gives the only writes and refusals near a
+run start that are acknowledged sooner. A slot is running from the run start
+at which a lane loaded it enabled until the lane's write-back of all five
+words is done. Every applied write also updates any prefetch buffer that holds
+the slot. The write-back covers only the running fields (``nco[29:0]``,
+``code[48:0]`` and the accumulator words), through the SRAM bit mask.
 
 5  Packets
 ==========
@@ -285,7 +289,8 @@ cycle of an access phase. A write to ``ST_CMD`` holds the access phase until
 the slice has acknowledged its state write (section 2.2).
 
 ``apb_pslverr`` is high in the completing cycle of a refused state write and
-of any transfer that meets the core in reset. It is low otherwise.
+of any transfer that meets the core in reset. It is low in the completing
+cycle of every other transfer.
 
 7  Transfers around resets
 ==========================
@@ -327,7 +332,8 @@ below gives what each port does during and just after each reset.
 | ``fe_rst_n`` is low                  |                                                          |
 +--------------------------------------+----------------------------------------------------------+
 | samples in the first 2 ``fe_clk``    | Discarded.                                               |
-| cycles after ``fe_rst_n`` rises      |                                                          |
+| cycles after ``fe_rst_n`` or         |                                                          |
+| ``rst_n`` rises                      |                                                          |
 +--------------------------------------+----------------------------------------------------------+
 | ``axis_*`` while ``rst_n`` is low    | ``axis_tvalid`` is low, and a packet in progress is cut  |
 |                                      | without its last beat.                                   |
@@ -354,7 +360,8 @@ address or resource, or that the order is free.
 | host write to a running slot         | The write waits for the slot's write-back and is then    |
 |                                      | applied to the memory and to any prefetch buffer, before |
 |                                      | the next run of the slot starts. The host's fields win   |
-|                                      | over the write-back.                                     |
+|                                      | over the write-back. Section 4 gives the exceptions near |
+|                                      | a run start.                                             |
 +--------------------------------------+----------------------------------------------------------+
 | prefetch of a slot still waiting for | The prefetch buffer ends with the written-back value.    |
 | its write-back                       |                                                          |

@@ -85,7 +85,8 @@ cycles that follow, and no block is lost in normal operation.
 
 A front-end reset, or a lost sample, discards the partial segment. The
 writer then restarts at block 0 of the same ring slot with the same segment
-number, and ``STATUS.SAMPLE_GAP`` is set.
+number, and ``STATUS.SAMPLE_GAP`` is set (at a front-end reset, as section
+8.2 states).
 
 2.3  Runs
 ---------
@@ -126,8 +127,8 @@ cycle, and the slices learn from it which slots to prefetch.
   r + 1, or 0 when r is the last run of the segment.
 * While ``blk_valid`` is low, the tag holds the ``seq`` and index of the run
   that comes next. After the last run of a segment, and once the replay stops
-  or abandons its segment, that is run 0 with ``seq`` + 1. After a core reset
-  the tag is 0.
+  or abandons its segment, that is run 0 with ``seq`` + 1, which may follow
+  the old tag after any number of cycles. After a core reset the tag is 0.
 
 A slice counts the blocks of a run from ``blk_valid`` alone, because a run is
 always 64 consecutive blocks.
@@ -170,6 +171,8 @@ numbers of their dumps.
 While ``ENABLE`` is 0 the replay holds no segment, so no overrun occurs. A
 run that is in progress when ``ENABLE`` is cleared finishes, and the writer's
 block 0 of segment k + 4 then finds no segment to overrun and sets no flag.
+``OVERRUN`` is set only if ``ENABLE`` is still set when the run in progress
+ends, also when the block was already waiting.
 
 The replay keeps real time only up to 53 runs for each segment (section 12).
 At 64 runs a segment's replay takes 24 + 64 x 72 = 4,632 cycles, 754 more
@@ -403,7 +406,10 @@ which are 8 of the 72 cycles at four lanes. Host writes take the free cycles.
 A slot is running from the run start at which a lane loaded it with the
 enable bit set until that lane's write-back of all five words of the slot is
 done. Only a running slot delays a host write. A write to a running slot
-waits until the write-back is done. The controller then gives it priority,
+waits until the write-back is done. Only a write acknowledged in the third
+cycle after ``blk_valid`` of the run's first block at the slice pins, which
+takes effect from the slot's next run, and a refusal acknowledged by the
+fifth come sooner. The controller then gives a waiting write priority,
 so it is applied to the memory and to any prefetch buffer holding the slot
 before the next run of the slot starts. The slice acknowledges a write only
 once it is applied. A field write therefore takes effect from the next run
@@ -481,14 +487,15 @@ length of a packet, while two or more slices hold dumps, and a dump every
 four cycles from a single slice.
 
 Besides the copy in a result port register between a transfer and the take
-register, the top holds at most two dumps of its own, one being sent and one
-in the take register. While ``axis_tready`` is low, the top still takes and
-discards every dump of age 2 or more at the head of a slice, and the one that
-it holds. A dump can therefore never wait until its sequence comes round
-again, however long the output stalls. Such a head is taken by a grant of its
-own, which is made only after three consecutive cycles with ``res_ready`` low
-at every slice, so that the result port register shows the slice's current
-head.
+register, the top holds at most three dumps of its own: the packet whose beats
+are on ``axis_tdata``, the next packet, stamped as soon as the last beat of
+the one before it is shown and sent however long the output stalls, and one in
+the take register. While ``axis_tready`` is low, the top still takes and
+discards every dump of age 2 or more at the head of a slice and in its take
+register, so no dump is stamped after its sequence comes round again. Such a
+head is taken by a grant of its own, which is made only after three
+consecutive cycles with ``res_ready`` low at every slice, so that the result
+port register shows the slice's current head.
 
 The top counts every discarded dump of a slice, from its registered
 ``res_drop`` or from the age rule, in that slice's field of ``DROPS``, and
@@ -554,7 +561,8 @@ reset alone      effect
 ``rst_n``        All core logic returns to its reset state, the ring, replay,
                  slices and result path included. ``axis_tvalid`` falls, and a
                  packet in progress is cut. The sample FIFO is cleared, and
-                 samples arriving while the core is in reset are discarded.
+                 samples arriving while the core is in reset or in the first
+                 2 ``fe_clk`` cycles after ``rst_n`` rises are discarded.
                  ``SEGMENT`` restarts and counts from the first segment
                  completed after the reset. The slices clear every enable
                  bit (section 5.3), so the host must set up its channels
@@ -562,7 +570,9 @@ reset alone      effect
 ``fe_rst_n``     The sample FIFO is cleared. No sample is taken while
                  ``fe_rst_n`` is low or in the first 2 ``fe_clk`` cycles after
                  it rises. The partial segment is discarded (section 2.2), and
-                 ``SAMPLE_GAP`` is set if any of its samples had been taken.
+                 ``SAMPLE_GAP`` is set if any of its samples had been taken,
+                 unless all of them were taken in the last 2 ``fe_clk``
+                 cycles before the fall, when it may stay clear.
                  Replay, slices and results go on, and the replay waits for
                  the next complete segment.
 ``apb_presetn``  The APB side of the bridge resets, and a transfer in progress
@@ -997,8 +1007,9 @@ The scan pins are held or unused in ``func`` mode and get a tenth of the
 period. In ``shift`` mode every port gets 40% of the 40 ns period. The reset
 pins are asynchronous in ``func`` mode, each bounded by a maximum delay of one
 period of its domain to its synchronizer. In ``shift`` mode they reach the
-flops directly and are timed as inputs like the other ports. ``scan_en`` and
-``scan_mode`` are constant in each mode.
+flops directly, are held high while the chains shift, and are bounded by a
+maximum delay of one period with no hold check. ``scan_en`` and ``scan_mode``
+are constant in each mode.
 
 The AXI4-Stream outputs have 3.2 ns of a 6.45 ns period outside the
 subsystem, so their registers are placed beside their pins.
